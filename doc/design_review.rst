@@ -7,7 +7,8 @@ and the plan alone, by reviewers who had no part in writing it. They worked
 concrete cases through it step by step and reported only faults that they
 could show with a failing case. The plan was then fixed, and the
 specification carries the fixes. A second review of the fixed plan found the
-cases R2-1 to R2-5.
+cases R2-1 to R2-5. The cases P-1 to P-3 came from the first two placements of
+the top, and their fixes change the plan.
 
 The last column names the test or run that must cover each case. The results
 are in the verification document and the run records.
@@ -218,3 +219,32 @@ are in the verification document and the run records.
        never returns its fill afterwards, as the interface document and the
        integration notes state. The testbench's memory model does so.
      - The ``clk`` reset run.
+   * - P-1
+     - A hit status of level 1 crosses about 300 um to the controller and then
+       passes the whole grant decision in the same cycle. At placement the
+       path fails by 676 ps, and from the spine's status stage by 842 ps. The
+       completion of a promotion and the credit update fail in the same way.
+     - High
+     - The controller registers every status where it enters, which makes the
+       read-hit latency 11 and 15 cycles, exactly the limits. A fresh
+       promotion from levels 1 to 3 ranks below the other classes, so that no
+       grant waits for its status lookup, and the promotion table, the busy
+       bits and the round-robin bits are written one cycle after a grant.
+     - Latency run, sustained workloads, and the next placement of the top.
+   * - P-2
+     - ``init_done`` leaves the controller at the west end, gates
+       ``fill_ready`` at the east end and is gated there by the west reset
+       synchronizer, so the path crosses the die twice and fails by 2.8 ns.
+     - High
+     - ``memif`` keeps a registered copy of ``init_done`` and gates its ports
+       with a ``clk`` reset synchronizer of its own.
+     - Reset of ``clk`` alone, and the next placement of the top.
+   * - P-3
+     - Synthesis merges the eight flip-flops that release the ways' resets
+       into one at the west end, and ``way_en`` also comes from there, so
+       each way's reset and clock enable cross the die from one place.
+     - Medium
+     - Each way has its own last flip-flop for ``rst_n`` and for ``way_en``
+       in the spine, built so that synthesis cannot merge the eight.
+     - The flip-flop names in the synthesized netlist, and the next placement
+       of the top.

@@ -154,6 +154,27 @@ line not written. Neither goes to memory. The cluster holds every flit it
 has started while ``mrsp_ready`` is low, and keeps accepting requests until its
 tracker is full.
 
+Read-hit latency
+================
+
+Without contention, a read that hits is answered in the cycles below. They
+count from the edge that accepts the request flit to the edge at which the
+mesh takes the first response beat with ``mrsp_ready`` high. The second beat
+follows in the next valid cycle.
+
+===== ======= ======
+Level Ways    Cycles
+===== ======= ======
+0     0 and 1 11
+1     2 and 3 11
+2     4 and 5 15
+3     6 and 7 15
+===== ======= ======
+
+A hit at levels 1 to 3 whose status meets a fill, a write, a victim or a memory
+read in the controller takes two cycles more. A miss is answered once the fill
+has returned from the memory side.
+
 Memory channel
 ==============
 
@@ -250,7 +271,7 @@ write-back it had only partly received, discards every read requested before
 the reset and never returns its fill. Dirty lines held in the cluster are lost.
 After ``rst_n`` rises, ``mreq_ready``, ``fill_ready`` and ``cfg_ack`` stay low
 for the 512 cycles of the init walker, and the registers hold their reset
-values. A register request that was waiting when ``rst_n`` fell is performed
+values. ``fill_ready`` rises one cycle after ``mreq_ready``. A register request that was waiting when ``rst_n`` fell is performed
 after the init walker has finished, on the reset registers.
 
 When ``cfg_rst_n`` falls, only the register port's handshake is reset.

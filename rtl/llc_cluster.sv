@@ -74,17 +74,17 @@ module llc_cluster
     .sync_rst_n(cfg_clk_rst_n)
   );
 
-  // Pipeline each way's reset
-  logic [WAYS-1:0] way_reset_stage;
+  // Release the ways' resets one cycle after the synchronizer, and once
+  // more in the spine next to each way
+  logic            way_reset_release;
   logic [WAYS-1:0] way_rst_n;
+  logic [WAYS-1:0] bank_way_en;
 
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
-      way_reset_stage <= '0;
-      way_rst_n <= '0;
+      way_reset_release <= 1'b0;
     end else begin
-      way_reset_stage <= '1;
-      way_rst_n <= way_reset_stage;
+      way_reset_release <= 1'b1;
     end
   end
 
@@ -110,6 +110,9 @@ module llc_cluster
   logic [WAYS-1:0]                  active_search_mask;
   logic [WAYS*HIT_COUNT_BITS-1:0]   hit_counts;
   logic                             init_done;
+  logic [WAYS-1:0]                  ecc_corrected;
+  logic [WAYS-1:0]                  ecc_uncorrectable;
+  logic                             fill_dropped;
 
   llc_controller #(
     .TRACKER_ENTRIES(TRACKER_ENTRIES)
@@ -142,12 +145,13 @@ module llc_cluster
     .fill_mask(fill_mask),
     .active_search_mask(active_search_mask),
     .hit_counts(hit_counts),
-    .init_done(init_done)
+    .init_done(init_done),
+    .ecc_corrected(ecc_corrected),
+    .ecc_uncorrectable(ecc_uncorrectable),
+    .fill_dropped(fill_dropped)
   );
 
   // Memory interface
-  logic                             memif_fill_ready;
-  logic                             memif_evict_valid;
   logic [OP_T_BITS-1:0]             memif_op;
   logic [BEAT_T_BITS-1:0]           memif_east_beat;
   logic [BEAT_T_BITS-1:0]           memif_west_beat;
@@ -156,6 +160,7 @@ module llc_cluster
   llc_memif u_memif (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .async_rst_n(rst_n),
     .cluster_id(cluster_id),
     .op(memif_op),
     .east_beat(memif_east_beat),
@@ -164,19 +169,18 @@ module llc_cluster
     .fill_valid(fill_valid),
     .fill_hdr(fill_hdr),
     .fill_data(fill_data),
-    .fill_ready(memif_fill_ready),
-    .evict_valid(memif_evict_valid),
+    .fill_ready(fill_ready),
+    .evict_valid(evict_valid),
     .evict_hdr(evict_hdr),
     .evict_data(evict_data),
     .evict_ready(evict_ready),
     .init_done(init_done)
   );
 
-  // Gate the handshakes with the asynchronously asserted reset
+  // Gate the west handshakes with the asynchronously asserted reset. memif
+  // gates the east ones with a synchronizer of its own.
   assign mreq_ready = ctrl_mreq_ready & clk_rst_n;
   assign mrsp_valid = ctrl_mrsp_valid & clk_rst_n;
-  assign fill_ready = memif_fill_ready & clk_rst_n;
-  assign evict_valid = memif_evict_valid & clk_rst_n;
 
   // Spine
   logic [WAYS*SEARCH_T_BITS-1:0]    bank_cmd_search;
@@ -189,6 +193,10 @@ module llc_cluster
   llc_spine u_spine (
     .clk(clk),
     .rst_n(clk_rst_n),
+    .way_reset_release(way_reset_release),
+    .way_en(way_en),
+    .bank_rst_n(way_rst_n),
+    .bank_way_en(bank_way_en),
     .ctrl_search(ctrl_search),
     .ctrl_search_mask(ctrl_search_mask),
     .ctrl_op(ctrl_op),
@@ -212,7 +220,7 @@ module llc_cluster
   llc_bank u_way0 (
     .clk(clk),
     .rst_n(way_rst_n[0]),
-    .way_en(way_en[0]),
+    .way_en(bank_way_en[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[0*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -228,7 +236,7 @@ module llc_cluster
   llc_bank u_way1 (
     .clk(clk),
     .rst_n(way_rst_n[1]),
-    .way_en(way_en[1]),
+    .way_en(bank_way_en[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[1*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -244,7 +252,7 @@ module llc_cluster
   llc_bank u_way2 (
     .clk(clk),
     .rst_n(way_rst_n[2]),
-    .way_en(way_en[2]),
+    .way_en(bank_way_en[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[2*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -260,7 +268,7 @@ module llc_cluster
   llc_bank u_way3 (
     .clk(clk),
     .rst_n(way_rst_n[3]),
-    .way_en(way_en[3]),
+    .way_en(bank_way_en[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -276,7 +284,7 @@ module llc_cluster
   llc_bank u_way4 (
     .clk(clk),
     .rst_n(way_rst_n[4]),
-    .way_en(way_en[4]),
+    .way_en(bank_way_en[4]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[4*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -292,7 +300,7 @@ module llc_cluster
   llc_bank u_way5 (
     .clk(clk),
     .rst_n(way_rst_n[5]),
-    .way_en(way_en[5]),
+    .way_en(bank_way_en[5]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[5*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -308,7 +316,7 @@ module llc_cluster
   llc_bank u_way6 (
     .clk(clk),
     .rst_n(way_rst_n[6]),
-    .way_en(way_en[6]),
+    .way_en(bank_way_en[6]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[6*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -324,7 +332,7 @@ module llc_cluster
   llc_bank u_way7 (
     .clk(clk),
     .rst_n(way_rst_n[7]),
-    .way_en(way_en[7]),
+    .way_en(bank_way_en[7]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
@@ -339,20 +347,6 @@ module llc_cluster
 
   // Tie the top's own chains until scan insertion stitches them
   assign scan_out[SCAN_CHAINS-1:WAYS*BANK_SCAN_CHAINS] = '0;
-
-  // Collect the error events as the controller sees them
-  logic [WAYS-1:0] ecc_corrected;
-  logic [WAYS-1:0] ecc_uncorrectable;
-  memif_status_t   memif_status_seen;
-
-  for (genvar w = 0; w < WAYS; w++) begin : g_events
-    status_t way_status_seen;
-    assign way_status_seen = ctrl_way_status[w*STATUS_T_BITS +: STATUS_T_BITS];
-    assign ecc_corrected[w] = way_status_seen.ecc_corrected;
-    assign ecc_uncorrectable[w] = way_status_seen.ecc_uncorrectable;
-  end
-
-  assign memif_status_seen = ctrl_memif_status;
 
   // Register port and register file
   llc_regs u_regs (
@@ -381,7 +375,7 @@ module llc_cluster
     .init_done(init_done),
     .ecc_corrected(ecc_corrected),
     .ecc_uncorrectable(ecc_uncorrectable),
-    .fill_dropped(memif_status_seen.fill_dropped)
+    .fill_dropped(fill_dropped)
   );
 
   // Mesh link

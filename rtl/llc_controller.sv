@@ -40,7 +40,10 @@ module llc_controller
   output logic [WAYS-1:0]                       fill_mask,
   output logic [WAYS-1:0]                       active_search_mask,
   output logic [WAYS*HIT_COUNT_BITS-1:0]        hit_counts,
-  output logic                                  init_done
+  output logic                                  init_done,
+  output logic [WAYS-1:0]                       ecc_corrected,
+  output logic [WAYS-1:0]                       ecc_uncorrectable,
+  output logic                                  fill_dropped
 );
 
   // Ingress and write buffer
@@ -78,8 +81,7 @@ module llc_controller
   logic [2:0]                                   promote_hit_way;
   logic [2:0]                                   promote_partner;
   logic [WAYS-1:0]                              busy;
-  logic                                         busy_set;
-  logic [2:0]                                   busy_set_way;
+  logic [WAYS-1:0]                              busy_set;
   logic                                         busy_release_later;
   logic [2:0]                                   busy_release_later_way;
   logic [TRACKER_ENTRIES-1:0]                   read_searching;
@@ -123,29 +125,77 @@ module llc_controller
   logic                                         egress_pop;
   logic [$bits(response_slot_t)-1:0]            arrival;
 
-  // Ignore the frozen status of a gated way. Level 0 never switches off,
-  // so its statuses, which feed the level-0 send grant, go straight through.
+  // Register every status where it enters the controller, so that no path
+  // runs from a way's port into the grant logic. The status of a gated way
+  // is frozen, so its event bits are cleared ahead of the register. Level 0
+  // never switches off.
   logic [WAYS*STATUS_T_BITS-1:0]                status_in;
+  logic [WAYS-1:0][TRACKER_ENTRIES-1:0]         search_onehot;
+  memif_status_t                                memif_status_q;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_status
     status_t way_in;
-    status_t way_out;
+    status_t way_open;
+    status_t way_q;
+
     assign way_in = way_status[w*STATUS_T_BITS +: STATUS_T_BITS];
+
     if (w < 2) begin : g_always_on
-      assign way_out = way_in;
+      assign way_open = way_in;
     end else begin : g_gated
       always_comb begin
-        way_out = way_in;
+        way_open = way_in;
         if (!way_en[w]) begin
-          way_out.search_valid = 1'b0;
-          way_out.credit = 1'b0;
-          way_out.done_valid = 1'b0;
-          way_out.swap_valid = 1'b0;
+          way_open.search_valid = 1'b0;
+          way_open.credit = 1'b0;
+          way_open.done_valid = 1'b0;
+          way_open.swap_valid = 1'b0;
         end
       end
     end
-    assign status_in[w*STATUS_T_BITS +: STATUS_T_BITS] = way_out;
+
+    always_ff @(posedge clk) begin
+      way_q <= way_open;
+      if (!rst_n) begin
+        way_q.search_valid <= 1'b0;
+        way_q.credit <= 1'b0;
+        way_q.done_valid <= 1'b0;
+        way_q.swap_valid <= 1'b0;
+        way_q.ecc_corrected <= 1'b0;
+        way_q.ecc_uncorrectable <= 1'b0;
+      end
+    end
+
+    // Decode the entry of a search status ahead of the register, which
+    // takes the decoder out of the tracker and the grant logic
+    logic [TRACKER_ENTRIES-1:0] onehot_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        onehot_q <= '0;
+      end else begin
+        for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+          onehot_q[e] <= way_open.search_valid && way_open.search_entry == ID_BITS'(e);
+        end
+      end
+    end
+
+    assign status_in[w*STATUS_T_BITS +: STATUS_T_BITS] = way_q;
+    assign search_onehot[w] = onehot_q;
+    assign ecc_corrected[w] = way_q.ecc_corrected;
+    assign ecc_uncorrectable[w] = way_q.ecc_uncorrectable;
   end
+
+  always_ff @(posedge clk) begin
+    memif_status_q <= memif_status;
+    if (!rst_n) begin
+      memif_status_q.fill_request <= 1'b0;
+      memif_status_q.evict_credit <= 1'b0;
+      memif_status_q.fill_dropped <= 1'b0;
+    end
+  end
+
+  assign fill_dropped = memif_status_q.fill_dropped;
 
   llc_ingress u_ingress (
     .clk(clk),
@@ -213,7 +263,8 @@ module llc_controller
     .search(search),
     .search_mask(search_mask),
     .way_status(status_in),
-    .memif_status(memif_status),
+    .search_onehot(search_onehot),
+    .memif_status(memif_status_q),
     .read_searching(read_searching),
     .request_ids(request_ids),
     .fast_grant(fast_grant),
@@ -263,11 +314,10 @@ module llc_controller
     .slot_set(slot_set),
     .slot_complete(slot_complete),
     .busy_set(busy_set),
-    .busy_set_way(busy_set_way),
     .busy_release_later(busy_release_later),
     .busy_release_later_way(busy_release_later_way),
     .busy(busy),
-    .way_status(way_status)
+    .way_status(status_in)
   );
 
   llc_scheduler #(
@@ -276,7 +326,8 @@ module llc_controller
     .clk(clk),
     .rst_n(rst_n),
     .way_status(status_in),
-    .memif_status(memif_status),
+    .search_onehot(search_onehot),
+    .memif_status(memif_status_q),
     .read_searching(read_searching),
     .request_ids(request_ids),
     .fast_grant(fast_grant),
@@ -313,7 +364,6 @@ module llc_controller
     .promote_partner(promote_partner),
     .busy(busy),
     .busy_set(busy_set),
-    .busy_set_way(busy_set_way),
     .busy_release_later(busy_release_later),
     .busy_release_later_way(busy_release_later_way),
     .fill_mask(fill_mask),

@@ -6,6 +6,7 @@ module llc_memif
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  async_rst_n,
   input  logic [CLUSTER_BITS-1:0]               cluster_id,
 
   // Spine
@@ -49,7 +50,49 @@ module llc_memif
   logic [ENTRIES-1:0][TAG_BITS-1:0]     wait_tag_q;
 
   assign op_in = op;
-  assign east_in = east_beat;
+
+  // Register the write-back beats as they arrive from the east chain, which
+  // keeps the FIFO's write logic off the chain. The read request of the same
+  // miss can then reach the FIFO in the cycle of the second beat, and the
+  // beat is written ahead of it.
+  beat_t                                east_beat_in;
+  logic                                 east_valid_q;
+
+  assign east_beat_in = east_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_valid_q <= 1'b0;
+    end else begin
+      east_valid_q <= east_beat_in.valid && east_beat_in.dest_memif;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (east_beat_in.valid && east_beat_in.dest_memif) begin
+      east_in <= east_beat_in;
+    end
+  end
+
+  // Synchronize the reset again at the east edge, so that the gates of the
+  // east ports need no wire from the controller's synchronizer
+  logic                                 port_open;
+  logic                                 init_done_q;
+
+  llc_reset_sync u_port_reset_sync (
+    .clk(clk),
+    .async_rst_n(async_rst_n),
+    .sync_rst_n(port_open)
+  );
+
+  // Keep a copy of init_done at this end of the die
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done_q <= 1'b0;
+    end else begin
+      init_done_q <= init_done;
+    end
+  end
 
   // Record memory reads
   logic read_mem;
@@ -83,7 +126,7 @@ module llc_memif
   logic                                 store_read;
   logic [1:0]                           push_count;
 
-  assign push_writeback = east_in.valid && east_in.dest_memif;
+  assign push_writeback = east_valid_q;
   assign push_request = read_mem;
   assign push_count = 2'(push_writeback) + 2'(push_request);
 
@@ -111,7 +154,7 @@ module llc_memif
     end
   end
 
-  assign load_head = !head_valid_q || evict_ready;
+  assign load_head = !head_valid_q || (evict_ready && port_open);
   assign store_read = load_head && count_q != 0;
 
   always_ff @(posedge clk) begin
@@ -120,7 +163,6 @@ module llc_memif
       write_pointer_q <= '0;
       count_q <= '0;
       head_valid_q <= 1'b0;
-      head_q <= '0;
     end else begin
       write_pointer_q <= write_pointer_q + POINTER_BITS'(push_count);
       if (store_read) begin
@@ -129,14 +171,18 @@ module llc_memif
       count_q <= count_q + (POINTER_BITS+1)'(push_count) - (POINTER_BITS+1)'(store_read);
       if (load_head) begin
         head_valid_q <= store_read;
-        if (store_read) begin
-          head_q <= store_q[read_pointer_q];
-        end
       end
     end
   end
 
-  assign evict_valid = head_valid_q;
+  // Load the head flit without a reset, which keeps evict_ready off its data input
+  always_ff @(posedge clk) begin
+    if (store_read) begin
+      head_q <= store_q[read_pointer_q];
+    end
+  end
+
+  assign evict_valid = head_valid_q && port_open;
   assign evict_hdr = head_q.hdr;
   assign evict_data = head_q.data;
 
@@ -169,15 +215,37 @@ module llc_memif
     end
   end
 
-  assign fill_ready = init_done && (receiving_q || free_found);
+  assign fill_ready = port_open && init_done_q && (receiving_q || free_found);
   assign accept = fill_valid && fill_ready;
   assign fill_tag = fill_hdr[FILL_TAG_LSB +: ID_BITS];
   assign fill_beat = fill_hdr[FILL_BEAT_BIT];
   assign fill_error = fill_hdr[FILL_ERROR_BIT];
   assign receive_line = receiving_q ? receive_line_q : free_line;
   assign complete = accept && fill_beat;
-  assign complete_waiting = complete && fill_tag < ID_BITS'(ENTRIES)
-    && waiting_q[fill_tag] && !filled_q[fill_tag] && line_entry_q[receive_line] == fill_tag;
+
+  // Check a received line against the waiting reads one cycle after its
+  // second beat, which keeps the lookup off the fill port's input paths
+  logic                                          complete_q;
+  logic                                          complete_line_q;
+  logic [ID_BITS-1:0]                            complete_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_q <= 1'b0;
+    end else begin
+      complete_q <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      complete_line_q <= receive_line;
+      complete_tag_q <= fill_tag;
+    end
+  end
+
+  assign complete_waiting = complete_q && complete_tag_q < ID_BITS'(ENTRIES)
+    && waiting_q[complete_tag_q] && !filled_q[complete_tag_q] && line_entry_q[complete_line_q] == complete_tag_q;
 
   for (genvar i = 0; i < FILL_BUFFER_LINES; i++) begin : g_line
     always_ff @(posedge clk) begin
@@ -187,13 +255,36 @@ module llc_memif
     end
   end
 
+  // Record each line's tag and error one cycle after its beat, before its
+  // completion is checked
+  logic                                 accepted_q;
+  logic                                 accepted_line_q;
+  logic                                 accepted_beat_q;
+  logic [ID_BITS-1:0]                   accepted_tag_q;
+  logic                                 accepted_error_q;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      if (!fill_beat) begin
-        line_entry_q[receive_line] <= fill_tag;
-        line_error_q[receive_line] <= fill_error;
+    if (!rst_n) begin
+      accepted_q <= 1'b0;
+    end else begin
+      accepted_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_line_q <= receive_line;
+    accepted_beat_q <= fill_beat;
+    accepted_tag_q <= fill_tag;
+    accepted_error_q <= fill_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted_q) begin
+      if (!accepted_beat_q) begin
+        line_entry_q[accepted_line_q] <= accepted_tag_q;
+        line_error_q[accepted_line_q] <= accepted_error_q;
       end else begin
-        line_error_q[receive_line] <= line_error_q[receive_line] || fill_error;
+        line_error_q[accepted_line_q] <= line_error_q[accepted_line_q] || accepted_error_q;
       end
     end
   end
@@ -245,13 +336,15 @@ module llc_memif
       end
       if (complete) begin
         receiving_q <= 1'b0;
+      end
+      if (complete_q) begin
         if (complete_waiting) begin
-          line_ready_q[receive_line] <= 1'b1;
-          filled_q[fill_tag] <= 1'b1;
+          line_ready_q[complete_line_q] <= 1'b1;
+          filled_q[complete_tag_q] <= 1'b1;
           status_q.fill_request <= 1'b1;
-          status_q.fill_entry <= fill_tag;
+          status_q.fill_entry <= complete_tag_q;
         end else begin
-          line_used_q[receive_line] <= 1'b0;
+          line_used_q[complete_line_q] <= 1'b0;
           status_q.fill_dropped <= 1'b1;
         end
       end

@@ -21,8 +21,7 @@ module llc_promote_table
   output logic [PROMOTE_SLOTS-1:0]                  slot_complete,
 
   // Swap buffers
-  input  logic                                      busy_set,
-  input  logic [2:0]                                busy_set_way,
+  input  logic [WAYS-1:0]                           busy_set,
   input  logic                                      busy_release_later,
   input  logic [2:0]                                busy_release_later_way,
   output logic [WAYS-1:0]                           busy,
@@ -52,12 +51,39 @@ module llc_promote_table
     assign status[w] = way_status[w*STATUS_T_BITS +: STATUS_T_BITS];
   end
 
+  // Write a granted promotion into its slot one cycle after the grant, which
+  // keeps the grant's fanout short. Until then the slot is shown from the
+  // pending registers.
+  logic [PROMOTE_SLOTS-1:0]             pending_onehot;
+  logic [SET_BITS-1:0]                  pending_set_q;
+  logic [2:0]                           pending_hit_way_q;
+  logic [2:0]                           pending_partner_q;
+  logic [PROMOTE_SLOTS-1:0]             taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_onehot <= '0;
+    end else begin
+      pending_onehot <= alloc ? PROMOTE_SLOTS'(1) << free_slot : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      pending_set_q <= alloc_set;
+      pending_hit_way_q <= alloc_hit_way;
+      pending_partner_q <= alloc_partner;
+    end
+  end
+
+  assign taken = valid_q | pending_onehot;
+
   // Find the lowest free slot
   always_comb begin
     free = 1'b0;
     free_slot = '0;
     for (int i = PROMOTE_SLOTS - 1; i >= 0; i--) begin
-      if (!valid_q[i]) begin
+      if (!taken[i]) begin
         free = 1'b1;
         free_slot = 3'(i);
       end
@@ -100,7 +126,7 @@ module llc_promote_table
         if (partner_done[s]) begin
           partner_done_q[s] <= 1'b1;
         end
-        if (alloc && free_slot == 3'(s)) begin
+        if (pending_onehot[s]) begin
           valid_q[s] <= 1'b1;
           hit_done_q[s] <= 1'b0;
           partner_done_q[s] <= 1'b0;
@@ -111,16 +137,21 @@ module llc_promote_table
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < PROMOTE_SLOTS; s++) begin
-      if (alloc && free_slot == 3'(s)) begin
-        set_q[s] <= alloc_set;
-        hit_way_q[s] <= alloc_hit_way;
-        partner_q[s] <= alloc_partner;
+      if (pending_onehot[s]) begin
+        set_q[s] <= pending_set_q;
+        hit_way_q[s] <= pending_hit_way_q;
+        partner_q[s] <= pending_partner_q;
       end
     end
   end
 
-  assign slot_valid = valid_q;
-  assign slot_set = set_q;
+  assign slot_valid = taken;
+
+  always_comb begin
+    for (int s = 0; s < PROMOTE_SLOTS; s++) begin
+      slot_set[s] = pending_onehot[s] ? pending_set_q : set_q[s];
+    end
+  end
 
   // Delay the release of sent swap buffers
   always_ff @(posedge clk) begin
@@ -141,19 +172,30 @@ module llc_promote_table
     end
   end
 
+  // Mark a swap buffer busy one cycle after its grant, and show it busy from
+  // the pending registers until then
+  logic [WAYS-1:0]                      busy_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_pending <= '0;
+    end else begin
+      busy_pending <= busy_set;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= '0;
     end else begin
-      busy_q <= (busy_q & ~complete_release)
-        | (busy_set ? (WAYS'(1) << busy_set_way) : '0);
+      busy_q <= (busy_q & ~complete_release) | busy_pending;
     end
   end
 
-  assign busy = busy_q;
+  assign busy = busy_q | busy_pending;
 
   // Check the swap buffer use
-  swap_buffer_taken: assert property (@(posedge clk) disable iff (!rst_n) !busy_set || !busy_q[busy_set_way]);
+  swap_buffer_taken: assert property (@(posedge clk) disable iff (!rst_n) (busy_set & busy) == '0);
   promote_without_slot: assert property (@(posedge clk) disable iff (!rst_n) !alloc || free);
 
 endmodule

@@ -168,17 +168,20 @@ module llc_regs (
     end
   end
 
-  // Saturating counters
-  logic [32:0] corrected_sum;
-  logic [32:0] uncorrectable_sum;
-  logic [32:0] dropped_sum;
+  // Saturating counters. Whether a sum overflows is found from the upper
+  // bits of the count alone, so the wide sum needs no select behind it.
+  function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [3:0] events);
+    logic [4:0] lower;
+    lower = {1'b0, count[3:0]} + {1'b0, events};
+    if (count[31:4] == '1 && lower[4]) begin
+      return '1;
+    end
+    return count + 32'(events);
+  endfunction
+
   logic [31:0] corrected_count;
   logic [31:0] uncorrectable_count;
   logic [31:0] dropped_count;
-
-  assign corrected_sum = {1'b0, corrected_count} + 33'(corrected_events);
-  assign uncorrectable_sum = {1'b0, uncorrectable_count} + 33'(uncorrectable_events);
-  assign dropped_sum = {1'b0, dropped_count} + 33'(dropped_event);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,9 +189,9 @@ module llc_regs (
       uncorrectable_count <= '0;
       dropped_count <= '0;
     end else begin
-      corrected_count <= corrected_sum[32] ? '1 : corrected_sum[31:0];
-      uncorrectable_count <= uncorrectable_sum[32] ? '1 : uncorrectable_sum[31:0];
-      dropped_count <= dropped_sum[32] ? '1 : dropped_sum[31:0];
+      corrected_count <= saturating_add(corrected_count, corrected_events);
+      uncorrectable_count <= saturating_add(uncorrectable_count, uncorrectable_events);
+      dropped_count <= saturating_add(dropped_count, 4'(dropped_event));
     end
   end
 

@@ -11,6 +11,7 @@ module llc_scheduler
 
   // Statuses of the level-0 ways and of memif
   input  logic [WAYS*STATUS_T_BITS-1:0]             way_status,
+  input  logic [WAYS*TRACKER_ENTRIES-1:0]           search_onehot,
   input  logic [$bits(memif_status_t)-1:0]          memif_status,
 
   // Level-0 read hits straight from their status
@@ -53,8 +54,7 @@ module llc_scheduler
   output logic [2:0]                                promote_hit_way,
   output logic [2:0]                                promote_partner,
   input  logic [WAYS-1:0]                           busy,
-  output logic                                      busy_set,
-  output logic [2:0]                                busy_set_way,
+  output logic [WAYS-1:0]                           busy_set,
   output logic                                      busy_release_later,
   output logic [2:0]                                busy_release_later_way,
 
@@ -101,6 +101,9 @@ module llc_scheduler
   logic [EVICT_BITS-1:0]            evict_credit_q;
   logic [2:0]                       writeback_gap_q;
   logic [LEVELS-1:0]                round_robin_q;
+  logic [LEVELS-1:0]                round_robin;
+  logic [LEVELS-1:0]                turn_pending_q;
+  logic                             turn_value_q;
   op_t                              op_q;
   east_send_t                       east_send_q;
 
@@ -187,13 +190,7 @@ module llc_scheduler
     send_ok = cand_send.valid && room_two && !clash(send_need, west_busy, east_q, din_q, dout_q);
     for (int w = 0; w < 2; w++) begin
       need_t need;
-      fresh[w] = 1'b0;
-      for (int e = 0; e < T; e++) begin
-        if (status[w].search_entry == ID_BITS'(e)) begin
-          fresh[w] = fresh[w] | read_searching[e];
-        end
-      end
-      fresh[w] = fresh[w] && status[w].search_valid && status[w].search_hit;
+      fresh[w] = (search_onehot[w*T +: T] & read_searching) != '0 && status[w].search_hit;
       need = '0;
       need.west = west_pair(3);
       need.dout = at_way(3'(w), pair(3));
@@ -209,38 +206,56 @@ module llc_scheduler
     need_t need;
   } promote_check_t;
 
+  // Reservations of a read-hit promotion with a given partner
+  function automatic need_t promote_reservations(input logic [2:0] hit_way, input logic [2:0] partner_way);
+    need_t need;
+    need = '0;
+    need.east = pair(6);
+    case (hit_way[2:1])
+      2'd1: begin
+        need.west = west_pair(3);
+        need.dout = at_way(hit_way, pair(3)) | at_way(partner_way, pair(5));
+        need.din = at_way(partner_way, pair(3)) | at_way(hit_way, pair(5));
+      end
+      2'd2: begin
+        need.west = west_pair(5);
+        need.dout = at_way(hit_way, pair(4)) | at_way(partner_way, pair(5));
+        need.din = at_way(partner_way, pair(5)) | at_way(hit_way, pair(6));
+      end
+      default: begin
+        need.west = west_pair(5);
+        need.dout = at_way(hit_way, pair(4)) | at_way(partner_way, pair(6));
+        need.din = at_way(partner_way, pair(4)) | at_way(hit_way, pair(6));
+      end
+    endcase
+    return need;
+  endfunction
+
+  // Check both possible partners against the reservations while the partner
+  // is chosen, so that the choice only selects a result
   function automatic promote_check_t check_promote(input candidate_t cand, input logic [WAYS-1:0] busy_ways,
-                                                   input logic [LEVELS-1:0] round_robin);
+                                                   input logic [LEVELS-1:0] round_robin,
+                                                   input logic [DW-1:0] west, input logic [D-1:0] east,
+                                                   input logic [WAYS-1:0][D-1:0] din,
+                                                   input logic [WAYS-1:0][D-1:0] dout);
     promote_check_t result;
     logic [2:0] hit_way;
     logic [1:0] level;
     logic [3:0] choice;
-    logic [2:0] partner_way;
+    need_t need_first;
+    need_t need_second;
+    logic free_first;
+    logic free_second;
     hit_way = cand.way;
     level = hit_way[2:1];
     choice = choose(level - 2'd1, '1, WAYS'(cand.pair_valid) << {level - 2'd1, 1'b0}, busy_ways, round_robin[level - 2'd1]);
-    partner_way = choice[2:0];
-    result.need = '0;
-    result.need.east = pair(6);
-    case (level)
-      2'd1: begin
-        result.need.west = west_pair(3);
-        result.need.dout = at_way(hit_way, pair(3)) | at_way(partner_way, pair(5));
-        result.need.din = at_way(partner_way, pair(3)) | at_way(hit_way, pair(5));
-      end
-      2'd2: begin
-        result.need.west = west_pair(5);
-        result.need.dout = at_way(hit_way, pair(4)) | at_way(partner_way, pair(5));
-        result.need.din = at_way(partner_way, pair(5)) | at_way(hit_way, pair(6));
-      end
-      default: begin
-        result.need.west = west_pair(5);
-        result.need.dout = at_way(hit_way, pair(4)) | at_way(partner_way, pair(6));
-        result.need.din = at_way(partner_way, pair(4)) | at_way(hit_way, pair(6));
-      end
-    endcase
-    result.partner = partner_way;
-    result.ok = cand.valid && choice[3];
+    need_first = promote_reservations(hit_way, {level - 2'd1, 1'b0});
+    need_second = promote_reservations(hit_way, {level - 2'd1, 1'b1});
+    free_first = !clash(need_first, west, east, din, dout);
+    free_second = !clash(need_second, west, east, din, dout);
+    result.partner = choice[2:0];
+    result.need = choice[0] ? need_second : need_first;
+    result.ok = cand.valid && choice[3] && (choice[0] ? free_second : free_first);
     return result;
   endfunction
 
@@ -256,12 +271,10 @@ module llc_scheduler
   logic                             promote_ok;
 
   always_comb begin
-    near_check = check_promote(cand_promote_near, busy, round_robin_q);
-    far_check = check_promote(cand_promote_far, busy, round_robin_q);
-    near_ok = near_check.ok && promote_free && room_two
-      && !clash(near_check.need, west_busy, east_q, din_q, dout_q);
-    far_ok = far_check.ok && promote_free && room_two
-      && !clash(far_check.need, west_busy, east_q, din_q, dout_q);
+    near_check = check_promote(cand_promote_near, busy, round_robin, west_busy, east_q, din_q, dout_q);
+    far_check = check_promote(cand_promote_far, busy, round_robin, west_busy, east_q, din_q, dout_q);
+    near_ok = near_check.ok && promote_free && room_two;
+    far_ok = far_check.ok && promote_free && room_two;
     promote_far = !near_ok;
     promote_ok = near_ok || far_ok;
     cand_promote = promote_far ? cand_promote_far : cand_promote_near;
@@ -271,21 +284,21 @@ module llc_scheduler
   end
 
   // Fresh promotions of hits at levels 1 to 3, granted from the status like
-  // level-0 sends. The reservations of every hit way and partner pair are
-  // checked ahead from registered state, so the status only picks among them.
-  logic [5:0]                       far_hit;
+  // level-0 sends. Each hit way is checked on its own, with the reservations
+  // of every hit way and partner pair checked ahead from registered state, so
+  // the status only picks among them.
+  logic [5:0]                       far_hit_ok;
+  logic [5:0][2:0]                  far_partners;
+  logic [5:0][ID_BITS-1:0]          far_entries;
+  logic [5:0][SET_BITS-1:0]         far_sets;
+  logic [5:0]                       far_buffers;
   logic [2:0]                       far_index;
+  logic [5:0]                       far_first;
+  logic [WAYS-1:0]                  far_partner_mask;
   logic [2:0]                       far_way;
-  status_t                          far_status;
   logic [ID_BITS-1:0]               far_entry;
-  logic                             far_read;
-  logic [WAYS-1:0]                  far_received;
-  logic [WAYS-1:0]                  far_line_valid;
   logic [SET_BITS-1:0]              far_set;
-  logic [1:0]                       far_partner_level;
-  logic [WAYS-1:0]                  far_partner_in;
-  logic [WAYS-1:0]                  far_partner_valid;
-  logic [3:0]                       far_choice;
+  logic                             far_buffer;
   logic [2:0]                       far_partner;
   need_t                            far_need [6][2];
   logic [1:0]                       far_free [6];
@@ -294,60 +307,77 @@ module llc_scheduler
   always_comb begin
     for (int h = 0; h < 6; h++) begin
       for (int j = 0; j < 2; j++) begin
-        candidate_t view;
-        promote_check_t check;
         logic [2:0] hit_way;
         logic [2:0] partner_way;
         hit_way = 3'(h + 2);
         partner_way = {hit_way[2:1] - 2'd1, 1'(j)};
-        view = '0;
-        view.valid = 1'b1;
-        view.way = hit_way;
-        view.pair_valid = j[0] ? 2'b01 : 2'b10;
-        check = check_promote(view, '0, '0);
-        far_need[h][j] = check.need;
-        far_free[h][j] = !clash(check.need, west_busy, east_q, din_q, dout_q) && !busy[partner_way];
+        far_need[h][j] = promote_reservations(hit_way, partner_way);
+        far_free[h][j] = !clash(far_need[h][j], west_busy, east_q, din_q, dout_q) && !busy[partner_way];
       end
     end
   end
 
   always_comb begin
     for (int h = 0; h < 6; h++) begin
-      far_hit[h] = status[h+2].search_valid && status[h+2].search_hit;
+      logic [2:0] hit_way;
+      logic [1:0] level;
+      logic [ID_BITS-1:0] entry;
+      logic read;
+      logic [WAYS-1:0] received;
+      logic [WAYS-1:0] line_valid;
+      logic [WAYS-1:0] partner_in;
+      logic [WAYS-1:0] partner_valid;
+      logic [3:0] choice;
+      hit_way = 3'(h + 2);
+      level = hit_way[2:1] - 2'd1;
+      entry = status[h+2].search_entry;
+      read = 1'b0;
+      received = '0;
+      line_valid = '0;
+      far_sets[h] = '0;
+      for (int e = 0; e < T; e++) begin
+        if (search_onehot[(h+2)*T + e]) begin
+          read = read | read_searching[e];
+          received = received | entry_received[e];
+          line_valid = line_valid | entry_line_valid[e];
+          far_sets[h] = far_sets[h] | entry_sets[e];
+        end
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        logic arriving;
+        arriving = (search_onehot[w*T +: T] & search_onehot[(h+2)*T +: T]) != '0;
+        partner_in[w] = received[w] || arriving;
+        partner_valid[w] = arriving ? status[w].search_state[STATE_VALID] : line_valid[w];
+      end
+      choice = choose(level, '1, partner_valid, busy, round_robin[level]);
+      far_partners[h] = choice[2:0];
+      far_entries[h] = entry;
+      far_buffers[h] = status[h+2].search_buffer;
+      far_hit_ok[h] = status[h+2].search_hit && read && choice[3]
+        && partner_in[{level, 1'b0}] && partner_in[{level, 1'b1}] && far_free[h][choice[0]];
     end
+
+    // Take the nearest hit way that can go, selecting with a one-hot vector
+    far_first = far_hit_ok & ~(far_hit_ok << 1) & ~(far_hit_ok << 2) & ~(far_hit_ok << 3)
+      & ~(far_hit_ok << 4) & ~(far_hit_ok << 5);
     far_index = '0;
-    for (int h = 5; h >= 0; h--) begin
-      if (far_hit[h]) begin
-        far_index = 3'(h);
+    far_entry = '0;
+    far_set = '0;
+    far_buffer = 1'b0;
+    far_partner = '0;
+    far_partner_mask = '0;
+    for (int h = 0; h < 6; h++) begin
+      if (far_first[h]) begin
+        far_index = far_index | 3'(h);
+        far_entry = far_entry | far_entries[h];
+        far_set = far_set | far_sets[h];
+        far_buffer = far_buffer | far_buffers[h];
+        far_partner = far_partner | far_partners[h];
+        far_partner_mask = far_partner_mask | (WAYS'(1) << far_partners[h]);
       end
     end
     far_way = far_index + 3'd2;
-    far_status = status[far_way];
-    far_entry = far_status.search_entry;
-    far_read = 1'b0;
-    far_received = '0;
-    far_line_valid = '0;
-    far_set = '0;
-    for (int e = 0; e < T; e++) begin
-      if (far_entry == ID_BITS'(e)) begin
-        far_read = read_searching[e];
-        far_received = entry_received[e];
-        far_line_valid = entry_line_valid[e];
-        far_set = entry_sets[e];
-      end
-    end
-    far_partner_level = far_way[2:1] - 2'd1;
-    for (int w = 0; w < WAYS; w++) begin
-      logic arriving;
-      arriving = status[w].search_valid && status[w].search_entry == far_entry;
-      far_partner_in[w] = far_received[w] || arriving;
-      far_partner_valid[w] = arriving ? status[w].search_state[STATE_VALID] : far_line_valid[w];
-    end
-    far_choice = choose(far_partner_level, '1, far_partner_valid, busy, round_robin_q[far_partner_level]);
-    far_partner = far_choice[2:0];
-    fresh_far_ok = (far_hit != '0) && far_read && promote_free && room_two && far_choice[3]
-      && far_partner_in[{far_partner_level, 1'b0}] && far_partner_in[{far_partner_level, 1'b1}]
-      && far_free[far_index][far_partner[0]];
+    fresh_far_ok = (far_hit_ok != '0) && promote_free && room_two;
   end
 
   // Fill from memif
@@ -372,37 +402,53 @@ module llc_scheduler
   need_t                            write_need;
   logic                             write_ok;
 
-  always_comb begin
-    write_way = cand_write.way;
-    write_level = write_way[2:1];
-    write_choice = choose(write_level - 2'd1, '1, WAYS'(cand_write.pair_valid) << {write_level - 2'd1, 1'b0}, busy,
-      round_robin_q[write_level - 2'd1]);
-    write_partner = write_choice[2:0];
-    write_need = '0;
-    write_need.east = pair(4);
-    if (cand_write.promote) begin
-      write_dest = write_partner;
-      write_need.east = pair(4) | pair(6);
-      case (write_level)
+  // Reservations of a write with a given partner, in place when it does not promote
+  function automatic need_t write_reservations(input logic [2:0] way, input logic promote, input logic [2:0] partner_way);
+    need_t need;
+    need = '0;
+    need.east = pair(4);
+    if (promote) begin
+      need.east = pair(4) | pair(6);
+      case (way[2:1])
         2'd1: begin
-          write_need.din = at_way(write_partner, pair(3)) | at_way(write_way, pair(5));
-          write_need.dout = at_way(write_partner, pair(5));
+          need.din = at_way(partner_way, pair(3)) | at_way(way, pair(5));
+          need.dout = at_way(partner_way, pair(5));
         end
         2'd2: begin
-          write_need.din = at_way(write_partner, pair(3)) | at_way(write_way, pair(6));
-          write_need.dout = at_way(write_partner, pair(5));
+          need.din = at_way(partner_way, pair(3)) | at_way(way, pair(6));
+          need.dout = at_way(partner_way, pair(5));
         end
         default: begin
-          write_need.din = at_way(write_partner, pair(4)) | at_way(write_way, pair(6));
-          write_need.dout = at_way(write_partner, pair(6));
+          need.din = at_way(partner_way, pair(4)) | at_way(way, pair(6));
+          need.dout = at_way(partner_way, pair(6));
         end
       endcase
     end else begin
-      write_dest = write_way;
-      write_need.din = at_way(write_way, write_way[2] ? pair(4) : pair(3));
+      need.din = at_way(way, way[2] ? pair(4) : pair(3));
     end
+    return need;
+  endfunction
+
+  always_comb begin
+    need_t need_first;
+    need_t need_second;
+    logic free_first;
+    logic free_second;
+    write_way = cand_write.way;
+    write_level = write_way[2:1];
+    write_choice = choose(write_level - 2'd1, '1, WAYS'(cand_write.pair_valid) << {write_level - 2'd1, 1'b0}, busy,
+      round_robin[write_level - 2'd1]);
+    write_partner = write_choice[2:0];
+    write_dest = cand_write.promote ? write_partner : write_way;
+
+    // Check both partners while the partner is chosen
+    need_first = write_reservations(write_way, cand_write.promote, {write_level - 2'd1, 1'b0});
+    need_second = write_reservations(write_way, cand_write.promote, {write_level - 2'd1, 1'b1});
+    free_first = !clash(need_first, west_busy, east_q, din_q, dout_q);
+    free_second = !clash(need_second, west_busy, east_q, din_q, dout_q);
+    write_need = (cand_write.promote && write_partner[0]) ? need_second : need_first;
     write_ok = cand_write.valid && (!cand_write.promote || write_choice[3])
-      && !clash(write_need, west_busy, east_q, din_q, dout_q);
+      && ((cand_write.promote && write_partner[0]) ? free_second : free_first);
   end
 
   // Victim read of a miss or a flush
@@ -426,7 +472,7 @@ module llc_scheduler
     far_ways = fill_mask & (WAYS'(2'b11) << {far_level, 1'b0});
     // A miss waits for a busy target instead of changing it
     target_choice = choose(far_level, far_ways, WAYS'(cand_read_line.pair_valid) << {far_level, 1'b0}, '0,
-      round_robin_q[far_level]);
+      round_robin[far_level]);
     read_line_flush = cand_read_line.kind == KIND_FLUSH;
     if (read_line_flush) begin
       target = cand_read_line.way;
@@ -474,11 +520,14 @@ module llc_scheduler
 
   // Grant in priority order. The classes below the fresh level-0 hits are
   // ordered among themselves from registered state, and a fresh hit masks
-  // them at the end, which keeps the status-to-grant path short.
+  // them at the end. A fresh promotion from levels 1 to 3 follows every class
+  // but INIT and COUNT, so that no grant waits for its status lookup. INIT
+  // and COUNT give way to any hit status of those levels instead.
   logic g_send;
   logic g_fast0;
   logic g_fast1;
   logic fast_any;
+  logic slow_any;
   logic p_promote;
   logic p_fill;
   logic p_write;
@@ -495,6 +544,14 @@ module llc_scheduler
   logic g_adapt;
 
   logic far_fast;
+  logic far_hit_any;
+
+  always_comb begin
+    far_hit_any = 1'b0;
+    for (int w = 2; w < WAYS; w++) begin
+      far_hit_any = far_hit_any || (status[w].search_valid && status[w].search_hit);
+    end
+  end
 
   always_comb begin
     g_send = send_ok;
@@ -506,17 +563,18 @@ module llc_scheduler
     p_read_mem = !send_ok && !promote_ok && !fill_ok && !write_ok && !read_line_ok && !victim_ok && read_mem_ok;
     p_adapt = !send_ok && !promote_ok && !fill_ok && !write_ok && !read_line_ok && !victim_ok && !read_mem_ok
       && adapt_request;
+    slow_any = send_ok || promote_ok || fill_ok || write_ok || read_line_ok || victim_ok || read_mem_ok;
     g_fast0 = !send_ok && fresh_ok[0];
     g_fast1 = !send_ok && !fresh_ok[0] && fresh_ok[1];
-    far_fast = !send_ok && !fresh_ok[0] && !fresh_ok[1] && !promote_ok && fresh_far_ok;
     fast_any = g_fast0 || g_fast1;
+    far_fast = !slow_any && !fresh_ok[0] && !fresh_ok[1] && fresh_far_ok;
     g_promote = p_promote && !fast_any;
-    g_fill = p_fill && !fast_any && !far_fast;
-    g_write = p_write && !fast_any && !far_fast;
-    g_read_line = p_read_line && !fast_any && !far_fast;
-    g_victim = p_victim && !fast_any && !far_fast;
-    g_read_mem = p_read_mem && !fast_any && !far_fast;
-    g_adapt = p_adapt && !fast_any && !far_fast;
+    g_fill = p_fill && !fast_any;
+    g_write = p_write && !fast_any;
+    g_read_line = p_read_line && !fast_any;
+    g_victim = p_victim && !fast_any;
+    g_read_mem = p_read_mem && !fast_any;
+    g_adapt = p_adapt && !fast_any && !far_hit_any;
   end
 
   assign fast_grant = {g_fast1, g_fast0};
@@ -541,20 +599,10 @@ module llc_scheduler
   assign promote_partner = far_fast ? far_partner : partner;
 
   always_comb begin
-    busy_set = 1'b0;
-    busy_set_way = '0;
-    if (g_promote || far_fast) begin
-      busy_set = 1'b1;
-      busy_set_way = promote_partner;
-    end
-    if (g_write && cand_write.promote) begin
-      busy_set = 1'b1;
-      busy_set_way = write_partner;
-    end
-    if (g_read_line) begin
-      busy_set = 1'b1;
-      busy_set_way = target;
-    end
+    busy_set = (g_promote ? WAYS'(1) << partner : '0)
+      | (far_fast ? far_partner_mask : '0)
+      | ((g_write && cand_write.promote) ? WAYS'(1) << write_partner : '0)
+      | (g_read_line ? WAYS'(1) << target : '0);
   end
 
   // Every swap buffer grant is also the grant that empties it
@@ -615,7 +663,7 @@ module llc_scheduler
     op_far.code = OP_PROMOTE;
     op_far.way_mask = (WAYS'(1) << far_way) | (WAYS'(1) << far_partner);
     op_far.set = far_set;
-    op_far.buffer = {1'b0, far_status.search_buffer};
+    op_far.buffer = {1'b0, far_buffer};
     op_far.dir = DIR_WEST;
     op_far.id = ID_BITS'(PROMOTE_ID_BASE) + ID_BITS'(promote_slot);
     op_far.dest_way_valid = 1'b1;
@@ -689,8 +737,9 @@ module llc_scheduler
       | ({OP_T_BITS{p_read_line}} & op_read_line)
       | ({OP_T_BITS{p_victim}} & op_victim)
       | ({OP_T_BITS{p_read_mem}} & op_read_mem)
-      | ({OP_T_BITS{p_adapt}} & op_adapt);
-    op_d = fast_any ? op_fast : far_fast ? op_far : op_slow;
+      | ({OP_T_BITS{p_adapt && !far_hit_any}} & op_adapt);
+    // No slow class is granted in a cycle of a fresh promotion
+    op_d = fast_any ? op_fast : op_slow | ({OP_T_BITS{far_fast}} & op_far);
   end
 
   // Collect the new reservations
@@ -708,7 +757,7 @@ module llc_scheduler
       | ({$bits(need_t){p_write}} & write_need)
       | ({$bits(need_t){p_victim}} & victim_need);
     need_new = fast_any ? (fresh_ok[0] ? fresh_need[0] : fresh_need[1])
-      : far_fast ? far_need[far_index][far_partner[0]] : need_slow;
+      : need_slow | ({$bits(need_t){far_fast}} & far_need[far_index][far_partner[0]]);
     for (int i = 0; i < DW; i++) begin
       west_new[i] = '0;
     end
@@ -826,17 +875,20 @@ module llc_scheduler
 
   assign arrival = west_q[0];
 
-  // Count egress beats in flight, eviction credits and the write-back gap
-  logic [COUNT_BITS-1:0] committed_add;
+  // Count egress beats in flight, eviction credits and the write-back gap.
+  // Both sums are formed from registered state, and the line grant only
+  // picks one.
+  logic [COUNT_BITS-1:0] committed_base;
+  logic [COUNT_BITS-1:0] committed_line;
+  logic                  line_granted;
 
   always_comb begin
-    committed_add = '0;
-    if (g_send || g_fast0 || g_fast1 || g_promote || far_fast || g_fill) begin
-      committed_add = COUNT_BITS'(2);
-    end
+    committed_base = committed_q - (egress_pop ? COUNT_BITS'(1) : COUNT_BITS'(0));
     if (respond_ok) begin
-      committed_add = committed_add + (respond_two ? COUNT_BITS'(2) : COUNT_BITS'(1));
+      committed_base = committed_base + (respond_two ? COUNT_BITS'(2) : COUNT_BITS'(1));
     end
+    committed_line = committed_base + COUNT_BITS'(2);
+    line_granted = g_send || g_fast0 || g_fast1 || g_promote || far_fast || g_fill;
   end
 
   always_ff @(posedge clk) begin
@@ -844,9 +896,8 @@ module llc_scheduler
       committed_q <= '0;
       evict_credit_q <= EVICT_BITS'(EVICT_FIFO_DEPTH);
       writeback_gap_q <= 3'd7;
-      round_robin_q <= '0;
     end else begin
-      committed_q <= committed_q + committed_add - (egress_pop ? COUNT_BITS'(1) : COUNT_BITS'(0));
+      committed_q <= line_granted ? committed_line : committed_base;
       evict_credit_q <= evict_credit_q
         - ((g_victim && cand_victim.victim_dirty) ? EVICT_BITS'(2) : EVICT_BITS'(0))
         - (g_read_mem ? EVICT_BITS'(1) : EVICT_BITS'(0))
@@ -856,14 +907,37 @@ module llc_scheduler
       end else if (writeback_gap_q != 3'd7) begin
         writeback_gap_q <= writeback_gap_q + 3'd1;
       end
+    end
+  end
+
+  // Turn each level's round-robin bit away from the way just chosen. The
+  // turn is written one cycle after its grant and read through the pending
+  // registers until then, which keeps the grant's fanout short.
+  always_comb begin
+    for (int l = 0; l < LEVELS; l++) begin
+      round_robin[l] = turn_pending_q[l] ? turn_value_q : round_robin_q[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin_q <= '0;
+      turn_pending_q <= '0;
+      turn_value_q <= 1'b0;
+    end else begin
+      round_robin_q <= round_robin;
+      turn_pending_q <= '0;
       if (g_promote || far_fast) begin
-        round_robin_q[promote_partner[2:1]] <= !promote_partner[0];
+        turn_pending_q <= LEVELS'(1) << promote_partner[2:1];
+        turn_value_q <= !promote_partner[0];
       end
       if (g_write && cand_write.promote) begin
-        round_robin_q[write_partner[2:1]] <= !write_partner[0];
+        turn_pending_q <= LEVELS'(1) << write_partner[2:1];
+        turn_value_q <= !write_partner[0];
       end
       if (g_read_line && !read_line_flush) begin
-        round_robin_q[target[2:1]] <= !target[0];
+        turn_pending_q <= LEVELS'(1) << target[2:1];
+        turn_value_q <= !target[0];
       end
     end
   end

@@ -6,6 +6,12 @@ module llc_spine
   input  logic                                  clk,
   input  logic                                  rst_n,
 
+  // Way resets and clock enables
+  input  logic                                  way_reset_release,
+  input  logic [WAYS-1:0]                       way_en,
+  output logic [WAYS-1:0]                       bank_rst_n,
+  output logic [WAYS-1:0]                       bank_way_en,
+
   // Controller side
   input  logic [SEARCH_T_BITS-1:0]              ctrl_search,
   input  logic [WAYS-1:0]                       ctrl_search_mask,
@@ -70,6 +76,24 @@ module llc_spine
     return bank_op;
   endfunction
 
+  // Give each way its own last reset and enable flops, placed by the way.
+  // The reset flops hold their own output, so synthesis cannot merge the eight.
+  logic [WAYS-1:0] bank_rst_n_q;
+  logic [WAYS-1:0] bank_way_en_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_rst_n_q <= '0;
+      bank_way_en_q <= '1;
+    end else begin
+      bank_rst_n_q <= bank_rst_n_q | {WAYS{way_reset_release}};
+      bank_way_en_q <= way_en;
+    end
+  end
+
+  assign bank_rst_n = bank_rst_n_q;
+  assign bank_way_en = bank_way_en_q;
+
   search_t       search_near;
   search_t       search_stage;
   logic [WAYS-1:NEAR_WAYS] search_mask_stage;
@@ -130,12 +154,16 @@ module llc_spine
   beat_t east_source [WAYS];
   logic [WAYS-1:0] west_source_valid;
   logic [WAYS-1:0] east_source_valid;
+  logic [WAYS-1:0] source_dest_valid;
+  logic [WAYS-1:0][2:0] source_dest_way;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_source
     beat_t dout;
     assign dout = bank_dout_beat[w*BEAT_T_BITS +: BEAT_T_BITS];
     assign west_source_valid[w] = dout.valid && bank_dout_dir[w] == DIR_WEST;
     assign east_source_valid[w] = dout.valid && bank_dout_dir[w] == DIR_EAST;
+    assign source_dest_valid[w] = dout.dest_way_valid;
+    assign source_dest_way[w] = dout.dest_way;
     assign west_source[w] = west_source_valid[w] ? dout : '0;
     assign east_source[w] = east_source_valid[w] ? dout : '0;
   end
@@ -174,6 +202,25 @@ module llc_spine
   assign east_far = east_stage | east_source[4] | east_source[5] | east_source[6] | east_source[7];
   assign memif_east_beat = east_far;
 
+  // Decode the destinations of the staged beats ahead of the stage, so that
+  // the taps behind it are selected from a flop
+  logic [NEAR_WAYS-1:0]    west_stage_hit;
+  logic [WAYS-1:NEAR_WAYS] east_stage_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_stage_hit <= '0;
+      east_stage_hit <= '0;
+    end else begin
+      for (int w = 0; w < NEAR_WAYS; w++) begin
+        west_stage_hit[w] <= west_far.valid && west_far.dest_way_valid && west_far.dest_way == 3'(w);
+      end
+      for (int w = NEAR_WAYS; w < WAYS; w++) begin
+        east_stage_hit[w] <= east_near.valid && east_near.dest_way_valid && east_near.dest_way == 3'(w);
+      end
+    end
+  end
+
   // Tap the chains for each way's din
   logic [WAYS-1:0] west_hit;
   logic [WAYS-1:0] east_hit;
@@ -183,15 +230,29 @@ module llc_spine
     beat_t east_tap;
 
     if (w < NEAR_WAYS) begin : g_near
+      logic [NEAR_WAYS-1:0] source_hit;
+
+      for (genvar s = 0; s < NEAR_WAYS; s++) begin : g_source
+        assign source_hit[s] = west_source_valid[s] && source_dest_valid[s] && source_dest_way[s] == 3'(w);
+      end
+
       assign west_tap = west_near;
       assign east_tap = east_near;
+      assign west_hit[w] = west_stage_hit[w] || source_hit != '0;
+      assign east_hit[w] = east_tap.valid && east_tap.dest_way_valid && east_tap.dest_way == 3'(w);
     end else begin : g_far
+      logic [WAYS-1:NEAR_WAYS] source_hit;
+
+      for (genvar s = NEAR_WAYS; s < WAYS; s++) begin : g_source
+        assign source_hit[s] = east_source_valid[s] && source_dest_valid[s] && source_dest_way[s] == 3'(w);
+      end
+
       assign west_tap = west_far;
       assign east_tap = east_far;
+      assign west_hit[w] = west_tap.valid && west_tap.dest_way_valid && west_tap.dest_way == 3'(w);
+      assign east_hit[w] = east_stage_hit[w] || source_hit != '0;
     end
 
-    assign west_hit[w] = west_tap.valid && west_tap.dest_way_valid && west_tap.dest_way == 3'(w);
-    assign east_hit[w] = east_tap.valid && east_tap.dest_way_valid && east_tap.dest_way == 3'(w);
     assign bank_din_beat[w*BEAT_T_BITS +: BEAT_T_BITS] = (west_hit[w] ? west_tap : '0) | (east_hit[w] ? east_tap : '0);
   end
 

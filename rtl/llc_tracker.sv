@@ -33,6 +33,7 @@ module llc_tracker
 
   // Statuses
   input  logic [WAYS*STATUS_T_BITS-1:0]             way_status,
+  input  logic [WAYS*TRACKER_ENTRIES-1:0]           search_onehot,
   input  logic [$bits(memif_status_t)-1:0]          memif_status,
 
   // Level-0 read hits granted straight from their status
@@ -143,6 +144,7 @@ module llc_tracker
   logic [T-1:0]                         issue_select;
   logic                                 issue_fire;
   logic                                 issue_flush;
+  logic [T-1:0]                         flush_kind;
   logic [ID_BITS-1:0]                   alloc_index;
   logic [T-1:0]                         alloc_onehot;
   logic [T-1:0]                         depend_new;
@@ -243,7 +245,7 @@ module llc_tracker
       swap_match[e] = 1'b0;
       swap_state[e] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        search_match[e][w] = status[w].search_valid && status[w].search_entry == ID_BITS'(e);
+        search_match[e][w] = search_onehot[w*T + e];
         done_match[e][w] = status[w].done_valid && status[w].done_id == ID_BITS'(e);
         if (search_match[e][w] && status[w].search_hit) begin
           hit_in[e] = 1'b1;
@@ -332,19 +334,19 @@ module llc_tracker
       eligible[e] = valid_q[e] && !issued_q[e] && depend_q[e] == '0 && depend_slot_q[e] == '0;
     end
     issue_select = oldest(eligible, older_q);
-    issue_flush = 1'b0;
     search_d = '0;
     for (int e = 0; e < T; e++) begin
+      flush_kind[e] = kind_q[e] == KIND_FLUSH;
       if (issue_select[e]) begin
-        issue_flush = issue_flush | (kind_q[e] == KIND_FLUSH);
         search_d.read = search_d.read | (kind_q[e] == KIND_READ);
         search_d.set = search_d.set | set_q[e];
         search_d.tag = search_d.tag | tag_q[e];
         search_d.entry = search_d.entry | ID_BITS'(e);
       end
     end
-    issue_fire = (issue_select != '0) && (issue_flush || credits_ok);
-    search_d.valid = issue_fire && !issue_flush;
+    issue_flush = (issue_select & flush_kind) != '0;
+    search_d.valid = credits_ok && (issue_select & ~flush_kind) != '0;
+    issue_fire = issue_flush || search_d.valid;
     search_mask_d = search_d.valid ? active_search_mask : '0;
   end
 
@@ -361,7 +363,18 @@ module llc_tracker
   assign search = search_q;
   assign search_mask = search_mask_out_q;
 
-  // Count the search credits of every way
+  // Count the search credits of every way. Both counts are formed ahead of
+  // the issue, which only picks one.
+  logic [WAYS-1:0][3:0]                 credit_kept;
+  logic [WAYS-1:0][3:0]                 credit_taken;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      credit_kept[w] = credit_q[w] + 4'(status[w].credit);
+      credit_taken[w] = credit_kept[w] - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int w = 0; w < WAYS; w++) begin
@@ -369,7 +382,7 @@ module llc_tracker
       end
     end else begin
       for (int w = 0; w < WAYS; w++) begin
-        credit_q[w] <= credit_q[w] - 4'(search_mask_d[w]) + 4'(status[w].credit);
+        credit_q[w] <= search_mask_d[w] ? credit_taken[w] : credit_kept[w];
       end
     end
   end
@@ -421,7 +434,7 @@ module llc_tracker
         end
         depend_q[e] <= depend & ~retire & ~level0_read_hit;
         depend_slot_q[e] <= depend_slot;
-        older_q[e] <= older_q[e] & ~alloc_onehot;
+        older_q[e] <= older_q[e] & ~retire;
 
         if (retire[e]) begin
           valid_q[e] <= 1'b0;
@@ -518,15 +531,19 @@ module llc_tracker
           end
         endcase
 
-        // Allocate last, so that it overrides the clearing above
+        // Allocate last, so that it overrides the clearing above. A free
+        // entry loads its vectors in every cycle, which keeps the request's
+        // valid and kind bits off their inputs.
+        if (!valid_q[e]) begin
+          depend_q[e] <= depend_new;
+          depend_slot_q[e] <= depend_slot_new;
+          older_q[e] <= valid_q & ~retire;
+        end
         if (alloc_onehot[e]) begin
           valid_q[e] <= 1'b1;
           issued_q[e] <= 1'b0;
           settled_q[e] <= 1'b0;
           phase_q[e] <= PHASE_SEARCH;
-          depend_q[e] <= depend_new;
-          depend_slot_q[e] <= depend_slot_new;
-          older_q[e] <= valid_q & ~retire;
         end
       end
     end
@@ -579,7 +596,7 @@ module llc_tracker
         expect_q[e] <= WAYS'(1) << way_q[e];
       end
 
-      if (alloc_onehot[e]) begin
+      if (!valid_q[e]) begin
         kind_q[e] <= alloc_kind;
         request_id_q[e] <= alloc_request_id;
         set_q[e] <= alloc_set;

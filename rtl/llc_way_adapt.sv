@@ -79,6 +79,8 @@ module llc_way_adapt
   logic [SET_BITS-1:0]                  init_set_q;
   logic [20:0]                          interval_q;
   logic                                 interval_end;
+  logic                                 interval_changed_q;
+  logic                                 interval_zero_q;
   count_state_t                         count_state_q;
   logic [2:0]                           count_timer_q;
   logic [2:0]                           sum_index_q;
@@ -128,14 +130,39 @@ module llc_way_adapt
     assign status[w] = way_status[w*STATUS_T_BITS +: STATUS_T_BITS];
   end
 
+  // Apply each grant one cycle after it is made, which keeps the grant's
+  // fanout short. A request that was granted is withdrawn in that cycle, and
+  // INIT already asks for the next set.
+  logic                                 init_granted_q;
+  logic                                 change_granted_q;
+  logic                                 interval_granted_q;
+  logic                                 init_last;
+
+  assign change_count_request = change_state_q == CHANGE_COUNT;
+  assign interval_count_request = count_state_q == COUNT_REQUEST;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_granted_q <= 1'b0;
+      change_granted_q <= 1'b0;
+      interval_granted_q <= 1'b0;
+    end else begin
+      init_granted_q <= adapt_grant && !init_done_q;
+      change_granted_q <= adapt_grant && init_done_q && change_count_request;
+      interval_granted_q <= adapt_grant && init_done_q && !change_count_request;
+    end
+  end
+
   // Init walker
+  assign init_last = init_set_q == SET_BITS'(SETS - 1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_done_q <= 1'b0;
       init_set_q <= '0;
-    end else if (!init_done_q && adapt_grant) begin
+    end else if (init_granted_q) begin
       init_set_q <= init_set_q + 1'b1;
-      if (init_set_q == SET_BITS'(SETS - 1)) begin
+      if (init_last) begin
         init_done_q <= 1'b1;
       end
     end
@@ -144,24 +171,21 @@ module llc_way_adapt
   assign init_done = init_done_q;
 
   // Operation requests: INIT, then the COUNT of a switched-on way, then the interval COUNT
-  assign change_count_request = change_state_q == CHANGE_COUNT;
-  assign interval_count_request = count_state_q == COUNT_REQUEST;
-
   always_comb begin
     adapt_request = 1'b0;
     adapt_code = OP_COUNT;
     adapt_way_mask = way_en_q;
     adapt_set = '0;
     if (!init_done_q) begin
-      adapt_request = 1'b1;
+      adapt_request = !(init_granted_q && init_last);
       adapt_code = OP_INIT;
       adapt_way_mask = '1;
-      adapt_set = init_set_q;
+      adapt_set = init_granted_q ? init_set_q + 1'b1 : init_set_q;
     end else if (change_count_request) begin
-      adapt_request = 1'b1;
+      adapt_request = !change_granted_q;
       adapt_way_mask = WAYS'(1) << change_way_q;
     end else if (interval_count_request) begin
-      adapt_request = 1'b1;
+      adapt_request = !interval_granted_q;
     end
   end
 
@@ -178,18 +202,25 @@ module llc_way_adapt
     end
   end
 
-  assign interval_end = init_done_q && interval_q == '0;
+  assign interval_end = init_done_q && interval_zero_q;
 
+  // Restart one cycle after INTERVAL changes, and keep a flag for a count of
+  // zero, which keeps both compares off the counter's input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       interval_q <= '0;
       interval_setting_q <= '0;
+      interval_changed_q <= 1'b0;
+      interval_zero_q <= 1'b1;
     end else begin
       interval_setting_q <= cfg_interval;
-      if (cfg_interval != interval_setting_q) begin
+      interval_changed_q <= cfg_interval != interval_setting_q;
+      if (interval_changed_q || (init_done_q && interval_zero_q)) begin
         interval_q <= interval_reload;
+        interval_zero_q <= cfg_interval == 21'd1;
       end else if (init_done_q) begin
-        interval_q <= interval_end ? interval_reload : interval_q - 21'd1;
+        interval_q <= interval_q - 21'd1;
+        interval_zero_q <= interval_q == 21'd1;
       end
     end
   end
@@ -241,7 +272,7 @@ module llc_way_adapt
           end
         end
         COUNT_REQUEST: begin
-          if (adapt_grant && !change_count_request) begin
+          if (interval_granted_q) begin
             count_state_q <= COUNT_WAIT;
             count_timer_q <= COUNT_SETTLE;
           end
@@ -434,7 +465,7 @@ module llc_way_adapt
           end
         end
         CHANGE_COUNT: begin
-          if (adapt_grant) begin
+          if (change_granted_q) begin
             change_timer_q <= 3'd4;
             change_state_q <= CHANGE_JOIN;
           end
