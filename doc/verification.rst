@@ -10,12 +10,17 @@ parameters and plays every peer of the cluster:
 - the mesh, which sends read and write requests with unique identifiers and
   takes the responses, with random stalls on ``mrsp_ready`` in some runs;
 - the memory, which answers each read request with a fill after a random
-  delay and in any order, stalls ``evict_ready`` at random, keeps the
-  reference memory and checks every write-back against it;
+  delay and in any order, in some runs with gaps between the two beats of a
+  fill, stalls ``evict_ready`` at random, keeps the reference memory and
+  checks every write-back against it;
 - the link, which drives random words into both directions in every cycle and
   checks that each output equals its input two cycles earlier, also while the
   cluster is in reset;
 - the register requester, which runs the four-phase handshake on ``cfg_clk``.
+
+While ``mreq_valid`` or ``fill_valid`` is low, the bench drives random values
+on that channel's header and data, which the cluster must ignore. They come
+from a generator of their own, so they do not change the traffic of a run.
 
 The reference model is the package ``llc_model_pkg`` in
 ``model/llc_model_pkg.sv``. Its class ``llc_cache_model`` holds the placement
@@ -135,7 +140,12 @@ Run               What it does                                                De
                   Last, it fills all eight ways of 64 sets in both halves
                   with random tags and reads them in turn, so that many
                   promotions overlap, a third of them chased at once by a
-                  read or write of the same line.
+                  read or write of the same line. Before the back-to-back
+                  part it sends write hits at level 2 in 16 sets whose
+                  level 1 holds one line and one empty way while level 3
+                  is full, each pair of sets behind 0 to 7 slow misses so
+                  that every tracker entry makes one. The line already at
+                  level 1 must then still hit there.
 ``evict``         At two ways, misses with dirty victims one at a time, a     DR-6, DR-13,
                   poisoned fill, and 600 mixed requests over 64 sets with     R2-1           ``level3_mixed_cycles_per_line``
                   ``evict_ready`` stalls and fills delayed out of order. At                  (reported)
@@ -154,7 +164,9 @@ Run               What it does                                                De
                   periodic stream exactly in ``HIT_COUNT``, lets adaptation
                   switch ways off to two, takes ``CTRL`` counts of 0 and 15,
                   and switches way 7 off and on under level-3 hits, with
-                  ``HIT_COUNT7`` 0 while the way is off.
+                  ``HIT_COUNT7`` 0 while the way is off. Last, it switches
+                  ways 7 to 4 off and on again twice through ``CTRL``, so
+                  that way 4 closes its gate again after it was off.
 ``registers``     Reads every register's reset value and every unmapped
                   address, then writes and reads the read-write registers
                   under traffic, and writes read-only and unmapped
@@ -174,9 +186,14 @@ Run               What it does                                                De
                   cycle after it.
 ``stray``         Sends stray fills with nothing waiting, between the fills
                   of 40 misses and after a ``clk`` reset, and checks
-                  ``FILL_DROPPED``.
+                  ``FILL_DROPPED``. Between the last two it holds
+                  ``mrsp_ready`` low for 600 cycles while 16 misses are
+                  filled with gaps inside the fills, so that both fill
+                  buffer lines wait for the egress and later fills wait for
+                  a free line.
 ``random``        Mixed traffic with seed 1, all stalls, random gaps,
-                  split write beats, fill errors and random cluster bits,
+                  split write and fill beats, fill errors and random
+                  cluster bits,
                   with way-count changes to 5 and back to 8 under traffic.
 ================= =========================================================== ============== ========================================
 
@@ -186,12 +203,14 @@ parameter, so DR-4 and DR-11 are covered at that depth and not at 8 entries.
 What no run covers
 ==================
 
-- ECC errors (R2-3) and tag errors, since the bench cannot corrupt a macro from
-  the ports. The ECC counters are only checked to stay at 0 while every line
-  that is read has been written first. The ``evict`` run checks this over sets
-  that it fills level by level, because a promotion into an invalid partner
-  sends the partner's never-written data, and a netlist simulation that starts
-  from random memory contents would count errors in it.
+- ECC errors (R2-3) and tag errors. The bench may not reach inside the design,
+  which the sign-off design check enforces, and no port can corrupt a stored
+  word, since every write is encoded inside the bank. The ECC counters are
+  only checked to stay at 0 while every line that is read has been written
+  first. The ``evict`` run checks this over sets that it fills level by
+  level, because a promotion into an invalid partner sends the partner's
+  never-written data, and a netlist simulation that starts from random memory
+  contents would count errors in it.
 - Scan and the link with ``scan_en`` high.
 - Hit counts above 2^16 in one interval. ``INTERVAL`` is checked at 2^20, but
   an interval that long does not fit in the time budget of the runs.
@@ -199,29 +218,73 @@ What no run covers
   which is internal. The bench sees its effect as corrupt data.
 - The exact way of a line within a level, and the round-robin bit's update
   rule, which the specification leaves open.
-- The saturation of the register counters.
+- The saturation of the register counters, which no port can preload.
 
-Mutants that the ports cannot reach
-===================================
+Mutants
+=======
 
-The sign-off mutant check draws single-bit faults from the RTL. The faults
-below change no port in any traffic that the interface allows, or only after
-more events than a run can send, so no test at the ports can catch them. They
-are listed so that you do not spend time on them.
+The sign-off mutant check draws 30 single-bit faults over all modules and 20
+more in control logic, at each level, and a fault is caught when a run fails
+or hangs. The bank level runs this same bench with every way carrying the
+fault. The table gives the last runs with the present bench.
+
+========= ============== =============== =====================
+Level     Draw           Caught          Needed
+========= ============== =============== =====================
+cluster   all modules    23 of 30        26
+cluster   control logic  17 of 20        14
+bank      all modules    21 of 30        26
+bank      control logic  18 of 20        14
+========= ============== =============== =====================
+
+Neither level reaches the bar over all modules. At the bank level most
+survivors act only on a stored word or tag entry with an error, which no port
+can make. The bench may not reach inside the design to flip a bit in a
+macro's array or to preload a counter, since the sign-off design check fails
+any place where it does. The other survivors change no port in any traffic
+that the interface allows, or only after more events than a run can send.
+The table lists such faults from these and earlier draws, so that you do not
+spend time on them.
 
 ========================================== ==================================================
 Fault                                      Why no port-level test catches it
 ========================================== ==================================================
 A high bit of a register counter stuck     ``ECC_UNCORRECTABLE`` and the other counters need
-(``uncorrectable_count[29]``)              2^29 events before that bit is set.
-SEC-DED checker or corrector faults that   The bench cannot corrupt a macro, so every word read
-act only on a nonzero syndrome             has a zero syndrome and the faulty term never acts.
+(``uncorrectable_count[29]``)              2^29 events before that bit is set, and no port
+                                           can preload a counter.
+SEC-DED checker, corrector, error flag or  Every word and tag entry that is read has a zero
+error counter faults that act only on a    syndrome, so the faulty term never acts.
+nonzero syndrome
+A stored tag bit or a search check bit     The hit decision accepts a stored tag that differs
+stuck in the bank's hit decision           from the search tag in one bit when the syndrome
+(``tag_difference``,                       taken with the search tag is zero, or in none when
+``stage_search_check``)                    the syndrome names one bit. A single fault in
+                                           either term therefore needs a stored error as well
+                                           to change a hit.
 Buffer field of a READ_LINE operation      Neither the bank nor ``memif`` reads the buffer
 (``op_slow`` bit 18)                       field of READ_LINE, which always fills the swap
                                            buffer.
 Tag of an output line register of way 0    A level-0 way sends its line registers only to the
 or 1 (``line_tag``)                        controller, which does not use the tag sideband.
                                            Only a promotion out of the way would carry it.
+DROP of an output line register            The controller drops only swap buffers, never an
+(``drop_line_flag``)                       output line register.
+INIT left out of a bank's tag-taken flag   INIT comes only from the init walker after a
+(``op_in_init``)                           ``clk`` reset, while no search or line is in
+                                           flight.
+A read that also writes the row, in a      The macro returns the old word when it writes, and
+bank's data macro write enable             the row is written again before it is read: after
+(``macro_write``), for an operation's      a SWAP or READ_LINE by the operation's own line
+read or in a way at level 1 or farther     write or invalidation, after a hit read at level 1
+                                           or farther by the demoted line of its promotion.
+Staging flag of a bank's input line        It only lets a single buffered line be written
+stuck at one (``staging_valid``)           ahead of a hit read. Under traffic that can delay
+                                           a hit by a cycle, but it changes no data and no
+                                           order at the ports.
+Inverted release of the ways' resets       The spine holds every bank in reset while
+(``way_reset_release``)                    ``rst_n`` is low, and the fault only releases the
+                                           banks one cycle earlier, before any operation
+                                           reaches them.
 Constant of the COUNT_CARRY state in the   The fault moves the clearing of ``product_off_q``
 clearing of the threshold product          from COUNT_CARRY to COUNT_COMPARE, after the compare
                                            has read it. The product is 0 at every start of
@@ -233,21 +296,35 @@ port's acknowledge synchronizer            at least two ``cfg_clk`` edges, and i
                                            such reset.
 ========================================== ==================================================
 
-A fault in the done matching of one promotion slot (a write-done of another
-operation from the same way taken as the slot's own) is reachable in
-principle, but only with six promotions in flight, the faulty way in the sixth
-slot, a done of another operation from that way ahead of the slot's own, and a
-request to the slot's set that reads the tags before the way's pending line
-write. The ``promotion`` run keeps many promotions in flight with chasing
-requests, but the ports give no control over which slot a promotion takes.
+Two faults may be reachable but have no test. The first is in the
+done matching of one promotion slot, where a write-done of another operation
+from the same way is taken as the slot's own. It needs six promotions in
+flight, the faulty way in the sixth slot, a done of another operation from
+that way ahead of the slot's own, and a request to the slot's set that reads
+the tags before the way's pending line write. The ``promotion`` run keeps many
+promotions in flight with chasing requests, but a slot is only taken when all
+lower slots are busy. The second is in the bank's second input line slot
+(``load_second_from_incoming``), which holds a line only when the oldest line
+is still unwritten as the next one completes. The forced write of the oldest
+line gives way only to the read of a SWAP or READ_LINE and to the tag write of
+an invalidation, so a flush of a draining way must meet two lines that arrive
+back to back in the same way. No run of the bench fills the second slot,
+and whether the controller's reservations allow it at all is not settled.
 
-Three reachable faults have no test yet. A partner choice that reads the
-validity of the wrong level only moves a line within the cache, which shows
-only through a later eviction in a predicted run. A search credit reported by
-a switched-off way shows only when that way is switched on again under enough
-searches to fill its queue. A fill beat written into a fill buffer line that
-waits for the egress shows only when a fill is offered while both lines wait,
-with ``mrsp_ready`` held low.
+Three reachable faults that survived earlier draws now have tests of their
+own. A partner choice that reads the validity of the wrong level is used only
+when a promotion cannot take the fast path, as for a write hit, and only by
+the one tracker entry that the fault sits in. The ``promotion`` run therefore
+sends write hits at level 2 while level 3 is full, from every entry in turn,
+and the line that must stay at level 1 is then read against the level-1
+latency limit. A search credit reported by a switched-off way leaves the way's
+credit count short of full, so its gate cannot close the next time the way is
+drained. The ``adapt_count`` run drains way 4 twice more after adaptation had
+switched it off, and fails on the time limit of ``WAY_STATUS``. A fill beat
+written into a fill buffer line without a transfer corrupts that line's
+response when the line waits for the egress or is between its two beats. The
+``stray`` run holds ``mrsp_ready`` low while 16 misses are filled with gaps
+inside the fills, and the bench drives random values on the idle fill bus.
 
 Four-state check
 ================

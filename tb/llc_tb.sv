@@ -124,6 +124,9 @@ module llc_tb;
   bit fill_in_order = 1;
   int fill_error_pct = 0;
   bit force_fill_error = 0;
+  int fill_gap_pct = 0;
+  bit fill_gap_chosen = 0;
+  int fill_gap_left = 0;
   int mesh_gap_pct = 0;
   int write_gap_pct = 0;
   bit random_cluster_bits = 0;
@@ -242,6 +245,23 @@ module llc_tb;
     return data;
   endfunction
 
+  // Idle bus values come from their own generator, so that they leave the traffic of every run as it was
+  bit [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 7;
+    noise_state ^= noise_state << 17;
+    return noise_state[31:0];
+  endfunction
+
+  function automatic logic [255:0] noise_beat();
+    logic [255:0] beat;
+    for (int i = 0; i < 8; i++)
+      beat[i*32 +: 32] = noise();
+    return beat;
+  endfunction
+
   function automatic bit roll(int percent);
     return $urandom_range(99) < percent;
   endfunction
@@ -334,7 +354,10 @@ module llc_tb;
         mreq_data <= mesh_record.write ? mesh_record.data[mesh_beat*256 +: 256] : 256'($urandom());
         mreq_valid <= 1;
       end else begin
+        // Drive random values while valid is low, which the cluster must ignore
         mreq_valid <= 0;
+        mreq_hdr <= {16'(noise()), noise(), noise()};
+        mreq_data <= noise_beat();
       end
     end
   end
@@ -624,6 +647,7 @@ module llc_tb;
   always @(posedge clk) begin
     bit present;
     bit fill_idle;
+    bit gap;
     if (!rst_n) begin
       evict_was_stalled = 0;
     end else begin
@@ -660,14 +684,27 @@ module llc_tb;
     if (!present && fill_idle) begin
       fill_current = next_fill();
       fill_beat = 0;
+      fill_gap_chosen = 0;
     end
+
+    // Hold back beat 1 of a fill for one to three cycles now and then, with random values on the bus
     fill_idle = fill_current == null;
-    if (!fill_idle) begin
+    if (!present && !fill_idle && fill_beat && !fill_gap_chosen) begin
+      fill_gap_chosen = 1;
+      if (fill_gap_pct > 0 && noise() % 100 < fill_gap_pct)
+        fill_gap_left = 1 + noise() % 3;
+    end
+    gap = fill_gap_left > 0;
+    if (gap)
+      fill_gap_left--;
+    if (!fill_idle && !gap) begin
       fill_valid <= 1;
       fill_hdr <= {9'b0, fill_current.error, fill_beat, fill_current.tag};
       fill_data <= fill_current.data[fill_beat*256 +: 256];
     end else begin
       fill_valid <= 0;
+      fill_hdr <= 16'(noise());
+      fill_data <= noise_beat();
     end
   end
 
@@ -887,6 +924,7 @@ module llc_tb;
     if (!sending)
       fill_valid <= 0;
     fill_beat = 0;
+    fill_gap_left = 0;
     tags_owed = '0;
     writeback_open = 0;
     store.reset_cache();
@@ -1295,6 +1333,57 @@ module llc_tb;
     final_sweep();
   endtask
 
+  // A write hit at level 2 must promote into the empty way of level 1 while level 3 is full. A
+  // partner choice that read level 3's validity would follow the level-1 round-robin bit, which
+  // names way 2 for one of each two sets, and demote that set's level-1 line. Its next read would
+  // then take the level-2 latency. Every tracker entry keeps its own view of the line states, and
+  // a request takes the lowest free entry, so pairs of sets send their write hit behind 0 to 7
+  // misses that hold the lower entries.
+  task automatic partner_choice();
+    request_record record;
+    note("partner choice: write hits at level 2 from each tracker entry, with an empty way at level 1 and level 3 full");
+    for (int s = 464; s < 480; s++) begin
+      seq_write(s, 24'h000680);
+      seq_read(s, 24'h000680);
+      seq_read(s, 24'h000680);
+    end
+    for (int s = 464; s < 480; s++) begin
+      seq_write(s, 24'h000681);
+      seq_read(s, 24'h000681);
+      seq_write(s, 24'h000682);
+      seq_write(s, 24'h000683);
+    end
+    for (int s = 464; s < 480; s++)
+      write_behind_misses(s, 24'h000681, (s - 464) / 2);
+    for (int s = 464; s < 480; s++) begin
+      sequential(0, line_address(s, 24'h000680), '0, record);
+      if (!record.predicted || !record.outcome.hit || record.outcome.hit_level != 1)
+        fail($sformatf("partner choice: the model does not place line %h at level 1 (%s)",
+                       record.address, describe(record.outcome)));
+    end
+  endtask
+
+  // Send a write to an idle cluster behind misses to other sets, whose slow fills hold the lower tracker entries
+  task automatic write_behind_misses(int set, bit [23:0] tag, int ahead);
+    int saved_min;
+    int saved_max;
+    wait_quiet(10);
+    wait_cycles(30);
+    saved_min = fill_delay_min;
+    saved_max = fill_delay_max;
+    fill_delay_min = 150;
+    fill_delay_max = 150;
+    predict = 1;
+    for (int i = 0; i < ahead; i++)
+      void'(issue(0, line_address(480 + i, 24'h0006C0 + 24'(set)), '0));
+    void'(issue(1, line_address(set, tag), random_line()));
+    wait_responses();
+    wait_quiet(30);
+    predict = 0;
+    fill_delay_min = saved_min;
+    fill_delay_max = saved_max;
+  endtask
+
   // Promotion chains
   task automatic run_promotion();
     int sets[$];
@@ -1310,6 +1399,7 @@ module llc_tb;
       seq_read(s, 24'h000600);
       seq_read(s, 24'h000601);
     end
+    partner_choice();
 
     note("back-to-back promoting hits into a full level 0");
     for (int step = 0; step < 11; step++) begin
@@ -1759,8 +1849,21 @@ module llc_tb;
     check_level3_counts(counts, 1);
     periodic_on = 0;
     wait_responses();
-
     expect_register(ADDRESS_CTRL, 32'hF1, 32'h80);
+
+    // A way's gate closes only once all its search credits are back, so a credit counted while
+    // the way was off keeps it from closing the next time. Switch way 4 off twice, since a count
+    // that wraps can land on the full value by chance.
+    note("ways 4 to 7 off and on again twice, after adaptation had switched them off");
+    for (int round = 0; round < 2; round++) begin
+      cfg_write(ADDRESS_CTRL, 32'h40);
+      wait_way_count(4, 60000);
+      follow_way_count(4);
+      wait_cycles(300);
+      cfg_write(ADDRESS_CTRL, 32'h80);
+      wait_way_count(8, 60000);
+      follow_way_count(8);
+    end
     final_sweep();
   endtask
 
@@ -2090,6 +2193,30 @@ module llc_tb;
     fills_owed.push_back(item);
   endtask
 
+  // Hold mrsp_ready low while misses are filled, so that filled lines wait for the egress and
+  // later fills wait for a free line, then let the responses go and compare their data
+  task automatic fills_held_at_egress();
+    int waited;
+    note("16 misses filled while mrsp_ready is held low, with gaps inside fills");
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+    fill_gap_pct = 100;
+    mrsp_stall_pct = 100;
+    for (int s = 0; s < 16; s++)
+      void'(issue(0, line_address(440 + s, 24'h001A00), '0));
+    waited = 0;
+    repeat (600) begin
+      @(posedge clk);
+      if (fill_valid && fill_ready === 1'b0)
+        waited++;
+    end
+    mrsp_stall_pct = 0;
+    wait_responses();
+    wait_quiet(20);
+    fill_gap_pct = 0;
+    note($sformatf("a fill waited for a free fill line in %0d cycles", waited));
+  endtask
+
   task automatic run_stray();
     int expected;
     bit [4:0] tag;
@@ -2122,6 +2249,7 @@ module llc_tb;
     wait_responses();
     wait_quiet(20);
     expect_register(ADDRESS_FILL_DROPPED, 32'hFFFF_FFFF, expected);
+    fills_held_at_egress();
 
     note("stray fill after a clk reset");
     reset_clk_domain(5.0);
@@ -2153,6 +2281,7 @@ module llc_tb;
     fill_delay_max = 120;
     fill_in_order = 0;
     fill_error_pct = 3;
+    fill_gap_pct = 30;
     mesh_gap_pct = 20;
     write_gap_pct = 30;
     random_cluster_bits = 1;
@@ -2171,6 +2300,7 @@ module llc_tb;
     traffic_on = 0;
     wait_responses();
     fill_error_pct = 0;
+    fill_gap_pct = 0;
     mesh_gap_pct = 0;
     write_gap_pct = 0;
     mrsp_stall_pct = 0;
