@@ -68,6 +68,17 @@ module llc_cluster
     .sync_rst_n(clk_rst_n)
   );
 
+  // Give memif a synchronizer of its own at the east end, so that no reset
+  // net crosses the die in one cycle. Its release may differ from the west
+  // one by a cycle, which init_done and the walker's length cover.
+  logic memif_rst_n;
+
+  llc_reset_sync u_memif_reset_sync (
+    .clk(clk),
+    .async_rst_n(rst_n),
+    .sync_rst_n(memif_rst_n)
+  );
+
   llc_reset_sync u_cfg_reset_sync (
     .clk(cfg_clk),
     .async_rst_n(cfg_rst_n),
@@ -159,7 +170,7 @@ module llc_cluster
 
   llc_memif u_memif (
     .clk(clk),
-    .rst_n(clk_rst_n),
+    .rst_n(memif_rst_n),
     .async_rst_n(rst_n),
     .cluster_id(cluster_id),
     .op(memif_op),
