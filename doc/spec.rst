@@ -57,9 +57,20 @@ Each is an asynchronous active-low input with its own synchronizer, which
 asserts asynchronously and releases after two clock edges. The cluster drives
 each bank's ``rst_n`` from the synchronized reset through two more flip-flops,
 so a bank sees a synchronous reset, and bank flip-flops need no asynchronous
-reset. Every ``valid`` and ``ready`` output of the cluster is gated by the
+reset. The second flip-flop is each way's own and stands in the spine next to
+its way, and so does a flip-flop that retimes the way's ``way_en``. Each reset
+flip-flop holds its own output once it is released, so that synthesis cannot
+merge the eight into one.
+
+Every ``valid`` and ``ready`` output of the cluster is gated by a reset
 synchronizer output, so no transfer completes in the edge at which a reset
-arrives.
+arrives. The mesh outputs are gated by the ``clk`` synchronizer at the west
+end. ``fill_ready`` and ``evict_valid`` are gated by a second ``clk`` reset
+synchronizer in ``memif`` at the east end, and ``memif`` keeps its own
+registered copy of ``init_done``, so no output path crosses the die. Both
+synchronizers assert together. Their releases can differ by one cycle, which
+no port shows, because ``fill_ready`` stays low until the init walker has
+finished and nothing is evicted before then.
 
 A reset of ``clk`` is also the reset of the mesh and memory channels. The
 peers drop any transfer that was only partly sent, and the memory side never
@@ -71,7 +82,8 @@ configuration registers live in the ``clk`` domain and keep their values.
 After the ``clk`` reset the init walker writes every tag entry of every way
 invalid, which takes 512 cycles. Dirty lines held at the reset are lost, as the
 chip's reset plan expects. ``mreq_ready``, ``fill_ready`` and
-``cfg_ack`` stay low until it has finished.
+``cfg_ack`` stay low until it has finished. ``fill_ready`` rises one cycle
+after ``mreq_ready``, from ``memif``'s copy of ``init_done``.
 
 Address and memories
 ====================
@@ -143,8 +155,8 @@ header-only acknowledge.
 3. Each way reads the set's tag entry, corrects it, compares and answers with a
    status: hit or miss, the state of the line that the set holds in this way,
    and for a read hit the output line register that receives the line.
-4. For a read hit at level 0 the scheduler grants a send as soon as the status
-   arrives. The line travels west on the west chain to the egress register and
+4. For a read hit at level 0 the scheduler grants a send as soon as it sees
+   the status. The line travels west on the west chain to the egress register and
    out on ``mrsp``.
 5. A read hit at level ``k`` of 1 or more is a promotion. As soon as the hit
    way and both ways of level ``k-1`` have answered, the controller picks the
@@ -165,8 +177,10 @@ header-only acknowledge.
    east as a write-back and a clean one is dropped. At least four cycles after
    the write-back was granted, the memory read request goes to ``memif``, so
    the read request follows the write-back on ``evict``. The fill enters at the
-   east end, the target writes it, and the same beats reach the controller as
-   the read response. A write miss writes the write data with no memory read.
+   east end. ``memif`` checks the line against the waiting reads in the cycle
+   after its second beat and then reports it. The target writes it, and the
+   same beats reach the controller as the read response. A write miss writes
+   the write data with no memory read.
 
 A line filled with an error status is stored with the poison bit, and every
 response that reads it carries an error.
@@ -220,13 +234,23 @@ are done. The controller keeps a busy bit for every way's swap buffer, which is
 set when an operation fills the buffer and cleared when the operation that
 empties it completes.
 
+A granted promotion is written into its slot one cycle after the grant. In
+that cycle the slot already shows as taken, with its set, from the pending
+registers, so the same-set check at allocation and the next grant see it at
+once. The busy bit of the partner and the round-robin bit of its level are
+written in the same way. This keeps the fanout of a grant short.
+
 Spine and chains
 ================
 
 Both data paths along the spine are chains. Every source ORs its beat in at its
 own level, and every sink captures the beats addressed to it. Each path has one
 register stage between levels 1 and 2. The controller's outputs and the banks'
-outputs are registers, and the banks register all their inputs.
+outputs are registers, and the banks register all their inputs. The controller
+also registers every status where it enters, so that no path runs from a
+way's port into the tracker or the grant logic. The entry of a search status
+is decoded to one bit per tracker entry ahead of that register, and whether
+that entry is a read still searching is registered with it.
 
 ================ ========= ==================================================
 Path             Direction Contents
@@ -260,7 +284,13 @@ when the beat crosses the stage. The search and operation slots reach levels 0
 and 1 in the cycle that the controller drives them and levels 2, 3 and
 ``memif`` one cycle later. Statuses of levels 0 and 1 reach the controller in
 the cycle that the bank drives them, and those of levels 2, 3 and ``memif`` one
-cycle later.
+cycle later. The controller's logic sees each of them one cycle after it
+arrives, from the status register.
+
+The spine decodes the destination of each beat that enters a chain's register
+stage ahead of the stage, and keeps the result in one flip-flop for each way
+behind it. The ``din_`` selects of those ways then start from a flip-flop
+rather than from a decoder.
 
 Bank
 ====
@@ -350,6 +380,64 @@ A swap or line read never waits for an older line write to a different set.
 The controller never has two operations on one set in flight at a bank, so no
 read can overtake a write to the same set.
 
+Bank timing structure
+---------------------
+
+The data macros stand at both ends of the macro band, up to 100 um from the
+bank's logic, and their enable, write and address pins are driven in the cycle
+of the access. To leave most of the cycle for that wire, the arbiter starts
+from flip-flops only. The registers below hold what the arbiter and the send
+path would otherwise decode in the cycle itself.
+
+======================= ======================================================
+Register                Contents
+======================= ======================================================
+``op_read_flag``        SWAP or READ_LINE in the command input register
+``op_init_flag``        INIT in the command input register
+``invalidate_flag``     the tag write of a READ_LINE in mode INVALIDATE
+``tag_taken_flag``      one of the three operations above takes the tag macros
+``drop_line_flag``      DROP of output line register 0 or 1
+``send_select_flag``    the buffer whose beat 0 the send path drives
+deferral slot 0         the head of the deferral queue
+input line slot 0       the oldest complete input line
+``write_forced``        the oldest input line must be written in this cycle
+======================= ======================================================
+
+The flags of the operation are loaded from ``cmd_op`` beside the command input
+register, and ``invalidate_flag`` from the command input register.
+``send_select_flag`` names the swap buffer when a SWAP reaches its third cycle
+and otherwise the buffer of a SEND, and its select fans out over every bit of
+the beat. Both queues shift towards slot 0 and keep a valid bit for each slot,
+so their heads need no multiplexer, and slot 0 of the input lines drives the
+macros' write data directly. ``write_forced`` is computed from the slots' next
+state and from the valid bit of ``din_beat`` at the port, which is the staging
+input of the next cycle.
+
+The hit read settles last. It selects between the hit's set and the access
+that the flip-flops already decide, at the end of the enable and address
+logic. The write pins of the data and check macros are driven high whenever
+no SWAP, READ_LINE or hit read takes the macros. While a macro is enabled this
+equals the line write, and it keeps the pins' long net apart from the
+line-write logic.
+
+In the cycle after a data read, each 64-bit word and the check bytes of each
+beat select the half that was read through their own copy of the half-select
+flip-flop, ten in all, which synthesis keeps. The read cycle ends with each
+word's syndrome, which is stored with the line. The send path classifies the
+eight words of each buffer from the stored syndromes, in parallel with its
+buffer select, to poison the line and count corrected errors.
+
+The tag hit is decided without the tag correction. When a search enters the
+tag pipeline, the check bits of its tag are encoded and registered with it.
+In the next cycle the syndrome is formed with the search tag in place of the
+stored tag. The search hits when this syndrome is zero, the stored valid bit
+is set and the stored tag differs from the search tag in at most one bit. It
+also hits when the tags are equal and the syndrome names the valid bit of an
+entry read as invalid, or the dirty bit, the poison bit or one check bit of an
+entry read as valid. This equals the compare of the corrected entry for every
+entry and search tag. The state, the error flags and the swap buffer's tag
+still come from the full correction.
+
 Controller scheduler
 ====================
 
@@ -404,6 +492,34 @@ Grants are made in this order of priority: SEND of a level-0 read hit,
 PROMOTE, SEND fill, PROMOTE write and WRITE, READ_LINE, SEND swap and DROP,
 READ_MEM, and the way-adaptation unit's INIT and COUNT.
 
+The classes from PROMOTE to READ_MEM are arbitrated over two cycles. In the
+first cycle each of them chooses its partner or target and checks its
+reservations against the windows as they will stand in the next cycle, on the
+assumption that the current selection is granted. The first class in order of
+priority that passes becomes the selection and is registered. In the second
+cycle the selection is checked again against the windows, the busy bits, the
+egress room, the promotion slots and the eviction credits as they stand then.
+It is granted if it passes and no SEND of a level-0 read hit takes the slot.
+Otherwise it is dropped, and the first cycle runs again from the new state. A
+candidate that holds the entry of the current selection is passed over for
+that cycle, because the tracker learns of a grant only at the end of the
+grant's cycle. A SEND from an entry and INIT and COUNT need no partner choice
+and are granted in one cycle.
+
+A read hit is granted either straight from its status, in the cycle in which
+the controller's logic first sees it, or from its tracker entry, two cycles
+later for a level-0 SEND and three cycles later for a PROMOTE. A level-0 SEND
+from the status ranks below a SEND from an entry and above every other class.
+A PROMOTE from the status ranks below every class except INIT and COUNT,
+which instead give way in any cycle in which a hit status of levels 1 to 3 is
+seen. No other grant then waits for the status lookup of a fresh promotion. A
+PROMOTE from the status that loses the slot to another grant is registered
+with its partner and tried once more in the next cycle, below the selection
+and with the selection's second check. While the try is held, and in the
+cycle after it is granted, the entry's candidate is passed over. If the try
+fails as well, the hit is promoted from its entry, three cycles later than
+without contention.
+
 Way adaptation
 ==============
 
@@ -421,7 +537,9 @@ is switched on.
 
 A drained way leaves the fill mask at once but still takes searches and hits.
 The flush walker then allocates one flush entry for each of the 512 sets, which
-the issue stage orders by the same-set rule. A flush reads the line into the
+the issue stage orders by the same-set rule. The walker's set is compared with
+the entries and the promotion slots one cycle ahead, so the walker takes the
+allocation port only after a cycle without an allocation or a promotion grant. A flush reads the line into the
 way's swap buffer and invalidates its tag entry. A valid dirty line is written
 back. After every flush of the drain has retired the way leaves the search mask, and its clock
 gate closes when the bank reports ``idle`` and all its credits have returned.
@@ -444,16 +562,23 @@ entry allocated at the accepting edge 0        0
 search issued on the slot             1        1
 search at the bank's port             2        3
 hit status at the bank's port         6        7
-status at the scheduler               6        8
-SEND on the operation slot            7        9
-SEND at the bank's port               7        10
-first beat on the bank's port         9        12
-first beat at the controller          9        13
-first beat on ``mrsp``                10       14
+status at the controller              6        8
+status seen from the status register  7        9
+SEND on the operation slot            8        10
+SEND at the bank's port               8        11
+first beat on the bank's port         10       13
+first beat at the controller          10       14
+first beat on ``mrsp``                11       15
 ===================================== ======== ========
 
 Level 1 has the latency of level 0 and level 2 that of level 3. The limits
-are 11 and 15 cycles.
+are 11 and 15 cycles, so both are met with no cycle to spare. The status
+register costs one cycle at every level. It was added because the grant
+decision could not follow a status from level 1 or from the spine's stage in
+the same cycle, and nothing else in the path can give the cycle back. The
+bank needs its two cycles from SEND to beat, the chain and the egress
+register are fixed, and a search cannot issue in the cycle of its
+allocation without lengthening the issue loop.
 
 Throughput
 ==========
@@ -463,4 +588,15 @@ chain cycles and two egress cycles, so the cluster streams one line every two
 cycles from one way. Each way has two output line registers, each held for two
 cycles from its fill to its second beat, so one way can feed that rate alone.
 A tracker entry of such a hit is held from allocation until the level-3 status
-returns, about eight cycles, so eight entries carry one line every two cycles.
+is seen, about ten cycles, so eight entries carry one line every two cycles.
+
+Size
+====
+
+With 8 tracker entries the top's own logic, which is the cluster without its
+eight ways, synthesizes to 59,645 cells. Of these, 14,113 are flip-flops and
+7,755 are buffers. The controller takes 29,931 cells, the spine 12,959,
+``memif`` 13,122, the link 2,304 and the register file 1,297. The status
+registers, the spine's flip-flops for each way and ``memif``'s write-back
+register add about 800 flip-flops to the first synthesis of the top, and the
+two-cycle arbitration of the scheduler about 280 more.

@@ -46,6 +46,7 @@ module llc_bank (
   } swap_send_op_t;
 
   logic gated_clk;
+  bank_op_t op_in;
   search_t search_q;
   bank_op_t op_q;
   beat_t din_q;
@@ -58,6 +59,13 @@ module llc_bank (
   logic op_drop;
   logic op_init;
   logic op_count;
+  logic op_in_read;
+  logic op_in_init;
+  logic op_read_flag;
+  logic op_init_flag;
+  logic invalidate_flag;
+  logic tag_taken_flag;
+  logic [1:0] drop_line_flag;
   logic swap_busy;
   logic swap_filled;
   logic swap_release;
@@ -69,6 +77,7 @@ module llc_bank (
   logic tag_op_read;
   logic tag_invalidate;
   logic tag_init;
+  logic write_candidate;
   logic line_write;
   logic hit_read;
   logic hit_register;
@@ -78,6 +87,7 @@ module llc_bank (
   logic tag_stage_valid;
   logic [1:0] deferral_count;
   logic head_valid;
+  logic head_wants_read;
   search_t head_search;
   logic head_hit;
   logic [STATE_BITS-1:0] head_state;
@@ -89,6 +99,8 @@ module llc_bank (
 
   logic [1:0] buffer_count;
   logic line_assembling;
+  logic line_waiting;
+  logic write_forced;
   logic [LINE_BITS-1:0] oldest_line;
   logic [SET_BITS-1:0] oldest_set;
   logic [TAG_ENTRY_BITS-1:0] oldest_entry;
@@ -99,20 +111,19 @@ module llc_bank (
   logic [1:0] line_free;
   logic [LINE_BITS-1:0] line_data [2];
   logic [2*CHECK_BITS-1:0] line_syndrome [2];
-  logic [1:0] line_corrected;
-  logic [1:0] line_uncorrectable;
   logic [SET_BITS-1:0] line_set [2];
   logic [TAG_BITS-1:0] line_tag [2];
   logic [STATE_BITS-1:0] line_state [2];
   logic [LINE_BITS-1:0] swap_data;
   logic [2*CHECK_BITS-1:0] swap_syndrome;
-  logic swap_corrected;
-  logic swap_uncorrectable;
   logic [SET_BITS-1:0] swap_set;
   logic [TAG_BITS-1:0] swap_tag;
   logic [STATE_BITS-1:0] swap_state;
 
   logic send_start;
+  logic swap_send_next;
+  logic send_in;
+  logic [2:0] send_select_flag;
   logic [1:0] send_buffer;
   logic send_dir;
   bank_op_t send_op;
@@ -157,6 +168,29 @@ module llc_bank (
     search_q[SEARCH_T_BITS-2:0] <= cmd_search[SEARCH_T_BITS-2:0];
     op_q[BANK_OP_T_BITS-2:0] <= cmd_op[BANK_OP_T_BITS-2:0];
     din_q[BEAT_T_BITS-2:0] <= din_beat[BEAT_T_BITS-2:0];
+  end
+
+  // Decode the operations that claim the macros a cycle early, so that the
+  // arbiter starts from flip-flops
+  assign op_in = cmd_op;
+  assign op_in_read = op_in.valid && (op_in.code == OP_SWAP || op_in.code == OP_READ_LINE);
+  assign op_in_init = op_in.valid && op_in.code == OP_INIT;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      op_read_flag <= 1'b0;
+      op_init_flag <= 1'b0;
+      invalidate_flag <= 1'b0;
+      tag_taken_flag <= 1'b0;
+      drop_line_flag <= 2'b00;
+    end else begin
+      op_read_flag <= op_in_read;
+      op_init_flag <= op_in_init;
+      invalidate_flag <= op_read_line && op_q.mode == MODE_INVALIDATE;
+      tag_taken_flag <= op_in_read || op_in_init || (op_read_line && op_q.mode == MODE_INVALIDATE);
+      drop_line_flag[0] <= op_in.valid && op_in.code == OP_DROP && op_in.buffer == BUFFER_LINE0;
+      drop_line_flag[1] <= op_in.valid && op_in.code == OP_DROP && op_in.buffer == BUFFER_LINE1;
+    end
   end
 
   // Decode the operation
@@ -225,19 +259,19 @@ module llc_bank (
   );
 
   // Macro arbiter
-  assign line_release[0] = line_sent[0] || (op_drop && op_q.buffer == BUFFER_LINE0);
-  assign line_release[1] = line_sent[1] || (op_drop && op_q.buffer == BUFFER_LINE1);
+  assign line_release = line_sent | drop_line_flag;
   assign line_free = ~line_allocated | line_release;
+  assign write_candidate = !tag_taken_flag && line_waiting;
 
   llc_bank_arbiter u_arbiter (
-    .op_read_request   (op_swap || op_read_line),
-    .invalidate_request(swap_op_second.valid && swap_op_second.invalidate),
-    .init_request      (op_init),
-    .buffer_count      (buffer_count),
-    .line_assembling   (line_assembling),
+    .op_read_request   (op_read_flag),
+    .invalidate_request(invalidate_flag),
+    .init_request      (op_init_flag),
+    .tag_taken_by_op   (tag_taken_flag),
+    .write_forced      (write_forced),
+    .write_candidate   (write_candidate),
     .head_valid        (head_valid),
-    .head_read         (head_search.read),
-    .head_hit          (head_hit),
+    .head_wants_read   (head_wants_read),
     .line_free         (line_free),
     .search_available  (candidate_valid),
     .deferral_count    (deferral_count),
@@ -271,6 +305,7 @@ module llc_bank (
     .stage_valid      (tag_stage_valid),
     .deferral_count   (deferral_count),
     .head_valid       (head_valid),
+    .head_wants_read  (head_wants_read),
     .head_search      (head_search),
     .head_hit         (head_hit),
     .head_state       (head_state),
@@ -286,9 +321,12 @@ module llc_bank (
     .clk         (gated_clk),
     .rst_n       (rst_n),
     .din         (din_q),
+    .arriving    (din_beat[BEAT_T_BITS-1]),
     .write_done  (line_write),
     .count       (buffer_count),
     .assembling  (line_assembling),
+    .waiting     (line_waiting),
+    .write_forced(write_forced),
     .oldest_line (oldest_line),
     .oldest_set  (oldest_set),
     .oldest_entry(oldest_entry),
@@ -297,38 +335,49 @@ module llc_bank (
 
   // Data pipeline
   llc_bank_data_pipe u_data_pipe (
-    .clk               (gated_clk),
-    .rst_n             (rst_n),
-    .op_read           (tag_op_read),
-    .op_read_set       (op_q.set),
-    .hit_read          (hit_read),
-    .hit_register      (hit_register),
-    .hit_search        (head_search),
-    .hit_state         (head_state),
-    .line_write        (line_write),
-    .write_set         (oldest_set),
-    .write_line        (oldest_line),
-    .line_release      (line_release),
-    .swap_load         (swap_op_second.valid),
-    .swap_load_set     (swap_op_second.set),
-    .swap_load_tag     (read_swap_tag),
-    .swap_load_state   (read_swap_state),
-    .line_allocated    (line_allocated),
-    .line_data         (line_data),
-    .line_syndrome     (line_syndrome),
-    .line_corrected    (line_corrected),
-    .line_uncorrectable(line_uncorrectable),
-    .line_set          (line_set),
-    .line_tag          (line_tag),
-    .line_state        (line_state),
-    .swap_data         (swap_data),
-    .swap_syndrome     (swap_syndrome),
-    .swap_corrected    (swap_corrected),
-    .swap_uncorrectable(swap_uncorrectable),
-    .swap_set          (swap_set),
-    .swap_tag          (swap_tag),
-    .swap_state        (swap_state)
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .op_read        (tag_op_read),
+    .op_read_set    (op_q.set),
+    .hit_read       (hit_read),
+    .hit_register   (hit_register),
+    .hit_search     (head_search),
+    .hit_state      (head_state),
+    .write_candidate(write_candidate),
+    .write_set      (oldest_set),
+    .write_line     (oldest_line),
+    .line_release   (line_release),
+    .swap_load      (swap_op_second.valid),
+    .swap_load_set  (swap_op_second.set),
+    .swap_load_tag  (read_swap_tag),
+    .swap_load_state(read_swap_state),
+    .line_allocated (line_allocated),
+    .line_data      (line_data),
+    .line_syndrome  (line_syndrome),
+    .line_set       (line_set),
+    .line_tag       (line_tag),
+    .line_state     (line_state),
+    .swap_data      (swap_data),
+    .swap_syndrome  (swap_syndrome),
+    .swap_set       (swap_set),
+    .swap_tag       (swap_tag),
+    .swap_state     (swap_state)
   );
+
+  // Decode the buffer of the next send a cycle early, since its select fans
+  // out over every bit of the send path. A SWAP's own send goes first.
+  assign swap_send_next = swap_op_second.valid && swap_op_second.swap;
+  assign send_in = op_in.valid && op_in.code == OP_SEND && !swap_send_next;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      send_select_flag <= 3'b000;
+    end else begin
+      send_select_flag[0] <= send_in && op_in.buffer == BUFFER_LINE0;
+      send_select_flag[1] <= send_in && op_in.buffer == BUFFER_LINE1;
+      send_select_flag[2] <= swap_send_next || (send_in && op_in.buffer == BUFFER_SWAP);
+    end
+  end
 
   // Send a SEND at once and a SWAP east in its third cycle
   assign send_start = op_send || swap_op_third.valid;
@@ -350,6 +399,7 @@ module llc_bank (
     .clk                 (gated_clk),
     .rst_n               (rst_n),
     .start               (send_start),
+    .start_select        (send_select_flag),
     .start_buffer        (send_buffer),
     .start_dir           (send_dir),
     .start_id            (send_op.id),
@@ -359,15 +409,11 @@ module llc_bank (
     .start_dest_memif    (send_op.dest_memif),
     .line_data           (line_data),
     .line_syndrome       (line_syndrome),
-    .line_corrected      (line_corrected),
-    .line_uncorrectable  (line_uncorrectable),
     .line_set            (line_set),
     .line_tag            (line_tag),
     .line_state          (line_state),
     .swap_data           (swap_data),
     .swap_syndrome       (swap_syndrome),
-    .swap_corrected      (swap_corrected),
-    .swap_uncorrectable  (swap_uncorrectable),
     .swap_set            (swap_set),
     .swap_tag            (swap_tag),
     .swap_state          (swap_state),
@@ -435,6 +481,11 @@ module llc_bank (
       no_swap_while_busy: assert (!((op_swap || op_read_line) && swap_busy));
       no_promote_at_bank: assert (!(op_q.valid && op_q.code == OP_PROMOTE));
       no_init_with_invalidate: assert (!(op_init && swap_op_second.valid && swap_op_second.invalidate));
+      send_flags_match: assert (send_select_flag == {send_start && send_buffer == BUFFER_SWAP,
+                                                     send_start && send_buffer == BUFFER_LINE1,
+                                                     send_start && send_buffer == BUFFER_LINE0});
+      flags_match_operation: assert (op_read_flag == (op_swap || op_read_line) && op_init_flag == op_init
+                                     && invalidate_flag == (swap_op_second.valid && swap_op_second.invalidate));
     end
   end
 

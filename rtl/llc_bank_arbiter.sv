@@ -4,11 +4,11 @@ module llc_bank_arbiter (
   input  logic op_read_request,
   input  logic invalidate_request,
   input  logic init_request,
-  input  logic [1:0] buffer_count,
-  input  logic line_assembling,
+  input  logic tag_taken_by_op,
+  input  logic write_forced,
+  input  logic write_candidate,
   input  logic head_valid,
-  input  logic head_read,
-  input  logic head_hit,
+  input  logic head_wants_read,
   input  logic [1:0] line_free,
   input  logic search_available,
   input  logic [1:0] deferral_count,
@@ -23,29 +23,20 @@ module llc_bank_arbiter (
   output logic search_admit
 );
 
-  logic tag_taken_by_op;
-  logic data_taken_by_op;
-  logic write_forced;
-  logic head_wants_read;
+  logic hit_allowed;
   logic [2:0] deferral_after;
 
   // Give operations the tag macros in their fixed cycles
   assign tag_op_read = op_read_request;
   assign tag_invalidate = invalidate_request && !op_read_request;
   assign tag_init = init_request && !op_read_request && !invalidate_request;
-  assign tag_taken_by_op = op_read_request || invalidate_request || init_request;
-  assign data_taken_by_op = op_read_request;
 
-  // Force the oldest buffer out one line ahead of an overflow. Starting when
-  // the second line is still arriving leaves room for a SWAP or READ_LINE to
-  // take the macros first.
-  assign write_forced = (buffer_count == 2'd2) || (buffer_count == 2'd1 && line_assembling);
-
-  // Order the data macros
-  assign head_wants_read = head_valid && head_read && head_hit;
-  assign hit_read = !data_taken_by_op && !(write_forced && !tag_taken_by_op) && head_wants_read && (|line_free);
+  // Order the data macros. Every input here comes straight from flip-flops,
+  // so that the macro controls settle early enough to cross the macro band.
+  assign hit_allowed = !op_read_request && !(write_forced && !tag_taken_by_op);
+  assign hit_read = hit_allowed && head_wants_read && (|line_free);
   assign hit_register = !line_free[0];
-  assign line_write = !data_taken_by_op && !tag_taken_by_op && (buffer_count != 2'd0) && !hit_read;
+  assign line_write = write_candidate && !hit_read;
 
   // Retire the head of the deferral queue
   assign head_pop = head_valid && (!head_wants_read || hit_read);

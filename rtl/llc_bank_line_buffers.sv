@@ -4,9 +4,12 @@ module llc_bank_line_buffers (
   input  logic clk,
   input  logic rst_n,
   input  llc_pkg::beat_t din,
+  input  logic arriving,
   input  logic write_done,
   output logic [1:0] count,
   output logic assembling,
+  output logic waiting,
+  output logic write_forced,
   output logic [2*llc_pkg::CHAIN_DATA_BITS-1:0] oldest_line,
   output logic [llc_pkg::SET_BITS-1:0] oldest_set,
   output logic [llc_pkg::TAG_ENTRY_BITS-1:0] oldest_entry,
@@ -32,12 +35,15 @@ module llc_bank_line_buffers (
   logic [TAG_ENTRY_BITS-TAG_PAYLOAD_BITS-1:0] entry_check;
   logic [CHAIN_DATA_BITS-1:0] staging;
   logic staging_valid;
+  logic next_staging_valid;
   logic complete;
   buffer_t incoming;
-  buffer_t buffers [2];
-  buffer_t oldest;
-  logic write_pointer;
-  logic read_pointer;
+  buffer_t slot [2];
+  logic [1:0] slot_valid;
+  logic [1:0] next_slot_valid;
+  logic load_first_from_second;
+  logic load_first_from_incoming;
+  logic load_second_from_incoming;
 
   // Encode the check bytes of a raw beat
   for (genvar word = 0; word < WORDS; word++) begin : g_encode
@@ -56,11 +62,13 @@ module llc_bank_line_buffers (
     staging <= beat_data;
   end
 
+  assign next_staging_valid = din.valid ? !din.beat : staging_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staging_valid <= 1'b0;
-    end else if (din.valid) begin
-      staging_valid <= !din.beat;
+    end else begin
+      staging_valid <= next_staging_valid;
     end
   end
 
@@ -78,41 +86,52 @@ module llc_bank_line_buffers (
   assign incoming.entry = {entry_check, din.state, din.tag};
   assign incoming.id = din.id;
 
-  // Keep complete lines in arrival order
+  // Keep complete lines in arrival order, the oldest always in the first
+  // slot, which drives the macros' write data without a multiplexer
+  assign load_first_from_second = write_done && slot_valid[1];
+  assign load_first_from_incoming = complete && (write_done ? !slot_valid[1] : !slot_valid[0]);
+  assign load_second_from_incoming = complete && (write_done ? slot_valid[1] : slot_valid[0]);
+
   always_ff @(posedge clk) begin
-    if (complete) begin
-      buffers[write_pointer] <= incoming;
+    if (load_first_from_second) begin
+      slot[0] <= slot[1];
+    end else if (load_first_from_incoming) begin
+      slot[0] <= incoming;
+    end
+    if (load_second_from_incoming) begin
+      slot[1] <= incoming;
     end
   end
 
+  assign next_slot_valid[0] = write_done ? (slot_valid[1] || complete) : (slot_valid[0] || complete);
+  assign next_slot_valid[1] = write_done ? (slot_valid[1] && complete) : (slot_valid[1] || (slot_valid[0] && complete));
+
+  // Register the forced write for the arbiter. It looks at the beat arriving
+  // at the port, which is the staging input of the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      count <= 2'd0;
+      slot_valid <= 2'b00;
+      write_forced <= 1'b0;
     end else begin
-      if (complete) begin
-        write_pointer <= !write_pointer;
-      end
-      if (write_done) begin
-        read_pointer <= !read_pointer;
-      end
-      count <= count + complete - write_done;
+      slot_valid <= next_slot_valid;
+      write_forced <= next_slot_valid[1] || (next_slot_valid[0] && (arriving || next_staging_valid));
     end
   end
 
-  assign oldest = buffers[read_pointer];
-  assign oldest_line = oldest.line;
-  assign oldest_set = oldest.set;
-  assign oldest_entry = oldest.entry;
-  assign oldest_id = oldest.id;
+  assign count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
+  assign waiting = slot_valid[0];
+  assign oldest_line = slot[0].line;
+  assign oldest_set = slot[0].set;
+  assign oldest_entry = slot[0].entry;
+  assign oldest_id = slot[0].id;
 
   // Lines arrive as beat 0 and beat 1 in consecutive cycles
   always_ff @(posedge clk) begin
     if (rst_n) begin
       no_beat1_without_beat0: assert (!(din.valid && din.beat && !staging_valid));
       no_beat0_without_beat1: assert (!(staging_valid && !(din.valid && din.beat)));
-      no_buffer_overflow: assert (!(complete && !write_done && count == 2'd2));
+      no_buffer_overflow: assert (!(complete && !write_done && slot_valid[1]));
+      write_forced_matches: assert (write_forced == (slot_valid[1] || (slot_valid[0] && assembling)));
     end
   end
 

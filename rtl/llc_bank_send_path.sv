@@ -4,6 +4,7 @@ module llc_bank_send_path (
   input  logic clk,
   input  logic rst_n,
   input  logic start,
+  input  logic [2:0] start_select,
   input  logic [1:0] start_buffer,
   input  logic start_dir,
   input  logic [llc_pkg::ID_BITS-1:0] start_id,
@@ -13,15 +14,11 @@ module llc_bank_send_path (
   input  logic start_dest_memif,
   input  logic [2*llc_pkg::CHAIN_DATA_BITS-1:0] line_data [2],
   input  logic [2*llc_pkg::CHECK_BITS-1:0] line_syndrome [2],
-  input  logic [1:0] line_corrected,
-  input  logic [1:0] line_uncorrectable,
   input  logic [llc_pkg::SET_BITS-1:0] line_set [2],
   input  logic [llc_pkg::TAG_BITS-1:0] line_tag [2],
   input  logic [llc_pkg::STATE_BITS-1:0] line_state [2],
   input  logic [2*llc_pkg::CHAIN_DATA_BITS-1:0] swap_data,
   input  logic [2*llc_pkg::CHECK_BITS-1:0] swap_syndrome,
-  input  logic swap_corrected,
-  input  logic swap_uncorrectable,
   input  logic [llc_pkg::SET_BITS-1:0] swap_set,
   input  logic [llc_pkg::TAG_BITS-1:0] swap_tag,
   input  logic [llc_pkg::STATE_BITS-1:0] swap_state,
@@ -38,6 +35,7 @@ module llc_bank_send_path (
 
   localparam int BEAT_WORDS = BEAT_BITS / WORD_BITS;
   localparam int WORD_CHECK_BITS = CHECK_BITS / BEAT_WORDS;
+  localparam int LINE_WORDS = 2 * BEAT_WORDS;
 
   // Sideband that the operation gives the beats
   typedef struct packed {
@@ -57,13 +55,19 @@ module llc_bank_send_path (
   send_t current;
   logic active;
   logic beat;
-  logic [2:0] start_select;
+  logic [2*CHECK_BITS-1:0] stored_syndrome [3];
+  logic [LINE_WORDS-1:0] word_corrected [3];
+  logic [LINE_WORDS-1:0] word_uncorrectable [3];
   logic [5:0] select;
   logic [CHAIN_DATA_BITS-1:0] beat_raw;
   logic [CHECK_BITS-1:0] beat_syndrome;
   logic [SET_BITS-1:0] set;
   logic [TAG_BITS-1:0] tag;
   logic [STATE_BITS-1:0] state;
+  logic [1:0] line_corrected;
+  logic [1:0] line_uncorrectable;
+  logic swap_corrected;
+  logic swap_uncorrectable;
   logic line_corrected_any;
   logic [CHAIN_DATA_BITS-1:0] beat_data;
   logic poison;
@@ -78,11 +82,6 @@ module llc_bank_send_path (
   assign starting.dest_way = start_dest_way;
   assign starting.dest_ctrl = start_dest_ctrl;
   assign starting.dest_memif = start_dest_memif;
-
-  // Decode the buffer of a starting line
-  assign start_select[0] = start && start_buffer == BUFFER_LINE0;
-  assign start_select[1] = start && start_buffer == BUFFER_LINE1;
-  assign start_select[2] = start && start_buffer == BUFFER_SWAP;
 
   // Send beat 0 at the start and beat 1 in the next cycle
   always_ff @(posedge clk) begin
@@ -130,6 +129,30 @@ module llc_bank_send_path (
                   | ({CHECK_BITS{select[4]}} & swap_syndrome[0 +: CHECK_BITS])
                   | ({CHECK_BITS{select[5]}} & swap_syndrome[CHECK_BITS +: CHECK_BITS]);
   end
+
+  // Classify every word of each buffer by its stored syndrome, since every
+  // column has odd weight. An odd syndrome that matches no column flips
+  // nothing and counts as corrected.
+  assign stored_syndrome[0] = line_syndrome[0];
+  assign stored_syndrome[1] = line_syndrome[1];
+  assign stored_syndrome[2] = swap_syndrome;
+
+  for (genvar buffer = 0; buffer < 3; buffer++) begin : g_classify_buffer
+    for (genvar word = 0; word < LINE_WORDS; word++) begin : g_classify_word
+      logic [WORD_CHECK_BITS-1:0] syndrome;
+      assign syndrome = stored_syndrome[buffer][word*WORD_CHECK_BITS +: WORD_CHECK_BITS];
+      assign word_corrected[buffer][word] = (|syndrome) && (^syndrome);
+      assign word_uncorrectable[buffer][word] = (|syndrome) && !(^syndrome);
+    end
+  end
+
+  // Combine the word flags of each buffer
+  assign line_corrected[0] = |word_corrected[0];
+  assign line_corrected[1] = |word_corrected[1];
+  assign line_uncorrectable[0] = |word_uncorrectable[0];
+  assign line_uncorrectable[1] = |word_uncorrectable[1];
+  assign swap_corrected = |word_corrected[2];
+  assign swap_uncorrectable = |word_uncorrectable[2];
 
   // Poison both beats when any word of the line is uncorrectable
   assign poison = ((select[0] || select[1]) && line_uncorrectable[0])
