@@ -115,3 +115,64 @@ routed one, so every path into or out of a way rests on estimated delays. No
 clock tree, hold repair, detailed route or power analysis was run on the top.
 
 .. image:: img/cluster_place.png
+
+Run cluster-place-3: retimed controller and timing repair
+=========================================================
+
+This run placed the RTL of the commit that registers the way statuses at the
+controller (read-hit latency 11 and 15 cycles), with the bank views written
+from the placed database of run bank-6 and the cluster flow scripts as they
+stood in the working tree at that time. The flow's placement stage runs no
+timing repair, so a scratch step loaded the placed database, ran
+``repair_timing -setup`` and legalized again. The figures after that step are
+in the last column.
+
+===================================== ============== ================
+Figure                                Placement      After repair
+===================================== ============== ================
+WNS                                   -485.7 ps      -349.2 ps
+TNS                                   -357,688 ps    -38,276 ps
+Failing endpoints (first 3,000)       2,646          653
+===================================== ============== ================
+
+The placed worst path ran from the ``clk`` reset synchronizer at the west end
+through 25 repeaters to the memory interface's beat registers at the east end
+(-485.7 ps, 382 endpoints). The commit after this run gives ``memif`` a
+synchronizer of its own, as it already had for its port gating. Timing repair
+took the chain paths from about -300 ps to within a few ps of zero, since
+most of their loss was unsized gates on the merge and tap selects::
+
+    before repair  u_way0/dout_beat[337] -> ... INVx1 (204 ps) -> ... -> u_way1/din_beat[305]   -307.0 ps
+    after repair   u_way0/dout_beat[337] -> ... INVx6 (76 ps)  -> ... -> u_way1/din_beat[305]     +7.4 ps
+
+After repair the failing paths fell into these groups, by the instances at
+their two ends.
+
+===================================== ============ ===========
+From and to                           Slack (ps)   Endpoints
+===================================== ============ ===========
+``u_way6`` and ``u_way7`` scan out    -349.2       80
+``cluster_id`` to ``memif``           -143.6       28
+``u_controller`` internal             -84.3        157
+``u_way0`` to ``u_way2``              -83.5        14
+``clk`` reset synchronizer to memif   -81.4        242
+``memif`` to ``u_way6`` and ``u_way7`` -69.0       327
+``u_way6`` to ``u_way4``              -55.3        21
+``u_way1`` to ``u_controller``        -47.9        24
+===================================== ============ ===========
+
+The scan-out and ``cluster_id`` groups are pin placement. In the ``func``
+mode every port keeps its 40% budget, and ``flow/cluster/pins.tcl`` puts every
+``scan_in``, ``scan_out`` and ``cluster_id`` pin on the west edge, up to
+1,000 um from the east ways and from ``memif``, which use them.
+The controller group is the slow-class grant, which the unplaced timing had
+already shown at +176 ps. The remaining groups are within 90 ps and are the
+subject of the next placement with repair in the flow itself.
+
+What was not checked
+====================
+
+The run did not go to global route. The bank views came from an earlier
+bank RTL than the one now committed. No clock tree was built.
+
+.. image:: img/cluster_place3_density.png
