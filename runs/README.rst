@@ -111,3 +111,83 @@ same corner. Area is the standard-cell area without macros.
      - not run
      - 12,355
      - `cluster_place.rst <cluster_place.rst>`_
+   * - bank-2r
+     - bank
+     - global route
+     - +26.3 placed, -54.1 routed
+     - 0 placed, -327 routed
+     - not read
+     - 0
+     - not run
+     - 3,137
+     - `bank_timing_closure.rst <bank_timing_closure.rst>`_
+   * - bank-6
+     - bank
+     - global route
+     - -32.2 placed, -97.8 routed
+     - -167 placed, -556 routed
+     - not read
+     - 0
+     - not run
+     - 3,124
+     - `bank_timing_closure.rst <bank_timing_closure.rst>`_
+   * - bank-7
+     - bank
+     - placement
+     - -27.5 placed
+     - -99 placed
+     - not read
+     - not run
+     - not run
+     - 3,108
+     - `bank_timing_closure.rst <bank_timing_closure.rst>`_
+   * - bank-9
+     - bank
+     - global route
+     - +75.1 placed, +56.6 routed
+     - 0 placed, 0 routed
+     - not read
+     - 0
+     - not run
+     - 3,176
+     - `bank_timing_closure.rst <bank_timing_closure.rst>`_
+   * - bank-10
+     - bank
+     - global route
+     - +66.7 placed, +35.3 routed
+     - 0 placed, 0 routed
+     - not read
+     - 0
+     - not run
+     - 3,174
+     - `bank_timing_closure.rst <bank_timing_closure.rst>`_
+   * - bank-11
+     - bank
+     - global route
+     - +59.6 placed, +45.4 routed
+     - 0 placed, 0 routed
+     - not read
+     - 0
+     - not run
+     - 3,169
+     - `bank_timing_closure.rst <bank_timing_closure.rst>`_
+   * - bank-12
+     - bank
+     - global route
+     - +79.8 placed, +61.1 routed
+     - 0 placed, 0 routed
+     - -2.0
+     - 0
+     - not run
+     - 3,163
+     - `bank_timing_closure.rst <bank_timing_closure.rst>`_
+   * - cluster-place-3
+     - cluster
+     - placement and a repair step
+     - -485.7 placed, -349.2 repaired
+     - -357,688 placed, -38,276 repaired
+     - -7.2
+     - not run
+     - not run
+     - 12,183
+     - `cluster_place.rst <cluster_place.rst>`_
