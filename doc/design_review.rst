@@ -2,13 +2,14 @@
 Design review
 =============
 
-The cluster plan was reviewed before any design work, from the requirements
-and the plan alone, by reviewers who had no part in writing it. They worked
-concrete cases through it step by step and reported only faults that they
-could show with a failing case. The plan was then fixed, and the
+The design review of the cluster plan came before any design work and rests
+on the requirements and the plan alone. It works concrete cases through the
+plan step by step and lists only faults shown with a failing case. The plan
+was then fixed, and the
 specification carries the fixes. A second review of the fixed plan found the
 cases R2-1 to R2-5. The cases P-1 to P-3 came from the first two placements of
-the top, and their fixes change the plan.
+the top and P-4 from the timing of its synthesized netlist, and their fixes
+change the plan.
 
 The last column names the test or run that must cover each case. The results
 are in the verification document and the run records.
@@ -248,3 +249,19 @@ are in the verification document and the run records.
        in the spine, built so that synthesis cannot merge the eight.
      - The flip-flop names in the synthesized netlist, and the next placement
        of the top.
+   * - P-4
+     - With the status registers in place, the grant of the classes from
+       PROMOTE to READ_MEM still ran from the candidate registers through the
+       partner choice, the reservation checks and the priority to the
+       reservation windows, the operation slot and the promotion table in
+       one cycle. Before placement it kept +176 ps at the slow corner, and a
+       path inside one column needs about +250 ps to survive placement.
+     - High
+     - PROMOTE, SEND fill and the writes, which choose a partner or check
+       the most reservations, are arbitrated over two cycles. The first
+       chooses the partner and checks the reservations one cycle ahead and
+       registers one selection, and the second checks the selection again
+       and grants it. These grants from an entry take one cycle more.
+       Read-hit latency and throughput are unchanged.
+     - Latency, workload, promotion and evict runs, random runs with several
+       seeds, and the timing of the synthesized top.

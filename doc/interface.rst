@@ -171,8 +171,8 @@ Level Ways    Cycles
 3     6 and 7 15
 ===== ======= ======
 
-A hit at levels 1 to 3 whose status meets a fill, a write, a victim or a memory
-read in the controller takes two cycles more. A miss is answered once the fill
+A hit at levels 1 to 3 whose status meets another operation in the controller
+takes one to three cycles more. A miss is answered once the fill
 has returned from the memory side.
 
 Memory channel

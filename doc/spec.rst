@@ -200,6 +200,9 @@ changes nothing). When an entry that owns a promotion retires, every dependency
 on it moves to its promotion slot, and a dependency on a slot clears when the
 promotion completes. Eligibility in the issue cycle is then a reduction of these
 vectors with the credit check, which keeps the one-cycle issue loop short.
+The compare is registered once for the new entry, which reads its vectors
+from that register in its first cycle, so that the compare's result does not
+fan out to every entry from the mesh input.
 
 The compare at allocation sees the updates of its own cycle. An entry that
 retires, settles or completes its promotion in that cycle sets no dependency,
@@ -492,19 +495,19 @@ Grants are made in this order of priority: SEND of a level-0 read hit,
 PROMOTE, SEND fill, PROMOTE write and WRITE, READ_LINE, SEND swap and DROP,
 READ_MEM, and the way-adaptation unit's INIT and COUNT.
 
-The classes from PROMOTE to READ_MEM are arbitrated over two cycles. In the
-first cycle each of them chooses its partner or target and checks its
+PROMOTE, SEND fill, and PROMOTE write and WRITE are arbitrated over two
+cycles. In the first cycle each of them chooses its partner and checks its
 reservations against the windows as they will stand in the next cycle, on the
 assumption that the current selection is granted. The first class in order of
 priority that passes becomes the selection and is registered. In the second
 cycle the selection is checked again against the windows, the busy bits, the
-egress room, the promotion slots and the eviction credits as they stand then.
-It is granted if it passes and no SEND of a level-0 read hit takes the slot.
-Otherwise it is dropped, and the first cycle runs again from the new state. A
-candidate that holds the entry of the current selection is passed over for
-that cycle, because the tracker learns of a grant only at the end of the
-grant's cycle. A SEND from an entry and INIT and COUNT need no partner choice
-and are granted in one cycle.
+egress room and the promotion slots as they stand then. It is granted if it
+passes and no SEND of a level-0 read hit takes the slot. Otherwise it is
+dropped, and the first cycle runs again from the new state. A candidate that
+holds the entry of the current selection is passed over for that cycle,
+because the tracker learns of a grant only at the end of the grant's cycle.
+The other classes need no partner and are granted in one cycle, in their
+place in the order, from the windows as they stand.
 
 A read hit is granted either straight from its status, in the cycle in which
 the controller's logic first sees it, or from its tracker entry, two cycles
@@ -513,12 +516,13 @@ from the status ranks below a SEND from an entry and above every other class.
 A PROMOTE from the status ranks below every class except INIT and COUNT,
 which instead give way in any cycle in which a hit status of levels 1 to 3 is
 seen. No other grant then waits for the status lookup of a fresh promotion. A
-PROMOTE from the status that loses the slot to another grant is registered
-with its partner and tried once more in the next cycle, below the selection
-and with the selection's second check. While the try is held, and in the
-cycle after it is granted, the entry's candidate is passed over. If the try
-fails as well, the hit is promoted from its entry, three cycles later than
-without contention.
+hit whose partner ways have answered but whose PROMOTE is not granted from
+the status, because another grant takes the slot or its reservations are
+taken, is registered with its partner and tried once more in the next cycle,
+below the selection and above READ_LINE, with the selection's second check. While the try is
+held, and in the cycle after it is granted, the entry's candidate is passed
+over. If the try fails as well, the hit is promoted from its entry, three
+cycles later than without contention.
 
 Way adaptation
 ==============
@@ -536,6 +540,9 @@ switched off. If ``256 * H_far > T_ON * H_all`` and ``E`` is below 8, way ``E``
 is switched on.
 
 A drained way leaves the fill mask at once but still takes searches and hits.
+The scheduler chooses fill targets from the new mask one cycle later, and a
+miss that chooses the draining way in that cycle is filled before the
+drain's flush of its set.
 The flush walker then allocates one flush entry for each of the 512 sets, which
 the issue stage orders by the same-set rule. The walker's set is compared with
 the entries and the promotion slots one cycle ahead, so the walker takes the
@@ -594,9 +601,10 @@ Size
 ====
 
 With 8 tracker entries the top's own logic, which is the cluster without its
-eight ways, synthesizes to 59,645 cells. Of these, 14,113 are flip-flops and
-7,755 are buffers. The controller takes 29,931 cells, the spine 12,959,
-``memif`` 13,122, the link 2,304 and the register file 1,297. The status
+eight ways, synthesizes to 60,195 cells. Of these, 14,098 are flip-flops and
+7,724 are buffers. The controller takes 30,303 cells, the spine 12,959,
+``memif`` 13,300, the link 2,304 and the register file 1,297. The status
 registers, the spine's flip-flops for each way and ``memif``'s write-back
 register add about 800 flip-flops to the first synthesis of the top, and the
-two-cycle arbitration of the scheduler about 280 more.
+two-cycle arbitration of the scheduler and the registered allocation
+compare about 260 more.

@@ -65,6 +65,7 @@ module llc_controller
   logic [REQUEST_ID_BITS-1:0]                   alloc_request_id;
   logic [1:0]                                   alloc_write_slot;
   logic [2:0]                                   alloc_way;
+  logic [SET_BITS-1:0]                          request_set;
   logic [WRITE_BUFFER_LINES-1:0]                write_release;
   logic [$bits(east_send_t)-1:0]                east_send;
   logic [ID_BITS-1:0]                           write_lookup_entry;
@@ -110,6 +111,8 @@ module llc_controller
   logic                                         grant_victim;
   logic                                         grant_read_mem;
   logic                                         grant_respond;
+  logic [ID_BITS-1:0]                           grant_entry;
+  logic                                         grant_write_promote;
   logic [2:0]                                   grant_partner;
   logic [2:0]                                   grant_target;
   logic [WAYS-1:0]                              credits_full;
@@ -117,6 +120,7 @@ module llc_controller
   logic                                         flush_unissued;
 
   // Way adaptation and egress
+  logic                                         walker_hold;
   logic                                         adapt_request;
   logic [OP_BITS-1:0]                           adapt_code;
   logic [WAYS-1:0]                              adapt_way_mask;
@@ -131,6 +135,7 @@ module llc_controller
   // never switches off.
   logic [WAYS*STATUS_T_BITS-1:0]                status_in;
   logic [WAYS-1:0][TRACKER_ENTRIES-1:0]         search_onehot;
+  logic [WAYS-1:0]                              search_read;
   memif_status_t                                memif_status_q;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_status
@@ -166,22 +171,33 @@ module llc_controller
       end
     end
 
-    // Decode the entry of a search status ahead of the register, which
-    // takes the decoder out of the tracker and the grant logic
+    // Decode the entry of a search status ahead of the register, and note
+    // whether that entry is a read still searching, which takes the decoder
+    // and the entry's state out of the tracker and the grant logic. An entry
+    // that a status answers keeps its search state across this cycle.
+    logic [TRACKER_ENTRIES-1:0] onehot_d;
     logic [TRACKER_ENTRIES-1:0] onehot_q;
+    logic                       read_q;
+
+    always_comb begin
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        onehot_d[e] = way_open.search_valid && way_open.search_entry == ID_BITS'(e);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         onehot_q <= '0;
+        read_q <= 1'b0;
       end else begin
-        for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-          onehot_q[e] <= way_open.search_valid && way_open.search_entry == ID_BITS'(e);
-        end
+        onehot_q <= onehot_d;
+        read_q <= (onehot_d & read_searching) != '0;
       end
     end
 
     assign status_in[w*STATUS_T_BITS +: STATUS_T_BITS] = way_q;
     assign search_onehot[w] = onehot_q;
+    assign search_read[w] = read_q;
     assign ecc_corrected[w] = way_q.ecc_corrected;
     assign ecc_uncorrectable[w] = way_q.ecc_uncorrectable;
   end
@@ -222,6 +238,7 @@ module llc_controller
     .alloc_request_id(alloc_request_id),
     .alloc_write_slot(alloc_write_slot),
     .alloc_way(alloc_way),
+    .request_set(request_set),
     .walker_alloc(walker_alloc)
   );
 
@@ -253,6 +270,9 @@ module llc_controller
     .alloc_request_id(alloc_request_id),
     .alloc_write_slot(alloc_write_slot),
     .alloc_way(alloc_way),
+    .alloc_walker(walker_alloc),
+    .request_set(request_set),
+    .walker_set(walker_set),
     .tracker_free(tracker_free),
     .slot_valid(slot_valid),
     .slot_set(slot_set),
@@ -291,6 +311,8 @@ module llc_controller
     .grant_victim(grant_victim),
     .grant_read_mem(grant_read_mem),
     .grant_respond(grant_respond),
+    .grant_entry(grant_entry),
+    .grant_write_promote(grant_write_promote),
     .grant_partner(grant_partner),
     .grant_target(grant_target),
     .lookup_entry(write_lookup_entry),
@@ -328,7 +350,7 @@ module llc_controller
     .way_status(status_in),
     .search_onehot(search_onehot),
     .memif_status(memif_status_q),
-    .read_searching(read_searching),
+    .search_read(search_read),
     .request_ids(request_ids),
     .fast_grant(fast_grant),
     .far_grant(far_grant),
@@ -354,6 +376,8 @@ module llc_controller
     .grant_victim(grant_victim),
     .grant_read_mem(grant_read_mem),
     .grant_respond(grant_respond),
+    .grant_entry(grant_entry),
+    .grant_write_promote(grant_write_promote),
     .grant_partner(grant_partner),
     .grant_target(grant_target),
     .promote_free(promote_free),
@@ -390,6 +414,9 @@ module llc_controller
     .pop(egress_pop)
   );
 
+  // Hold the flush walker for a cycle after any allocation or promotion grant
+  assign walker_hold = alloc_valid || promote_alloc;
+
   llc_way_adapt u_way_adapt (
     .clk(clk),
     .rst_n(rst_n),
@@ -403,6 +430,7 @@ module llc_controller
     .credits_full(credits_full),
     .flush_pending(flush_pending),
     .flush_unissued(flush_unissued),
+    .walker_hold(walker_hold),
     .walker_request(walker_request),
     .walker_set(walker_set),
     .walker_way(walker_way),

@@ -86,6 +86,14 @@ module llc_egress
     end
   end
 
+  // Form both counts ahead, so that mrsp_ready only picks one. A flit that
+  // arrives at an empty store while the head loads goes straight to the head.
+  logic [POINTER_BITS:0]          count_held;
+  logic [POINTER_BITS:0]          count_loaded;
+
+  assign count_held = count_q + (POINTER_BITS+1)'(push);
+  assign count_loaded = (count_q == 0) ? '0 : count_held - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer_q <= '0;
@@ -98,7 +106,7 @@ module llc_egress
       if (store_write) begin
         write_pointer_q <= (write_pointer_q == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
       end
-      count_q <= count_q + (POINTER_BITS+1)'(store_write) - (POINTER_BITS+1)'(store_read);
+      count_q <= load_head ? count_loaded : count_held;
     end
   end
 

@@ -34,6 +34,7 @@ module llc_ingress
   output logic [REQUEST_ID_BITS-1:0]    alloc_request_id,
   output logic [1:0]                    alloc_write_slot,
   output logic [2:0]                    alloc_way,
+  output logic [SET_BITS-1:0]           request_set,
   output logic                          walker_alloc
 );
 
@@ -77,6 +78,8 @@ module llc_ingress
   assign write_data = mreq_data;
 
   // Allocate reads, second write flits and flushes
+  assign request_set = request_addr[CLUSTER_BITS +: SET_BITS];
+
   always_comb begin
     alloc_valid = walker_alloc || (accept && (!request_write || request_beat));
     alloc_kind = request_write ? KIND_WRITE : KIND_READ;

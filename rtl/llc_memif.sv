@@ -157,6 +157,13 @@ module llc_memif
   assign load_head = !head_valid_q || (evict_ready && port_open);
   assign store_read = load_head && count_q != 0;
 
+  // Form both counts ahead, so that evict_ready only picks one
+  logic [POINTER_BITS:0]                count_pushed;
+  logic [POINTER_BITS:0]                count_popped;
+
+  assign count_pushed = count_q + (POINTER_BITS+1)'(push_count);
+  assign count_popped = count_pushed - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer_q <= '0;
@@ -168,7 +175,7 @@ module llc_memif
       if (store_read) begin
         read_pointer_q <= read_pointer_q + 1'b1;
       end
-      count_q <= count_q + (POINTER_BITS+1)'(push_count) - (POINTER_BITS+1)'(store_read);
+      count_q <= store_read ? count_popped : count_pushed;
       if (load_head) begin
         head_valid_q <= store_read;
       end
@@ -313,7 +320,6 @@ module llc_memif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_used_q <= '0;
       line_ready_q <= '0;
       receiving_q <= 1'b0;
       receive_line_q <= 1'b0;
@@ -332,7 +338,6 @@ module llc_memif
       if (accept && !fill_beat) begin
         receiving_q <= 1'b1;
         receive_line_q <= free_line;
-        line_used_q[free_line] <= 1'b1;
       end
       if (complete) begin
         receiving_q <= 1'b0;
@@ -344,7 +349,6 @@ module llc_memif
           status_q.fill_request <= 1'b1;
           status_q.fill_entry <= complete_tag_q;
         end else begin
-          line_used_q[complete_line_q] <= 1'b0;
           status_q.fill_dropped <= 1'b1;
         end
       end
@@ -363,11 +367,35 @@ module llc_memif
         send_entry_q <= op_in.id;
       end
       if (send_second_q) begin
-        line_used_q[send_line_q] <= 1'b0;
         line_ready_q[send_line_q] <= 1'b0;
         waiting_q[send_entry_q] <= 1'b0;
         filled_q[send_entry_q] <= 1'b0;
       end
+    end
+  end
+
+  // Take and free fill buffer lines. The line that a fill would take comes
+  // from registered state, so the fill's valid and beat bits only gate it.
+  logic [FILL_BUFFER_LINES-1:0]                  line_take;
+  logic [FILL_BUFFER_LINES-1:0]                  line_free;
+
+  always_comb begin
+    line_take = '0;
+    line_take[free_line] = fill_ready;
+    line_free = '0;
+    if (complete_q && !complete_waiting) begin
+      line_free[complete_line_q] = 1'b1;
+    end
+    if (send_second_q) begin
+      line_free[send_line_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_used_q <= '0;
+    end else begin
+      line_used_q <= (line_used_q | (line_take & {FILL_BUFFER_LINES{fill_valid && !fill_beat}})) & ~line_free;
     end
   end
 

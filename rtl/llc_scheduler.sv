@@ -14,8 +14,8 @@ module llc_scheduler
   input  logic [WAYS*TRACKER_ENTRIES-1:0]           search_onehot,
   input  logic [$bits(memif_status_t)-1:0]          memif_status,
 
-  // Level-0 read hits straight from their status
-  input  logic [TRACKER_ENTRIES-1:0]                read_searching,
+  // Read hits straight from their status
+  input  logic [WAYS-1:0]                           search_read,
   input  logic [TRACKER_ENTRIES-1:0][REQUEST_ID_BITS-1:0] request_ids,
   input  logic [TRACKER_ENTRIES-1:0][WAYS-1:0]      entry_received,
   input  logic [TRACKER_ENTRIES-1:0][WAYS-1:0]      entry_line_valid,
@@ -43,6 +43,8 @@ module llc_scheduler
   output logic                                      grant_victim,
   output logic                                      grant_read_mem,
   output logic                                      grant_respond,
+  output logic [ID_BITS-1:0]                        grant_entry,
+  output logic                                      grant_write_promote,
   output logic [2:0]                                grant_partner,
   output logic [2:0]                                grant_target,
 
@@ -172,40 +174,6 @@ module llc_scheduler
     return first_ok ? {1'b1, first} : {second_ok, second};
   endfunction
 
-  logic                             room_two;
-
-  assign room_two = committed_q <= COUNT_BITS'(EGRESS_DEPTH - 2);
-
-  // Level-0 read hits, pending and fresh
-  logic                             send_ok;
-  need_t                            send_need;
-  logic [1:0]                       fresh;
-  logic [1:0]                       fresh_ok;
-  need_t                            fresh_need [2];
-
-  always_comb begin
-    send_need = '0;
-    send_need.west = west_pair(3);
-    send_need.dout = at_way(cand_send.way, pair(3));
-    send_ok = cand_send.valid && room_two && !clash(send_need, west_busy, east_q, din_q, dout_q);
-    for (int w = 0; w < 2; w++) begin
-      need_t need;
-      fresh[w] = (search_onehot[w*T +: T] & read_searching) != '0 && status[w].search_hit;
-      need = '0;
-      need.west = west_pair(3);
-      need.dout = at_way(3'(w), pair(3));
-      fresh_need[w] = need;
-      fresh_ok[w] = fresh[w] && room_two && !clash(need, west_busy, east_q, din_q, dout_q);
-    end
-  end
-
-  // Read-hit promotion, one candidate with its hit at level 1 and one farther
-  typedef struct packed {
-    logic ok;
-    logic [2:0] partner;
-    need_t need;
-  } promote_check_t;
-
   // Reservations of a read-hit promotion with a given partner
   function automatic need_t promote_reservations(input logic [2:0] hit_way, input logic [2:0] partner_way);
     need_t need;
@@ -230,177 +198,6 @@ module llc_scheduler
     endcase
     return need;
   endfunction
-
-  // Check both possible partners against the reservations while the partner
-  // is chosen, so that the choice only selects a result
-  function automatic promote_check_t check_promote(input candidate_t cand, input logic [WAYS-1:0] busy_ways,
-                                                   input logic [LEVELS-1:0] round_robin,
-                                                   input logic [DW-1:0] west, input logic [D-1:0] east,
-                                                   input logic [WAYS-1:0][D-1:0] din,
-                                                   input logic [WAYS-1:0][D-1:0] dout);
-    promote_check_t result;
-    logic [2:0] hit_way;
-    logic [1:0] level;
-    logic [3:0] choice;
-    need_t need_first;
-    need_t need_second;
-    logic free_first;
-    logic free_second;
-    hit_way = cand.way;
-    level = hit_way[2:1];
-    choice = choose(level - 2'd1, '1, WAYS'(cand.pair_valid) << {level - 2'd1, 1'b0}, busy_ways, round_robin[level - 2'd1]);
-    need_first = promote_reservations(hit_way, {level - 2'd1, 1'b0});
-    need_second = promote_reservations(hit_way, {level - 2'd1, 1'b1});
-    free_first = !clash(need_first, west, east, din, dout);
-    free_second = !clash(need_second, west, east, din, dout);
-    result.partner = choice[2:0];
-    result.need = choice[0] ? need_second : need_first;
-    result.ok = cand.valid && choice[3] && (choice[0] ? free_second : free_first);
-    return result;
-  endfunction
-
-  promote_check_t                   near_check;
-  promote_check_t                   far_check;
-  logic                             near_ok;
-  logic                             far_ok;
-  logic                             promote_far;
-  candidate_t                       cand_promote;
-  logic [2:0]                       promote_way;
-  logic [2:0]                       partner;
-  need_t                            promote_need;
-  logic                             promote_ok;
-
-  always_comb begin
-    near_check = check_promote(cand_promote_near, busy, round_robin, west_busy, east_q, din_q, dout_q);
-    far_check = check_promote(cand_promote_far, busy, round_robin, west_busy, east_q, din_q, dout_q);
-    near_ok = near_check.ok && promote_free && room_two;
-    far_ok = far_check.ok && promote_free && room_two;
-    promote_far = !near_ok;
-    promote_ok = near_ok || far_ok;
-    cand_promote = promote_far ? cand_promote_far : cand_promote_near;
-    promote_way = cand_promote.way;
-    partner = promote_far ? far_check.partner : near_check.partner;
-    promote_need = promote_far ? far_check.need : near_check.need;
-  end
-
-  // Fresh promotions of hits at levels 1 to 3, granted from the status like
-  // level-0 sends. Each hit way is checked on its own, with the reservations
-  // of every hit way and partner pair checked ahead from registered state, so
-  // the status only picks among them.
-  logic [5:0]                       far_hit_ok;
-  logic [5:0][2:0]                  far_partners;
-  logic [5:0][ID_BITS-1:0]          far_entries;
-  logic [5:0][SET_BITS-1:0]         far_sets;
-  logic [5:0]                       far_buffers;
-  logic [2:0]                       far_index;
-  logic [5:0]                       far_first;
-  logic [WAYS-1:0]                  far_partner_mask;
-  logic [2:0]                       far_way;
-  logic [ID_BITS-1:0]               far_entry;
-  logic [SET_BITS-1:0]              far_set;
-  logic                             far_buffer;
-  logic [2:0]                       far_partner;
-  need_t                            far_need [6][2];
-  logic [1:0]                       far_free [6];
-  logic                             fresh_far_ok;
-
-  always_comb begin
-    for (int h = 0; h < 6; h++) begin
-      for (int j = 0; j < 2; j++) begin
-        logic [2:0] hit_way;
-        logic [2:0] partner_way;
-        hit_way = 3'(h + 2);
-        partner_way = {hit_way[2:1] - 2'd1, 1'(j)};
-        far_need[h][j] = promote_reservations(hit_way, partner_way);
-        far_free[h][j] = !clash(far_need[h][j], west_busy, east_q, din_q, dout_q) && !busy[partner_way];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int h = 0; h < 6; h++) begin
-      logic [2:0] hit_way;
-      logic [1:0] level;
-      logic [ID_BITS-1:0] entry;
-      logic read;
-      logic [WAYS-1:0] received;
-      logic [WAYS-1:0] line_valid;
-      logic [WAYS-1:0] partner_in;
-      logic [WAYS-1:0] partner_valid;
-      logic [3:0] choice;
-      hit_way = 3'(h + 2);
-      level = hit_way[2:1] - 2'd1;
-      entry = status[h+2].search_entry;
-      read = 1'b0;
-      received = '0;
-      line_valid = '0;
-      far_sets[h] = '0;
-      for (int e = 0; e < T; e++) begin
-        if (search_onehot[(h+2)*T + e]) begin
-          read = read | read_searching[e];
-          received = received | entry_received[e];
-          line_valid = line_valid | entry_line_valid[e];
-          far_sets[h] = far_sets[h] | entry_sets[e];
-        end
-      end
-      for (int w = 0; w < WAYS; w++) begin
-        logic arriving;
-        arriving = (search_onehot[w*T +: T] & search_onehot[(h+2)*T +: T]) != '0;
-        partner_in[w] = received[w] || arriving;
-        partner_valid[w] = arriving ? status[w].search_state[STATE_VALID] : line_valid[w];
-      end
-      choice = choose(level, '1, partner_valid, busy, round_robin[level]);
-      far_partners[h] = choice[2:0];
-      far_entries[h] = entry;
-      far_buffers[h] = status[h+2].search_buffer;
-      far_hit_ok[h] = status[h+2].search_hit && read && choice[3]
-        && partner_in[{level, 1'b0}] && partner_in[{level, 1'b1}] && far_free[h][choice[0]];
-    end
-
-    // Take the nearest hit way that can go, selecting with a one-hot vector
-    far_first = far_hit_ok & ~(far_hit_ok << 1) & ~(far_hit_ok << 2) & ~(far_hit_ok << 3)
-      & ~(far_hit_ok << 4) & ~(far_hit_ok << 5);
-    far_index = '0;
-    far_entry = '0;
-    far_set = '0;
-    far_buffer = 1'b0;
-    far_partner = '0;
-    far_partner_mask = '0;
-    for (int h = 0; h < 6; h++) begin
-      if (far_first[h]) begin
-        far_index = far_index | 3'(h);
-        far_entry = far_entry | far_entries[h];
-        far_set = far_set | far_sets[h];
-        far_buffer = far_buffer | far_buffers[h];
-        far_partner = far_partner | far_partners[h];
-        far_partner_mask = far_partner_mask | (WAYS'(1) << far_partners[h]);
-      end
-    end
-    far_way = far_index + 3'd2;
-    fresh_far_ok = (far_hit_ok != '0) && promote_free && room_two;
-  end
-
-  // Fill from memif
-  logic [2:0]                       fill_way;
-  need_t                            fill_need;
-  logic                             fill_ok;
-
-  always_comb begin
-    fill_way = cand_fill.way;
-    fill_need = '0;
-    fill_need.west = west_pair(5);
-    fill_need.din = at_way(fill_way, fill_way[2] ? pair(4) : pair(5));
-    fill_ok = cand_fill.valid && room_two && !clash(fill_need, west_busy, east_q, din_q, dout_q);
-  end
-
-  // Write data, in place or with a promotion
-  logic [2:0]                       write_way;
-  logic [1:0]                       write_level;
-  logic [3:0]                       write_choice;
-  logic [2:0]                       write_partner;
-  logic [2:0]                       write_dest;
-  need_t                            write_need;
-  logic                             write_ok;
 
   // Reservations of a write with a given partner, in place when it does not promote
   function automatic need_t write_reservations(input logic [2:0] way, input logic promote, input logic [2:0] partner_way);
@@ -429,26 +226,390 @@ module llc_scheduler
     return need;
   endfunction
 
+  function automatic need_t fill_reservations(input logic [2:0] way);
+    need_t need;
+    need = '0;
+    need.west = west_pair(5);
+    need.din = at_way(way, way[2] ? pair(4) : pair(5));
+    return need;
+  endfunction
+
+  function automatic need_t victim_reservations(input logic [2:0] way);
+    need_t need;
+    need = '0;
+    need.east = pair(4);
+    need.dout = at_way(way, way[2] ? pair(4) : pair(3));
+    return need;
+  endfunction
+
+  logic                             room_two;
+
+  assign room_two = committed_q <= COUNT_BITS'(EGRESS_DEPTH - 2);
+
+  // Level-0 read hits, pending and fresh
+  logic [WAYS-1:0]                  send_free;
+  logic                             send_ok;
+  need_t                            send_need;
+  logic [1:0]                       fresh;
+  logic [1:0]                       fresh_ok;
+  need_t                            fresh_need [2];
+
   always_comb begin
-    need_t need_first;
-    need_t need_second;
-    logic free_first;
-    logic free_second;
+    for (int w = 0; w < WAYS; w++) begin
+      need_t need;
+      need = '0;
+      need.west = west_pair(3);
+      need.dout = at_way(3'(w), pair(3));
+      send_free[w] = !clash(need, west_busy, east_q, din_q, dout_q);
+    end
+  end
+
+  always_comb begin
+    send_need = '0;
+    send_need.west = west_pair(3);
+    send_need.dout = at_way(cand_send.way, pair(3));
+    send_ok = cand_send.valid && room_two && send_free[cand_send.way];
+    for (int w = 0; w < 2; w++) begin
+      need_t need;
+      fresh[w] = search_read[w] && status[w].search_hit;
+      need = '0;
+      need.west = west_pair(3);
+      need.dout = at_way(3'(w), pair(3));
+      fresh_need[w] = need;
+      fresh_ok[w] = fresh[w] && room_two && send_free[w];
+    end
+  end
+
+  // Check every hit way and partner pair against the reservations from
+  // registered state, so that the partner choice only selects a result
+  need_t                            pair_need [6][2];
+  logic [2*WAYS-1:0]                pair_free;
+
+  always_comb begin
+    pair_free = '0;
+    for (int h = 0; h < 6; h++) begin
+      for (int j = 0; j < 2; j++) begin
+        logic [2:0] hit_way;
+        logic [2:0] partner_way;
+        hit_way = 3'(h + 2);
+        partner_way = {hit_way[2:1] - 2'd1, 1'(j)};
+        pair_need[h][j] = promote_reservations(hit_way, partner_way);
+        pair_free[{hit_way, 1'(j)}] = !clash(pair_need[h][j], west_busy, east_q, din_q, dout_q) && !busy[partner_way];
+      end
+    end
+  end
+
+  // Fresh promotions of hits at levels 1 to 3, granted from the status like
+  // level-0 sends. Each hit way is checked on its own, with the reservations
+  // of every hit way and partner pair checked ahead from registered state, so
+  // the status only picks among them.
+  logic [5:0]                       far_hit_ready;
+  logic [5:0]                       far_hit_ok;
+  logic [5:0][2:0]                  far_partners;
+  logic [5:0][ID_BITS-1:0]          far_entries;
+  logic [5:0][SET_BITS-1:0]         far_sets;
+  logic [5:0]                       far_buffers;
+  logic [2:0]                       far_index;
+  logic [5:0]                       far_first;
+  logic [WAYS-1:0]                  far_partner_mask;
+  logic [2:0]                       far_way;
+  logic [ID_BITS-1:0]               far_entry;
+  logic [SET_BITS-1:0]              far_set;
+  logic                             far_buffer;
+  logic [2:0]                       far_partner;
+  logic                             fresh_far_ok;
+  logic [5:0]                       retry_first;
+  logic [2:0]                       retry_index;
+  logic [ID_BITS-1:0]               retry_entry;
+  logic [SET_BITS-1:0]              retry_set;
+  logic                             retry_buffer;
+  logic [2:0]                       retry_partner;
+  logic [WAYS-1:0]                  retry_partner_mask;
+
+  always_comb begin
+    for (int h = 0; h < 6; h++) begin
+      logic [2:0] hit_way;
+      logic [1:0] level;
+      logic [ID_BITS-1:0] entry;
+      logic read;
+      logic [WAYS-1:0] received;
+      logic [WAYS-1:0] line_valid;
+      logic [WAYS-1:0] partner_in;
+      logic [WAYS-1:0] partner_valid;
+      logic [3:0] choice;
+      hit_way = 3'(h + 2);
+      level = hit_way[2:1] - 2'd1;
+      entry = status[h+2].search_entry;
+      read = search_read[h+2];
+      received = '0;
+      line_valid = '0;
+      far_sets[h] = '0;
+      for (int e = 0; e < T; e++) begin
+        if (search_onehot[(h+2)*T + e]) begin
+          received = received | entry_received[e];
+          line_valid = line_valid | entry_line_valid[e];
+          far_sets[h] = far_sets[h] | entry_sets[e];
+        end
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        logic arriving;
+        arriving = (search_onehot[w*T +: T] & search_onehot[(h+2)*T +: T]) != '0;
+        partner_in[w] = received[w] || arriving;
+        partner_valid[w] = arriving ? status[w].search_state[STATE_VALID] : line_valid[w];
+      end
+      choice = choose(level, '1, partner_valid, busy, round_robin[level]);
+      far_partners[h] = choice[2:0];
+      far_entries[h] = entry;
+      far_buffers[h] = status[h+2].search_buffer;
+      far_hit_ready[h] = status[h+2].search_hit && read && choice[3]
+        && partner_in[{level, 1'b0}] && partner_in[{level, 1'b1}];
+      far_hit_ok[h] = far_hit_ready[h] && pair_free[{hit_way, choice[0]}];
+    end
+
+    // Take the nearest hit way that can go, selecting with a one-hot vector
+    far_first = far_hit_ok & ~(far_hit_ok << 1) & ~(far_hit_ok << 2) & ~(far_hit_ok << 3)
+      & ~(far_hit_ok << 4) & ~(far_hit_ok << 5);
+    far_index = '0;
+    far_entry = '0;
+    far_set = '0;
+    far_buffer = 1'b0;
+    far_partner = '0;
+    far_partner_mask = '0;
+    for (int h = 0; h < 6; h++) begin
+      if (far_first[h]) begin
+        far_index = far_index | 3'(h);
+        far_entry = far_entry | far_entries[h];
+        far_set = far_set | far_sets[h];
+        far_buffer = far_buffer | far_buffers[h];
+        far_partner = far_partner | far_partners[h];
+        far_partner_mask = far_partner_mask | (WAYS'(1) << far_partners[h]);
+      end
+    end
+    far_way = far_index + 3'd2;
+    fresh_far_ok = (far_hit_ok != '0) && promote_free && room_two;
+
+    // Take the nearest hit way that has its partner, for a try in the next cycle
+    retry_first = far_hit_ready & ~(far_hit_ready << 1) & ~(far_hit_ready << 2) & ~(far_hit_ready << 3)
+      & ~(far_hit_ready << 4) & ~(far_hit_ready << 5);
+    retry_index = '0;
+    retry_entry = '0;
+    retry_set = '0;
+    retry_buffer = 1'b0;
+    retry_partner = '0;
+    retry_partner_mask = '0;
+    for (int h = 0; h < 6; h++) begin
+      if (retry_first[h]) begin
+        retry_index = retry_index | 3'(h);
+        retry_entry = retry_entry | far_entries[h];
+        retry_set = retry_set | far_sets[h];
+        retry_buffer = retry_buffer | far_buffers[h];
+        retry_partner = retry_partner | far_partners[h];
+        retry_partner_mask = retry_partner_mask | (WAYS'(1) << far_partners[h]);
+      end
+    end
+  end
+
+  // PROMOTE, the SEND of a fill and the writes are arbitrated over two cycles.
+  // In the first, each class chooses its partner and checks its
+  // reservations against the windows as they will stand in the next cycle
+  // with this cycle's selection granted, and the winner is registered as the
+  // selection. In the second, the selection is checked once more against
+  // the windows, busy bits, egress room and promotion slots as they stand
+  // then, and granted unless a level-0 send takes the slot. A candidate that holds the entry
+  // of the current selection or retry, or of a retry granted last cycle, is
+  // passed over, because the tracker only learns of a grant at the end of
+  // its cycle.
+  localparam int CLASS_PROMOTE = 0;
+  localparam int CLASS_FILL = 1;
+  localparam int CLASS_WRITE = 2;
+  localparam int CLASSES = 3;
+
+  typedef struct packed {
+    logic valid;
+    logic [CLASSES-1:0] class_onehot;
+    logic promote_far;
+    logic [ID_BITS-1:0] entry;
+    logic [SET_BITS-1:0] set;
+    logic [2:0] way;
+    logic [2:0] partner;
+    logic write_promote;
+    logic [1:0] write_slot;
+    logic [2:0] write_dest;
+    logic line;
+    logic [WAYS-1:0] busy_mask;
+    logic release_later;
+    logic [2:0] release_way;
+    logic turn;
+    logic [2:0] turn_way;
+    op_t op;
+    need_t need;
+  } selection_t;
+
+  selection_t                       selection_q;
+  selection_t                       retry_q;
+  selection_t                       retried_q;
+
+  // Windows, busy bits and round-robin bits as they will stand in
+  // the next cycle if this cycle's selection is granted. Other grants of this
+  // cycle are left to the second check.
+  logic [DW-1:0]                    west_ahead;
+  logic [D-1:0]                     east_ahead;
+  logic [WAYS-1:0][D-1:0]           din_ahead;
+  logic [WAYS-1:0][D-1:0]           dout_ahead;
+  logic [WAYS-1:0]                  busy_ahead;
+  logic [LEVELS-1:0]                round_robin_ahead;
+
+  logic [WAYS-1:0][D-1:0]           reserved_din;
+  logic [WAYS-1:0][D-1:0]           reserved_dout;
+
+  assign reserved_din = selection_q.need.din;
+  assign reserved_dout = selection_q.need.dout;
+
+  always_comb begin
+    west_ahead = (west_busy | selection_q.need.west) >> 1;
+    east_ahead = (east_q | selection_q.need.east) >> 1;
+    for (int w = 0; w < WAYS; w++) begin
+      din_ahead[w] = (din_q[w] | reserved_din[w]) >> 1;
+      dout_ahead[w] = (dout_q[w] | reserved_dout[w]) >> 1;
+    end
+    busy_ahead = busy | selection_q.busy_mask;
+    round_robin_ahead = round_robin;
+    if (selection_q.turn) begin
+      round_robin_ahead[selection_q.turn_way[2:1]] = !selection_q.turn_way[0];
+    end
+  end
+
+  // Check the reservations of every way and pair ahead, so that a
+  // candidate's way and partner only select a result
+  logic [2*WAYS-1:0]                promote_ahead_free;
+  logic [2*WAYS-1:0]                write_ahead_free;
+  logic [WAYS-1:0]                  place_ahead_free;
+  logic [WAYS-1:0]                  fill_ahead_free;
+
+  always_comb begin
+    promote_ahead_free = '0;
+    write_ahead_free = '0;
+    for (int h = 2; h < WAYS; h++) begin
+      for (int j = 0; j < 2; j++) begin
+        logic [2:0] hit_way;
+        logic [2:0] partner_way;
+        need_t promote_need;
+        need_t write_need;
+        hit_way = 3'(h);
+        partner_way = {hit_way[2:1] - 2'd1, 1'(j)};
+        promote_need = promote_reservations(hit_way, partner_way);
+        write_need = write_reservations(hit_way, 1'b1, partner_way);
+        promote_ahead_free[{hit_way, 1'(j)}] = !clash(promote_need, west_ahead, east_ahead, din_ahead, dout_ahead);
+        write_ahead_free[{hit_way, 1'(j)}] = !clash(write_need, west_ahead, east_ahead, din_ahead, dout_ahead);
+      end
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      need_t place_need;
+      need_t fill_need;
+      place_need = write_reservations(3'(w), 1'b0, '0);
+      fill_need = fill_reservations(3'(w));
+      place_ahead_free[w] = !clash(place_need, west_ahead, east_ahead, din_ahead, dout_ahead);
+      fill_ahead_free[w] = !clash(fill_need, west_ahead, east_ahead, din_ahead, dout_ahead);
+    end
+  end
+
+  // Keep out the entry that the selection holds
+  logic [CLASSES-1:0]               class_allowed;
+  logic                             near_allowed;
+  logic                             far_allowed;
+
+  function automatic logic allowed(input selection_t selection, input int class_index, input candidate_t cand);
+    logic [CLASSES-1:0] classes;
+    classes = selection.class_onehot;
+    return !(selection.valid && classes[class_index] && selection.entry == cand.entry);
+  endfunction
+
+  always_comb begin
+    near_allowed = (selection_q.promote_far || allowed(selection_q, CLASS_PROMOTE, cand_promote_near))
+      && allowed(retry_q, CLASS_PROMOTE, cand_promote_near) && allowed(retried_q, CLASS_PROMOTE, cand_promote_near);
+    far_allowed = (!selection_q.promote_far || allowed(selection_q, CLASS_PROMOTE, cand_promote_far))
+      && allowed(retry_q, CLASS_PROMOTE, cand_promote_far) && allowed(retried_q, CLASS_PROMOTE, cand_promote_far);
+    class_allowed = '1;
+    class_allowed[CLASS_FILL] = allowed(selection_q, CLASS_FILL, cand_fill);
+    class_allowed[CLASS_WRITE] = allowed(selection_q, CLASS_WRITE, cand_write);
+  end
+
+  // Read-hit promotion, one candidate with its hit at level 1 and one farther
+  logic [3:0]                       near_choice;
+  logic [3:0]                       far_choice;
+  logic                             near_ok;
+  logic                             far_ok;
+  logic                             promote_far;
+  candidate_t                       cand_promote;
+  logic [2:0]                       promote_way;
+  logic [2:0]                       partner;
+  logic                             promote_ok;
+
+  function automatic logic [3:0] promote_choice(input candidate_t cand, input logic [WAYS-1:0] busy_ways,
+                                                input logic [LEVELS-1:0] round_robin);
+    logic [1:0] level;
+    logic [3:0] choice;
+    level = cand.way[2:1] - 2'd1;
+    choice = choose(level, '1, WAYS'(cand.pair_valid) << {level, 1'b0}, busy_ways, round_robin[level]);
+    return choice;
+  endfunction
+
+  always_comb begin
+    near_choice = promote_choice(cand_promote_near, busy_ahead, round_robin_ahead);
+    far_choice = promote_choice(cand_promote_far, busy_ahead, round_robin_ahead);
+    near_ok = near_allowed && cand_promote_near.valid && near_choice[3]
+      && promote_ahead_free[{cand_promote_near.way, near_choice[0]}];
+    far_ok = far_allowed && cand_promote_far.valid && far_choice[3]
+      && promote_ahead_free[{cand_promote_far.way, far_choice[0]}];
+    promote_far = !near_ok;
+    promote_ok = (near_ok || far_ok) && promote_free && room_two;
+    cand_promote = promote_far ? cand_promote_far : cand_promote_near;
+    promote_way = cand_promote.way;
+    partner = promote_far ? far_choice[2:0] : near_choice[2:0];
+  end
+
+  // Fill from memif
+  logic [2:0]                       fill_way;
+  logic                             fill_ok;
+
+  always_comb begin
+    fill_way = cand_fill.way;
+    fill_ok = class_allowed[CLASS_FILL] && cand_fill.valid && room_two && fill_ahead_free[fill_way];
+  end
+
+  // Write data, in place or with a promotion
+  logic [2:0]                       write_way;
+  logic [1:0]                       write_level;
+  logic [3:0]                       write_choice;
+  logic [2:0]                       write_partner;
+  logic [2:0]                       write_dest;
+  logic                             write_ok;
+
+  always_comb begin
     write_way = cand_write.way;
     write_level = write_way[2:1];
-    write_choice = choose(write_level - 2'd1, '1, WAYS'(cand_write.pair_valid) << {write_level - 2'd1, 1'b0}, busy,
-      round_robin[write_level - 2'd1]);
+    write_choice = choose(write_level - 2'd1, '1, WAYS'(cand_write.pair_valid) << {write_level - 2'd1, 1'b0},
+      busy_ahead, round_robin_ahead[write_level - 2'd1]);
     write_partner = write_choice[2:0];
     write_dest = cand_write.promote ? write_partner : write_way;
+    if (cand_write.promote) begin
+      write_ok = cand_write.valid && write_choice[3] && write_ahead_free[{write_way, write_partner[0]}];
+    end else begin
+      write_ok = cand_write.valid && place_ahead_free[write_way];
+    end
+    write_ok = write_ok && class_allowed[CLASS_WRITE];
+  end
 
-    // Check both partners while the partner is chosen
-    need_first = write_reservations(write_way, cand_write.promote, {write_level - 2'd1, 1'b0});
-    need_second = write_reservations(write_way, cand_write.promote, {write_level - 2'd1, 1'b1});
-    free_first = !clash(need_first, west_busy, east_q, din_q, dout_q);
-    free_second = !clash(need_second, west_busy, east_q, din_q, dout_q);
-    write_need = (cand_write.promote && write_partner[0]) ? need_second : need_first;
-    write_ok = cand_write.valid && (!cand_write.promote || write_choice[3])
-      && ((cand_write.promote && write_partner[0]) ? free_second : free_first);
+  // Victim reads, victims and memory reads need no partner and are granted
+  // in one cycle from the windows as they stand, below the selection
+  logic [WAYS-1:0]                  victim_free;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      need_t need;
+      need = victim_reservations(3'(w));
+      victim_free[w] = !clash(need, west_busy, east_q, din_q, dout_q);
+    end
   end
 
   // Victim read of a miss or a flush
@@ -459,17 +620,34 @@ module llc_scheduler
   logic                             read_line_ok;
   logic                             read_line_flush;
 
+  // Decode the farthest fill level one cycle after the fill mask changes,
+  // which keeps the decode off the grant. A miss that chooses a draining way
+  // in that cycle is filled before the drain's flush of its set.
+  logic [1:0]                       far_level_d;
+
   always_comb begin
     if (fill_mask[7:6] != '0) begin
-      far_level = 2'd3;
+      far_level_d = 2'd3;
     end else if (fill_mask[5:4] != '0) begin
-      far_level = 2'd2;
+      far_level_d = 2'd2;
     end else if (fill_mask[3:2] != '0) begin
-      far_level = 2'd1;
+      far_level_d = 2'd1;
     end else begin
-      far_level = 2'd0;
+      far_level_d = 2'd0;
     end
-    far_ways = fill_mask & (WAYS'(2'b11) << {far_level, 1'b0});
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_level <= 2'd3;
+      far_ways <= WAYS'(2'b11) << 6;
+    end else begin
+      far_level <= far_level_d;
+      far_ways <= fill_mask & (WAYS'(2'b11) << {far_level_d, 1'b0});
+    end
+  end
+
+  always_comb begin
     // A miss waits for a busy target instead of changing it
     target_choice = choose(far_level, far_ways, WAYS'(cand_read_line.pair_valid) << {far_level, 1'b0}, '0,
       round_robin[far_level]);
@@ -490,132 +668,15 @@ module llc_scheduler
 
   always_comb begin
     victim_way = cand_victim.way;
-    victim_need = '0;
-    if (cand_victim.victim_dirty) begin
-      victim_need.east = pair(4);
-      victim_need.dout = at_way(victim_way, victim_way[2] ? pair(4) : pair(3));
-    end
-    victim_ok = cand_victim.valid && (!cand_victim.victim_dirty || evict_credit_q >= EVICT_BITS'(2))
-      && !clash(victim_need, west_busy, east_q, din_q, dout_q);
+    victim_need = cand_victim.victim_dirty ? victim_reservations(victim_way) : '0;
+    victim_ok = cand_victim.valid
+      && (!cand_victim.victim_dirty || (evict_credit_q >= EVICT_BITS'(2) && victim_free[victim_way]));
   end
 
   // Memory read
   logic                             read_mem_ok;
 
   assign read_mem_ok = cand_read_mem.valid && evict_credit_q != '0 && writeback_gap_q >= 3'd4;
-
-  // Write acknowledges and error responses, placed behind every grant window
-  logic                             respond_two;
-  logic                             respond_ok;
-
-  always_comb begin
-    respond_two = cand_respond.kind == KIND_READ;
-    if (respond_two) begin
-      respond_ok = cand_respond.valid && !west_busy[7] && !west_busy[8]
-        && committed_q <= COUNT_BITS'(EGRESS_DEPTH - 4);
-    end else begin
-      respond_ok = cand_respond.valid && !west_busy[7] && committed_q <= COUNT_BITS'(EGRESS_DEPTH - 3);
-    end
-  end
-
-  // Grant in priority order. The classes below the fresh level-0 hits are
-  // ordered among themselves from registered state, and a fresh hit masks
-  // them at the end. A fresh promotion from levels 1 to 3 follows every class
-  // but INIT and COUNT, so that no grant waits for its status lookup. INIT
-  // and COUNT give way to any hit status of those levels instead.
-  logic g_send;
-  logic g_fast0;
-  logic g_fast1;
-  logic fast_any;
-  logic slow_any;
-  logic p_promote;
-  logic p_fill;
-  logic p_write;
-  logic p_read_line;
-  logic p_victim;
-  logic p_read_mem;
-  logic p_adapt;
-  logic g_promote;
-  logic g_fill;
-  logic g_write;
-  logic g_read_line;
-  logic g_victim;
-  logic g_read_mem;
-  logic g_adapt;
-
-  logic far_fast;
-  logic far_hit_any;
-
-  always_comb begin
-    far_hit_any = 1'b0;
-    for (int w = 2; w < WAYS; w++) begin
-      far_hit_any = far_hit_any || (status[w].search_valid && status[w].search_hit);
-    end
-  end
-
-  always_comb begin
-    g_send = send_ok;
-    p_promote = !send_ok && promote_ok;
-    p_fill = !send_ok && !promote_ok && fill_ok;
-    p_write = !send_ok && !promote_ok && !fill_ok && write_ok;
-    p_read_line = !send_ok && !promote_ok && !fill_ok && !write_ok && read_line_ok;
-    p_victim = !send_ok && !promote_ok && !fill_ok && !write_ok && !read_line_ok && victim_ok;
-    p_read_mem = !send_ok && !promote_ok && !fill_ok && !write_ok && !read_line_ok && !victim_ok && read_mem_ok;
-    p_adapt = !send_ok && !promote_ok && !fill_ok && !write_ok && !read_line_ok && !victim_ok && !read_mem_ok
-      && adapt_request;
-    slow_any = send_ok || promote_ok || fill_ok || write_ok || read_line_ok || victim_ok || read_mem_ok;
-    g_fast0 = !send_ok && fresh_ok[0];
-    g_fast1 = !send_ok && !fresh_ok[0] && fresh_ok[1];
-    fast_any = g_fast0 || g_fast1;
-    far_fast = !slow_any && !fresh_ok[0] && !fresh_ok[1] && fresh_far_ok;
-    g_promote = p_promote && !fast_any;
-    g_fill = p_fill && !fast_any;
-    g_write = p_write && !fast_any;
-    g_read_line = p_read_line && !fast_any;
-    g_victim = p_victim && !fast_any;
-    g_read_mem = p_read_mem && !fast_any;
-    g_adapt = p_adapt && !fast_any && !far_hit_any;
-  end
-
-  assign fast_grant = {g_fast1, g_fast0};
-  assign far_grant = far_fast;
-  assign far_grant_entry = far_entry;
-  assign grant_send = g_send;
-  assign grant_promote = g_promote;
-  assign grant_promote_far = promote_far;
-  assign grant_fill = g_fill;
-  assign grant_write = g_write;
-  assign grant_read_line = g_read_line;
-  assign grant_victim = g_victim;
-  assign grant_read_mem = g_read_mem;
-  assign grant_respond = respond_ok;
-  assign grant_partner = g_write ? write_partner : partner;
-  assign grant_target = target;
-  assign adapt_grant = g_adapt;
-
-  assign promote_alloc = g_promote || far_fast;
-  assign promote_set = far_fast ? far_set : cand_promote.set;
-  assign promote_hit_way = far_fast ? far_way : promote_way;
-  assign promote_partner = far_fast ? far_partner : partner;
-
-  always_comb begin
-    busy_set = (g_promote ? WAYS'(1) << partner : '0)
-      | (far_fast ? far_partner_mask : '0)
-      | ((g_write && cand_write.promote) ? WAYS'(1) << write_partner : '0)
-      | (g_read_line ? WAYS'(1) << target : '0);
-  end
-
-  // Every swap buffer grant is also the grant that empties it
-  always_comb begin
-    busy_release_later = g_victim || g_promote || far_fast || (g_write && cand_write.promote);
-    busy_release_later_way = victim_way;
-    if (g_promote || far_fast) begin
-      busy_release_later_way = promote_partner;
-    end
-    if (g_write) begin
-      busy_release_later_way = write_partner;
-    end
-  end
 
   // Build the operation of every class
   op_t op_send;
@@ -628,8 +689,6 @@ module llc_scheduler
   op_t op_read_mem;
   op_t op_adapt;
   op_t op_far;
-  op_t op_slow;
-  op_t op_d;
 
   always_comb begin
     op_send = '0;
@@ -645,6 +704,7 @@ module llc_scheduler
     op_fast.buffer = {1'b0, fresh_ok[0] ? status[0].search_buffer : status[1].search_buffer};
     op_fast.id = fresh_ok[0] ? status[0].search_entry : status[1].search_entry;
 
+    // The promotion's slot number is filled in at the grant
     op_promote = '0;
     op_promote.valid = 1'b1;
     op_promote.code = OP_PROMOTE;
@@ -652,7 +712,6 @@ module llc_scheduler
     op_promote.set = cand_promote.set;
     op_promote.buffer = {1'b0, cand_promote.buffer};
     op_promote.dir = DIR_WEST;
-    op_promote.id = ID_BITS'(PROMOTE_ID_BASE) + ID_BITS'(promote_slot);
     op_promote.dest_way_valid = 1'b1;
     op_promote.dest_way = partner;
     op_promote.dest_ctrl = 1'b1;
@@ -728,22 +787,251 @@ module llc_scheduler
     op_adapt.set = adapt_set;
   end
 
-  // Select the granted operation
+  // Select the first class in priority order and register it
+  selection_t                       selection_d;
+
   always_comb begin
-    op_slow = ({OP_T_BITS{g_send}} & op_send)
-      | ({OP_T_BITS{p_promote}} & op_promote)
-      | ({OP_T_BITS{p_fill}} & op_fill)
-      | ({OP_T_BITS{p_write}} & op_write)
-      | ({OP_T_BITS{p_read_line}} & op_read_line)
-      | ({OP_T_BITS{p_victim}} & op_victim)
-      | ({OP_T_BITS{p_read_mem}} & op_read_mem)
-      | ({OP_T_BITS{p_adapt && !far_hit_any}} & op_adapt);
-    // No slow class is granted in a cycle of a fresh promotion
-    op_d = fast_any ? op_fast : op_slow | ({OP_T_BITS{far_fast}} & op_far);
+    selection_d = '0;
+    if (promote_ok) begin
+      selection_d.valid = 1'b1;
+      selection_d.class_onehot[CLASS_PROMOTE] = 1'b1;
+      selection_d.promote_far = promote_far;
+      selection_d.entry = cand_promote.entry;
+      selection_d.set = cand_promote.set;
+      selection_d.way = promote_way;
+      selection_d.partner = partner;
+      selection_d.line = 1'b1;
+      selection_d.busy_mask = WAYS'(1) << partner;
+      selection_d.release_later = 1'b1;
+      selection_d.release_way = partner;
+      selection_d.turn = 1'b1;
+      selection_d.turn_way = partner;
+      selection_d.op = op_promote;
+      selection_d.need = promote_reservations(promote_way, partner);
+    end else if (fill_ok) begin
+      selection_d.valid = 1'b1;
+      selection_d.class_onehot[CLASS_FILL] = 1'b1;
+      selection_d.entry = cand_fill.entry;
+      selection_d.way = fill_way;
+      selection_d.line = 1'b1;
+      selection_d.op = op_fill;
+      selection_d.need = fill_reservations(fill_way);
+    end else if (write_ok) begin
+      selection_d.valid = 1'b1;
+      selection_d.class_onehot[CLASS_WRITE] = 1'b1;
+      selection_d.entry = cand_write.entry;
+      selection_d.set = cand_write.set;
+      selection_d.way = write_way;
+      selection_d.partner = write_partner;
+      selection_d.write_promote = cand_write.promote;
+      selection_d.write_slot = cand_write.write_slot;
+      selection_d.write_dest = write_dest;
+      selection_d.busy_mask = cand_write.promote ? WAYS'(1) << write_partner : '0;
+      selection_d.release_later = cand_write.promote;
+      selection_d.release_way = write_partner;
+      selection_d.turn = cand_write.promote;
+      selection_d.turn_way = write_partner;
+      selection_d.op = op_write;
+      selection_d.need = write_reservations(write_way, cand_write.promote, write_partner);
+    end
+  end
+
+
+  // Check the selection against the state of its grant cycle
+  logic                             selection_ok;
+  logic                             selection_room;
+  op_t                              op_selection;
+
+  always_comb begin
+    selection_room = !selection_q.line || room_two;
+    if (selection_q.class_onehot[CLASS_PROMOTE]) begin
+      selection_room = room_two && promote_free;
+    end
+    selection_ok = selection_q.valid && selection_room && (selection_q.busy_mask & busy) == '0
+      && !clash(selection_q.need, west_busy, east_q, din_q, dout_q);
+    op_selection = selection_q.op;
+    if (selection_q.class_onehot[CLASS_PROMOTE]) begin
+      op_selection.id = ID_BITS'(PROMOTE_ID_BASE) + ID_BITS'(promote_slot);
+    end
+  end
+
+  // Give a fresh promotion that did not get the slot, or found its
+  // reservations taken, one more try in the next cycle, with the partner
+  // chosen from its status, before it falls back to its tracker entry. Its
+  // check is the selection's.
+  logic                             retry_ok;
+  op_t                              op_retry;
+  selection_t                       retry_d;
+
+  always_comb begin
+    retry_d = '0;
+    retry_d.class_onehot[CLASS_PROMOTE] = 1'b1;
+    retry_d.entry = retry_entry;
+    retry_d.set = retry_set;
+    retry_d.way = retry_index + 3'd2;
+    retry_d.partner = retry_partner;
+    retry_d.line = 1'b1;
+    retry_d.busy_mask = retry_partner_mask;
+    retry_d.release_later = 1'b1;
+    retry_d.release_way = retry_partner;
+    retry_d.turn = 1'b1;
+    retry_d.turn_way = retry_partner;
+    retry_d.op = '0;
+    retry_d.op.valid = 1'b1;
+    retry_d.op.code = OP_PROMOTE;
+    retry_d.op.way_mask = (WAYS'(1) << (retry_index + 3'd2)) | retry_partner_mask;
+    retry_d.op.set = retry_set;
+    retry_d.op.buffer = {1'b0, retry_buffer};
+    retry_d.op.dir = DIR_WEST;
+    retry_d.op.dest_way_valid = 1'b1;
+    retry_d.op.dest_way = retry_partner;
+    retry_d.op.dest_ctrl = 1'b1;
+    retry_d.op.hit_way = retry_index + 3'd2;
+    retry_d.need = pair_need[retry_index][retry_partner[0]];
+    retry_ok = retry_q.valid && room_two && promote_free && (retry_q.busy_mask & busy) == '0
+      && !clash(retry_q.need, west_busy, east_q, din_q, dout_q);
+    op_retry = retry_q.op;
+    op_retry.id = ID_BITS'(PROMOTE_ID_BASE) + ID_BITS'(promote_slot);
+  end
+
+  // Write acknowledges and error responses, placed behind every grant window
+  logic                             respond_two;
+  logic                             respond_ok;
+
+  always_comb begin
+    respond_two = cand_respond.kind == KIND_READ;
+    if (respond_two) begin
+      respond_ok = cand_respond.valid && !west_busy[7] && !west_busy[8]
+        && committed_q <= COUNT_BITS'(EGRESS_DEPTH - 4);
+    end else begin
+      respond_ok = cand_respond.valid && !west_busy[7] && committed_q <= COUNT_BITS'(EGRESS_DEPTH - 3);
+    end
+  end
+
+  // Grant in priority order: a SEND from an entry, the fresh level-0 hits,
+  // the selection, the retry, READ_LINE, the victim, READ_MEM, a fresh
+  // promotion from levels 1 to 3, and INIT and COUNT, which also give way to
+  // any hit status of levels 1 to 3
+  logic g_send;
+  logic g_fast0;
+  logic g_fast1;
+  logic fast_any;
+  logic g_selection;
+  logic g_retry;
+  logic direct_free;
+  logic direct_any;
+  logic g_promote;
+  logic g_fill;
+  logic g_write;
+  logic g_read_line;
+  logic g_victim;
+  logic g_read_mem;
+  logic g_adapt;
+  logic far_fast;
+  logic far_hit_any;
+
+  always_comb begin
+    far_hit_any = 1'b0;
+    for (int w = 2; w < WAYS; w++) begin
+      far_hit_any = far_hit_any || (status[w].search_valid && status[w].search_hit);
+    end
+  end
+
+  always_comb begin
+    g_send = send_ok;
+    g_fast0 = !send_ok && fresh_ok[0];
+    g_fast1 = !send_ok && !fresh_ok[0] && fresh_ok[1];
+    fast_any = g_fast0 || g_fast1;
+    g_selection = selection_ok && !send_ok && !fast_any;
+    g_retry = retry_ok && !send_ok && !fast_any && !selection_ok;
+    g_promote = g_selection && selection_q.class_onehot[CLASS_PROMOTE];
+    g_fill = g_selection && selection_q.class_onehot[CLASS_FILL];
+    g_write = g_selection && selection_q.class_onehot[CLASS_WRITE];
+    direct_free = !send_ok && !fast_any && !selection_ok && !retry_ok;
+    g_read_line = direct_free && read_line_ok;
+    g_victim = direct_free && !read_line_ok && victim_ok;
+    g_read_mem = direct_free && !read_line_ok && !victim_ok && read_mem_ok;
+    direct_any = read_line_ok || victim_ok || read_mem_ok;
+    far_fast = !send_ok && !selection_ok && !retry_ok && !direct_any && !fresh_ok[0] && !fresh_ok[1] && fresh_far_ok;
+    g_adapt = adapt_request && !send_ok && !selection_ok && !retry_ok && !direct_any && !fast_any && !far_hit_any;
+  end
+
+  // Register the selection, and a fresh promotion that missed the slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selection_q <= '0;
+      retry_q <= '0;
+      retried_q <= '0;
+    end else begin
+      selection_q <= selection_d;
+      retry_q <= retry_d;
+      retry_q.valid <= far_hit_ready != '0 && !far_fast;
+      retried_q <= retry_q;
+      retried_q.valid <= g_retry;
+    end
+  end
+
+  assign fast_grant = {g_fast1, g_fast0};
+  assign far_grant = far_fast || g_retry;
+  assign far_grant_entry = g_retry ? retry_q.entry : far_entry;
+  assign grant_send = g_send;
+  assign grant_promote = g_promote;
+  assign grant_promote_far = selection_q.promote_far;
+  assign grant_fill = g_fill;
+  assign grant_write = g_write;
+  assign grant_read_line = g_read_line;
+  assign grant_victim = g_victim;
+  assign grant_read_mem = g_read_mem;
+  assign grant_respond = respond_ok;
+  assign grant_entry = selection_q.entry;
+  assign grant_write_promote = selection_q.write_promote;
+  assign grant_partner = selection_q.partner;
+  assign grant_target = target;
+  assign adapt_grant = g_adapt;
+
+  // Fill in the promotion table from the grant, with the registered ones
+  // picked ahead of the fresh one
+  selection_t                       granted_ahead;
+
+  assign granted_ahead = g_retry ? retry_q : selection_q;
+  assign promote_alloc = g_promote || g_retry || far_fast;
+  assign promote_set = far_fast ? far_set : granted_ahead.set;
+  assign promote_hit_way = far_fast ? far_way : granted_ahead.way;
+  assign promote_partner = far_fast ? far_partner : granted_ahead.partner;
+
+  always_comb begin
+    busy_set = ((g_selection || g_retry) ? granted_ahead.busy_mask : '0) | (far_fast ? far_partner_mask : '0)
+      | (g_read_line ? WAYS'(1) << target : '0);
+  end
+
+  // Every swap buffer grant is also the grant that empties it
+  always_comb begin
+    busy_release_later = ((g_selection || g_retry) && granted_ahead.release_later) || far_fast || g_victim;
+    busy_release_later_way = granted_ahead.release_way;
+    if (far_fast) begin
+      busy_release_later_way = far_partner;
+    end
+    if (g_victim) begin
+      busy_release_later_way = victim_way;
+    end
+  end
+
+  // Select the granted operation
+  op_t                              op_d;
+
+  always_comb begin
+    // No other class is granted in a cycle of a fresh level-0 hit
+    op_d = fast_any ? op_fast : ({OP_T_BITS{g_send}} & op_send)
+      | ({OP_T_BITS{g_selection}} & op_selection)
+      | ({OP_T_BITS{g_retry}} & op_retry)
+      | ({OP_T_BITS{g_read_line}} & op_read_line)
+      | ({OP_T_BITS{g_victim}} & op_victim)
+      | ({OP_T_BITS{g_read_mem}} & op_read_mem)
+      | ({OP_T_BITS{far_fast}} & op_far)
+      | ({OP_T_BITS{g_adapt}} & op_adapt);
   end
 
   // Collect the new reservations
-  need_t                            need_slow;
   need_t                            need_new;
   response_slot_t                   west_new [DW];
   logic [DW-1:0]                    west_need;
@@ -751,13 +1039,12 @@ module llc_scheduler
   response_slot_t                   respond_slot;
 
   always_comb begin
-    need_slow = ({$bits(need_t){g_send}} & send_need)
-      | ({$bits(need_t){p_promote}} & promote_need)
-      | ({$bits(need_t){p_fill}} & fill_need)
-      | ({$bits(need_t){p_write}} & write_need)
-      | ({$bits(need_t){p_victim}} & victim_need);
     need_new = fast_any ? (fresh_ok[0] ? fresh_need[0] : fresh_need[1])
-      : need_slow | ({$bits(need_t){far_fast}} & far_need[far_index][far_partner[0]]);
+      : ({$bits(need_t){g_send}} & send_need)
+      | ({$bits(need_t){selection_ok && !send_ok}} & selection_q.need)
+      | ({$bits(need_t){retry_ok && !send_ok && !selection_ok}} & retry_q.need)
+      | ({$bits(need_t){g_victim}} & victim_need)
+      | ({$bits(need_t){far_fast}} & pair_need[far_index][far_partner[0]]);
     for (int i = 0; i < DW; i++) begin
       west_new[i] = '0;
     end
@@ -803,7 +1090,7 @@ module llc_scheduler
       lookup_valid_q <= 1'b0;
       lookup_entry_q <= '0;
     end else begin
-      lookup_valid_q <= g_send || g_fast0 || g_fast1 || g_promote || far_fast || g_fill;
+      lookup_valid_q <= g_send || g_fast0 || g_fast1 || g_promote || g_retry || far_fast || g_fill;
       if (g_send) begin
         lookup_entry_q <= cand_send.entry;
       end
@@ -813,11 +1100,11 @@ module llc_scheduler
       if (g_fast1) begin
         lookup_entry_q <= status[1].search_entry;
       end
-      if (g_promote) begin
-        lookup_entry_q <= cand_promote.entry;
+      if (g_promote || g_fill) begin
+        lookup_entry_q <= selection_q.entry;
       end
-      if (g_fill) begin
-        lookup_entry_q <= cand_fill.entry;
+      if (g_retry) begin
+        lookup_entry_q <= retry_q.entry;
       end
       if (far_fast) begin
         lookup_entry_q <= far_entry;
@@ -888,7 +1175,7 @@ module llc_scheduler
       committed_base = committed_base + (respond_two ? COUNT_BITS'(2) : COUNT_BITS'(1));
     end
     committed_line = committed_base + COUNT_BITS'(2);
-    line_granted = g_send || g_fast0 || g_fast1 || g_promote || far_fast || g_fill;
+    line_granted = g_send || g_fast0 || g_fast1 || (g_selection && selection_q.line) || g_retry || far_fast;
   end
 
   always_ff @(posedge clk) begin
@@ -927,13 +1214,13 @@ module llc_scheduler
     end else begin
       round_robin_q <= round_robin;
       turn_pending_q <= '0;
-      if (g_promote || far_fast) begin
-        turn_pending_q <= LEVELS'(1) << promote_partner[2:1];
-        turn_value_q <= !promote_partner[0];
+      if (far_fast) begin
+        turn_pending_q <= LEVELS'(1) << far_partner[2:1];
+        turn_value_q <= !far_partner[0];
       end
-      if (g_write && cand_write.promote) begin
-        turn_pending_q <= LEVELS'(1) << write_partner[2:1];
-        turn_value_q <= !write_partner[0];
+      if ((g_selection || g_retry) && granted_ahead.turn) begin
+        turn_pending_q <= LEVELS'(1) << granted_ahead.turn_way[2:1];
+        turn_value_q <= !granted_ahead.turn_way[0];
       end
       if (g_read_line && !read_line_flush) begin
         turn_pending_q <= LEVELS'(1) << target[2:1];
@@ -949,10 +1236,10 @@ module llc_scheduler
     east_send_d = '0;
     if (g_write) begin
       east_send_d.valid = 1'b1;
-      east_send_d.write_slot = cand_write.write_slot;
-      east_send_d.entry = cand_write.entry;
-      east_send_d.dest_way = write_dest;
-      east_send_d.set = cand_write.set;
+      east_send_d.write_slot = selection_q.write_slot;
+      east_send_d.entry = selection_q.entry;
+      east_send_d.dest_way = selection_q.write_dest;
+      east_send_d.set = selection_q.set;
     end
   end
 
@@ -973,10 +1260,9 @@ module llc_scheduler
   logic [3:0] grant_count;
 
   always_comb begin
-    grant_count = 4'(g_send) + 4'(g_fast0) + 4'(g_fast1) + 4'(g_promote) + 4'(far_fast) + 4'(g_fill) + 4'(g_write)
-      + 4'(g_read_line) + 4'(g_victim) + 4'(g_read_mem) + 4'(g_adapt);
+    grant_count = 4'(g_send) + 4'(g_fast0) + 4'(g_fast1) + 4'(g_promote) + 4'(g_retry) + 4'(far_fast) + 4'(g_fill)
+      + 4'(g_write) + 4'(g_read_line) + 4'(g_victim) + 4'(g_read_mem) + 4'(g_adapt);
   end
-
 
   logic [DW-1:0] west_lookup;
 

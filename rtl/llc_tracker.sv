@@ -17,6 +17,9 @@ module llc_tracker
   input  logic [REQUEST_ID_BITS-1:0]                alloc_request_id,
   input  logic [1:0]                                alloc_write_slot,
   input  logic [2:0]                                alloc_way,
+  input  logic                                      alloc_walker,
+  input  logic [SET_BITS-1:0]                       request_set,
+  input  logic [SET_BITS-1:0]                       walker_set,
   output logic                                      tracker_free,
 
   // Promotion table
@@ -67,6 +70,8 @@ module llc_tracker
   input  logic                                      grant_victim,
   input  logic                                      grant_read_mem,
   input  logic                                      grant_respond,
+  input  logic [ID_BITS-1:0]                        grant_entry,
+  input  logic                                      grant_write_promote,
   input  logic [2:0]                                grant_partner,
   input  logic [2:0]                                grant_target,
 
@@ -110,6 +115,13 @@ module llc_tracker
   logic [T-1:0][3:0]                    phase_q;
   logic [T-1:0][T-1:0]                  depend_q;
   logic [T-1:0][PROMOTE_SLOTS-1:0]      depend_slot_q;
+  logic [T-1:0][T-1:0]                  depend_now;
+  logic [T-1:0][PROMOTE_SLOTS-1:0]      depend_slot_now;
+  logic                                 new_clear;
+  logic [T-1:0]                         held_clear;
+  logic [T-1:0]                         fresh_q;
+  logic [T-1:0]                         depend_new_q;
+  logic [PROMOTE_SLOTS-1:0]             depend_slot_new_q;
   logic [T-1:0][T-1:0]                  older_q;
 
   // Swap status owners, one per way
@@ -180,9 +192,6 @@ module llc_tracker
   logic [2:0]                           granted_partner_q;
   logic [2:0]                           granted_target_q;
   logic [2:0]                           granted_slot_q;
-  candidate_t                           cand_promote;
-
-  assign cand_promote = grant_promote_far ? cand_promote_far : cand_promote_near;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,14 +209,14 @@ module llc_tracker
       granted_slot_q <= '0;
     end else begin
       granted_send_q <= {grant_send, cand_send.entry};
-      granted_promote_q <= {grant_promote || far_grant, far_grant ? far_grant_entry : cand_promote.entry};
-      granted_fill_q <= {grant_fill, cand_fill.entry};
-      granted_write_q <= {grant_write, cand_write.entry};
+      granted_promote_q <= {grant_promote || far_grant, far_grant ? far_grant_entry : grant_entry};
+      granted_fill_q <= {grant_fill, grant_entry};
+      granted_write_q <= {grant_write, grant_entry};
       granted_read_line_q <= {grant_read_line, cand_read_line.entry};
       granted_victim_q <= {grant_victim, cand_victim.entry};
       granted_read_mem_q <= {grant_read_mem, cand_read_mem.entry};
       granted_respond_q <= {grant_respond, cand_respond.entry};
-      granted_write_promote_q <= cand_write.promote;
+      granted_write_promote_q <= grant_write_promote;
       granted_partner_q <= grant_partner;
       granted_target_q <= grant_target;
       granted_slot_q <= promote_slot;
@@ -312,13 +321,33 @@ module llc_tracker
 
   // Compare the new set with the entries and the promotion slots. A promotion
   // granted in this cycle needs no term here: the new entry depends on its
-  // owner, and the transfer to the slot one cycle later covers it.
-  always_comb begin
+  // owner, and the transfer to the slot one cycle later covers it. The
+  // walker's set is compared one cycle ahead, which keeps it off the compare
+  // of the request's set. The walker allocates only after a cycle without
+  // an allocation or a promotion grant, so the sets that it was compared
+  // with still stand.
+  logic [T-1:0]                         entry_open;
+  logic [PROMOTE_SLOTS-1:0]             slot_open;
+  logic [T-1:0]                         walker_match_q;
+  logic [PROMOTE_SLOTS-1:0]             walker_slot_match_q;
+
+  always_ff @(posedge clk) begin
     for (int j = 0; j < T; j++) begin
-      depend_new[j] = valid_q[j] && set_q[j] == alloc_set && !retire[j] && !settled_q[j] && !level0_read_hit[j];
+      walker_match_q[j] <= set_q[j] == walker_set;
     end
     for (int s = 0; s < PROMOTE_SLOTS; s++) begin
-      depend_slot_new[s] = slot_valid[s] && !slot_complete[s] && slot_set[s] == alloc_set;
+      walker_slot_match_q[s] <= slot_set[s] == walker_set;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < T; j++) begin
+      entry_open[j] = valid_q[j] && !retire[j] && !settled_q[j] && !level0_read_hit[j];
+      depend_new[j] = entry_open[j] && (alloc_walker ? walker_match_q[j] : set_q[j] == request_set);
+    end
+    for (int s = 0; s < PROMOTE_SLOTS; s++) begin
+      slot_open[s] = slot_valid[s] && !slot_complete[s];
+      depend_slot_new[s] = slot_open[s] && (alloc_walker ? walker_slot_match_q[s] : slot_set[s] == request_set);
     end
   end
 
@@ -331,7 +360,7 @@ module llc_tracker
       end
     end
     for (int e = 0; e < T; e++) begin
-      eligible[e] = valid_q[e] && !issued_q[e] && depend_q[e] == '0 && depend_slot_q[e] == '0;
+      eligible[e] = valid_q[e] && !issued_q[e] && (fresh_q[e] ? new_clear : held_clear[e]);
     end
     issue_select = oldest(eligible, older_q);
     search_d = '0;
@@ -411,29 +440,60 @@ module llc_tracker
     end
   end
 
+  // Dependency vectors. The allocation compare is registered once, and the
+  // entry allocated in that cycle reads it from there in its first cycle,
+  // which keeps the fanout to the entries off the mesh input. The vectors
+  // have no reset, since nothing reads them while an entry is free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_q <= '0;
+    end else begin
+      fresh_q <= alloc_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    depend_new_q <= depend_new;
+    depend_slot_new_q <= depend_slot_new;
+  end
+
+  // Reduce both kinds of vector before the first-cycle select, which keeps
+  // the select off the issue loop
+  always_comb begin
+    new_clear = depend_new_q == '0 && depend_slot_new_q == '0;
+    for (int e = 0; e < T; e++) begin
+      held_clear[e] = depend_q[e] == '0 && depend_slot_q[e] == '0;
+      depend_now[e] = fresh_q[e] ? depend_new_q : depend_q[e];
+      depend_slot_now[e] = fresh_q[e] ? depend_slot_new_q : depend_slot_q[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < T; e++) begin
+      logic [T-1:0] depend;
+      logic [PROMOTE_SLOTS-1:0] depend_slot;
+
+      // Clear dependencies on retired and settled entries and completed promotions
+      depend = depend_now[e];
+      depend_slot = depend_slot_now[e] & ~slot_complete;
+      if (granted_promote_q.valid && depend[granted_promote_q.entry]) begin
+        depend_slot[granted_slot_q] = 1'b1;
+      end
+      depend_q[e] <= depend & ~retire & ~level0_read_hit;
+      depend_slot_q[e] <= depend_slot;
+    end
+  end
+
   // Entry control state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       issued_q <= '0;
       phase_q <= '0;
-      depend_q <= '0;
-      depend_slot_q <= '0;
       older_q <= '0;
       settled_q <= '0;
     end else begin
       for (int e = 0; e < T; e++) begin
-        logic [T-1:0] depend;
-        logic [PROMOTE_SLOTS-1:0] depend_slot;
-
-        // Clear dependencies on retired and settled entries and completed promotions
-        depend = depend_q[e];
-        depend_slot = depend_slot_q[e] & ~slot_complete;
-        if (granted_promote_q.valid && depend[granted_promote_q.entry]) begin
-          depend_slot[granted_slot_q] = 1'b1;
-        end
-        depend_q[e] <= depend & ~retire & ~level0_read_hit;
-        depend_slot_q[e] <= depend_slot;
         older_q[e] <= older_q[e] & ~retire;
 
         if (retire[e]) begin
@@ -532,11 +592,9 @@ module llc_tracker
         endcase
 
         // Allocate last, so that it overrides the clearing above. A free
-        // entry loads its vectors in every cycle, which keeps the request's
-        // valid and kind bits off their inputs.
+        // entry loads its age vector in every cycle, which keeps the
+        // request's valid and kind bits off its input.
         if (!valid_q[e]) begin
-          depend_q[e] <= depend_new;
-          depend_slot_q[e] <= depend_slot_new;
           older_q[e] <= valid_q & ~retire;
         end
         if (alloc_onehot[e]) begin
@@ -757,16 +815,16 @@ module llc_tracker
         start_send_q <= next_start(cand_send.entry);
       end
       if (grant_promote && !grant_promote_far) begin
-        start_promote_near_q <= next_start(cand_promote_near.entry);
+        start_promote_near_q <= next_start(grant_entry);
       end
       if (grant_promote && grant_promote_far) begin
-        start_promote_far_q <= next_start(cand_promote_far.entry);
+        start_promote_far_q <= next_start(grant_entry);
       end
       if (grant_fill) begin
-        start_fill_q <= next_start(cand_fill.entry);
+        start_fill_q <= next_start(grant_entry);
       end
       if (grant_write) begin
-        start_write_q <= next_start(cand_write.entry);
+        start_write_q <= next_start(grant_entry);
       end
       if (grant_read_line) begin
         start_read_line_q <= next_start(cand_read_line.entry);

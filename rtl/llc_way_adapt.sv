@@ -20,6 +20,7 @@ module llc_way_adapt
   input  logic [WAYS-1:0]                       credits_full,
   input  logic                                  flush_pending,
   input  logic                                  flush_unissued,
+  input  logic                                  walker_hold,
 
   // Flush walker
   output logic                                  walker_request,
@@ -486,8 +487,22 @@ module llc_way_adapt
     end
   end
 
-  // Flush walker, one unissued flush at a time
-  assign walker_request = change_state_q == CHANGE_WALK && !flush_unissued;
+  // Flush walker, one unissued flush at a time. The request is registered,
+  // which keeps the tracker's flush scan off mreq_ready. A cycle with an
+  // allocation or a promotion grant drops the request for the next cycle,
+  // since a new flush only shows as unissued from then on and the tracker
+  // compares the walker's set one cycle ahead.
+  logic walker_request_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walker_request_q <= 1'b0;
+    end else begin
+      walker_request_q <= change_state_q == CHANGE_WALK && !walker_hold && !flush_unissued;
+    end
+  end
+
+  assign walker_request = walker_request_q;
   assign walker_set = walker_set_q;
   assign walker_way = change_way_q;
 
