@@ -39,6 +39,7 @@ module llc_bank_line_buffers (
   logic complete;
   buffer_t incoming;
   buffer_t slot [2];
+  buffer_t oldest;
   logic [1:0] slot_valid;
   logic [1:0] next_slot_valid;
   logic load_first_from_second;
@@ -120,10 +121,13 @@ module llc_bank_line_buffers (
 
   assign count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
   assign waiting = slot_valid[0];
-  assign oldest_line = slot[0].line;
-  assign oldest_set = slot[0].set;
-  assign oldest_entry = slot[0].entry;
-  assign oldest_id = slot[0].id;
+  // Read the fields through a whole-slot copy, since Icarus cannot select a
+  // member of an unpacked array element
+  assign oldest = slot[0];
+  assign oldest_line = oldest.line;
+  assign oldest_set = oldest.set;
+  assign oldest_entry = oldest.entry;
+  assign oldest_id = oldest.id;
 
   // Lines arrive as beat 0 and beat 1 in consecutive cycles
   always_ff @(posedge clk) begin

@@ -73,6 +73,7 @@ module llc_bank_tag_pipe (
   logic syndrome_keeps_tag;
   result_t stage_result;
   result_t slot [2];
+  result_t head;
   logic [1:0] slot_valid;
   logic load_first_from_stage;
   logic load_first_from_second;
@@ -239,11 +240,14 @@ module llc_bank_tag_pipe (
 
   assign deferral_count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
   assign head_valid = slot_valid[0];
-  assign head_search = slot[0].search;
-  assign head_hit = slot[0].hit;
-  assign head_state = slot[0].state;
-  assign head_tag_error = slot[0].tag_error;
-  assign head_wants_read = slot_valid[0] && slot[0].search.read && slot[0].hit;
+  // Read the fields through a whole-slot copy, since Icarus cannot select a
+  // member of an unpacked array element
+  assign head = slot[0];
+  assign head_search = head.search;
+  assign head_hit = head.hit;
+  assign head_state = head.state;
+  assign head_tag_error = head.tag_error;
+  assign head_wants_read = slot_valid[0] && head.search.read && head.hit;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
