@@ -8,7 +8,9 @@ CLUSTER_SDC ?= sdc/cluster.sdc
 CLUSTER_COMMON := flow/common/procs.tcl flow/cluster/setup.tcl flow/cluster/procs.tcl $(CLUSTER_SDC) /opt/signoff/sdc.tcl
 
 # The ways' views come from the bank's hand-off once it exists, and until
-# then from the bank's placed database
+# then from the bank's placed database. The views hash that database but
+# do not depend on it as a target, so that a cluster run never rebuilds the
+# bank in its own folder.
 CLUSTER_BANK_DB ?= build/bank/3_place.odb
 ifneq ($(wildcard build/bank/views/llc_bank.lef),)
 CLUSTER_BANK_VIEWS := build/bank/views
@@ -17,8 +19,9 @@ CLUSTER_BANK_VIEWS := $(CLUSTER_DIR)/bank_views
 endif
 CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_BANK_VIEWS)/,llc_bank.lef llc_bank_slow.lib llc_bank_typical.lib llc_bank_fast.lib)
 
+THREADS ?= 4
 CLUSTER_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BLOCK=cluster BUILD_DIR=$(CLUSTER_DIR) \
-  BANK_VIEWS=$(CLUSTER_BANK_VIEWS) CLUSTER_SDC=$(CLUSTER_SDC)
+  BANK_VIEWS=$(CLUSTER_BANK_VIEWS) CLUSTER_SDC=$(CLUSTER_SDC) THREADS=$(THREADS)
 
 # Placement and routing save their pictures and heat maps in the same
 # session, which needs the GUI and a display of 24-bit depth
@@ -26,13 +29,14 @@ CLUSTER_XVFB := xvfb-run -a -s "-screen 0 1920x1080x24"
 CLUSTER_OPENROAD := openroad -no_init -no_splash -exit
 CLUSTER_OPENROAD_GUI := $(CLUSTER_XVFB) openroad -no_init -no_splash -gui -exit
 
-.PHONY: cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-grt cluster-clean FORCE
+.PHONY: cluster cluster-synth cluster-views cluster-floorplan cluster-place cluster-cts cluster-grt cluster-clean FORCE
 
 cluster: cluster-grt
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-views: $(CLUSTER_VIEW_FILES)
 cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
 cluster-place: $(CLUSTER_DIR)/3_place.odb
+cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-grt: $(CLUSTER_DIR)/4_grt.odb
 
 cluster-clean:
@@ -71,8 +75,8 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/stamps/synth
 
 # Provisional bank views from the bank's placed database: the abstract, and
 # the Liberty of each corner in a session of its own
-$(CLUSTER_DIR)/stamps/views: $(CLUSTER_BANK_DB) FORCE
-	$(call cluster_stamp,$< sdc/bank.sdc /opt/signoff/sdc.tcl flow/cluster/bank_views.tcl)
+$(CLUSTER_DIR)/stamps/views: FORCE
+	$(call cluster_stamp,$(CLUSTER_BANK_DB) sdc/bank.sdc /opt/signoff/sdc.tcl flow/cluster/bank_views.tcl)
 
 $(CLUSTER_DIR)/bank_views/llc_bank.lef: $(CLUSTER_DIR)/stamps/views
 	$(call cluster_stage,views_lef,BANK_DB=$(CLUSTER_BANK_DB) BANK_VIEW=lef $(CLUSTER_OPENROAD) flow/cluster/bank_views.tcl)
@@ -94,6 +98,13 @@ $(CLUSTER_DIR)/stamps/place: $(CLUSTER_DIR)/2_floorplan.odb FORCE
 
 $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/stamps/place
 	$(call cluster_stage,3_place,$(CLUSTER_OPENROAD_GUI) flow/cluster/place.tcl)
+
+# Clock tree, tried on the placed database
+$(CLUSTER_DIR)/stamps/cts: $(CLUSTER_DIR)/3_place.odb FORCE
+	$(call cluster_stamp,$< $(CLUSTER_COMMON) flow/cluster/cts.tcl)
+
+$(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_DIR)/stamps/cts
+	$(call cluster_stage,4_cts,$(CLUSTER_OPENROAD) flow/cluster/cts.tcl)
 
 # Global routing
 $(CLUSTER_DIR)/stamps/grt: $(CLUSTER_DIR)/3_place.odb FORCE

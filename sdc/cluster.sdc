@@ -46,6 +46,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Hold every pin to the kit's transition limit. The ways' timing views carry
+# no limit on their pins, so a long net into a way would otherwise go
+# unrepaired.
+set_max_transition 320 [current_design]
+
 # Port budgets as fractions of the period, counted from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]

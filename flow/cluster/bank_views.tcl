@@ -4,14 +4,43 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set views_dir $::env(BANK_VIEWS)
 set view $::env(BANK_VIEW)
 file mkdir $views_dir
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_db $::env(BANK_DB)
 
-# Write the abstract from the block's own pins and obstructions
+# Write the abstract from the block's own pins and obstructions. Widen the
+# obstruction of each layer from M1 to M5 to the whole block: the bloated
+# one stops half a micron short of the block's outer edges, and the
+# cluster's global router runs link spans on M2 along that strip.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/llc_bank.lef
-  puts "Wrote $views_dir/llc_bank.lef"
+  set lef $views_dir/llc_bank.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set box [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set full [format "RECT 0 0 %.3f %.3f ;" [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set section ""
+  set layer ""
+  set widened 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+    } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
+    } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line match layer]} {
+    } elseif {$section eq "obs" && $layer in {M1 M2 M3 M4 M5} && [regexp {^(\s*)RECT\s} $line match indent]} {
+      set line $indent$full
+      incr widened
+    }
+    lappend kept $line
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  puts "Wrote $lef, $widened obstructions widened to $full"
   exit
 }
 
@@ -89,5 +118,96 @@ if {$clock_buffers == 0} {
   puts -nonewline $channel [join $kept "\n"]
   close $channel
   puts "Dropped the clock tree delay of a bank without a clock tree"
+}
+# Give the scan ports of a bank without scan chains the timing of the chains
+# that its final views will have. Until scan is inserted the bank ties
+# scan_out low and leaves scan_in and scan_en unread, so the view has no arcs
+# on them and the cluster's scan_out ports are unconstrained endpoints. Each
+# scan_out takes the clock-to-output arcs of a registered status output and
+# each scan input the setup and hold checks of the way_en input, which ends
+# on a flip-flop one buffer from the pin. A bank with chains keeps its view
+# as written, where scan_en has no arcs because func holds it at 0.
+set scan_output_model {sts_status[0]}
+set scan_input_model way_en
+
+# Return the pin groups of a Liberty text as a dict of name to lines
+proc liberty_pins {lines} {
+  set pins {}
+  set name ""
+  foreach line $lines {
+    if {$name eq "" && [regexp {^(\s*)pin\("([^"]+)"\) \{$} $line match indent name]} {
+      set group [list $line]
+      continue
+    }
+    if {$name ne ""} {
+      lappend group $line
+      if {$line eq "$indent\}"} {
+        dict set pins $name $group
+        set name ""
+      }
+    }
+  }
+  return $pins
+}
+
+# Return the capacitance line and the timing groups of a pin group
+proc pin_arcs {group} {
+  set capacitance {}
+  set arcs {}
+  set depth 0
+  foreach line [lrange $group 1 end-1] {
+    if {$depth == 0 && [regexp {^\s*capacitance\s*:} $line]} {
+      set capacitance [list $line]
+    }
+    if {$depth > 0 || [regexp {^\s*timing\(\) \{$} $line]} {
+      lappend arcs $line
+      incr depth [expr {[string match "*\{" $line] - [string match "*\}" $line]}]
+    }
+  }
+  return [list $capacitance $arcs]
+}
+
+set channel [open $model]
+set lines [split [read $channel] "\n"]
+close $channel
+set pins [liberty_pins $lines]
+set scan_pins [lsearch -all -inline -regexp [dict keys $pins] {^scan_(in|out|en)(\[\d+\])?$}]
+set untimed [lmap name $scan_pins {expr {[llength [lindex [pin_arcs [dict get $pins $name]] 1]] == 0 ? $name : [continue]}}]
+if {[llength [lsearch -all $untimed scan_out*]] > 0} {
+  lassign [pin_arcs [dict get $pins $scan_output_model]] output_capacitance output_arcs
+  lassign [pin_arcs [dict get $pins $scan_input_model]] input_capacitance input_arcs
+  if {[llength $output_arcs] == 0 || [llength $input_arcs] == 0} {
+    error "the scan models $scan_output_model and $scan_input_model have no arcs"
+  }
+  set kept {}
+  set name ""
+  foreach line $lines {
+    if {$name eq "" && [regexp {^(\s*)pin\("([^"]+)"\) \{$} $line match indent name]} {
+      if {$name ni $untimed} {
+        set name ""
+      } else {
+        set group [list $line]
+        continue
+      }
+    }
+    if {$name ne ""} {
+      lappend group $line
+      if {$line eq "$indent\}"} {
+        if {[string match scan_out* $name]} {
+          lappend kept {*}[lrange $group 0 end-1] {*}$output_arcs $line
+        } else {
+          set body [lsearch -all -inline -not -regexp [lrange $group 1 end-1] {^\s*capacitance\s*:}]
+          lappend kept [lindex $group 0] {*}$body {*}$input_capacitance {*}$input_arcs $line
+        }
+        set name ""
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $model w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  puts "Modelled [llength $untimed] untimed scan pins on $scan_output_model and $scan_input_model"
 }
 puts "Wrote $model"

@@ -3,7 +3,7 @@
 source flow/common/procs.tcl
 source flow/cluster/setup.tcl
 source flow/cluster/procs.tcl
-set_thread_count 4
+set_thread_count $threads
 
 # Read the kit, the ways' views and the netlist
 read_libraries
@@ -91,6 +91,23 @@ foreach level {0 1 2 3} {
 puts [format "Die %.3f x %.3f um, banks %.3f x %.3f um, channels %.3f um, spine %.3f um, columns %.3f and %.3f um" \
   $die_width $die_height $bank_width $bank_height [expr {$bank_pitch - $bank_width}] \
   [expr {$spine_high - $spine_low}] $banks_x [expr {$die_width - $row_end}]]
+
+# Block M2 to M5 in the die margins beyond each way, where the way's
+# obstruction ends. The global router would otherwise run link spans on M2
+# and M4 along the die edge, at four times the resistance of M6. The
+# channels stay open for the rails of their end rows.
+set tech [ord::get_db_tech]
+foreach way [dict values $ways] {
+  set box [$way getBBox]
+  if {[$way getOrient] eq "R0"} {
+    set margin [list [$box yMax] [microns $die_height]]
+  } else {
+    set margin [list 0 [$box yMin]]
+  }
+  foreach layer {M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [lindex $margin 0] [$box xMax] [lindex $margin 1]
+  }
+}
 
 # Cut the rows under the banks and their halo, and insert taps
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo

@@ -3,13 +3,15 @@
 source flow/common/procs.tcl
 source flow/cluster/setup.tcl
 source flow/cluster/procs.tcl
-set_thread_count 4
+set_thread_count $threads
 
 read_cluster_design $build_dir/3_place.odb
 read_checked_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route, keeping the result where it overflows, so that the reports show
 # where. Each repair iteration takes about three minutes at this size.

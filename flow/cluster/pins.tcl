@@ -101,7 +101,7 @@ proc way_scan_pins {way} {
   return [interleave [port_bits scan_in $first $last] [port_bits scan_out $first $last]]
 }
 
-# Place the link over the macro bands of the rows, on every other M6 track
+# Place the link over the macro bands of the rows, on every fourth M6 track
 # outside the rows of power via stacks. Each out port takes the height of the
 # in port of the same bit, so that clusters of a mesh row abut without a jog.
 set link_bits [llength [port_bits link_eb_in]]

@@ -3,7 +3,7 @@
 source flow/common/procs.tcl
 source flow/cluster/setup.tcl
 source flow/cluster/procs.tcl
-set_thread_count 4
+set_thread_count $threads
 
 read_cluster_design $build_dir/2_floorplan.odb
 read_checked_sdc $sdc_file
@@ -17,6 +17,11 @@ set_flow_dont_use
 # each at this size, and the regions already hold each unit where its data
 # flows.
 global_placement -density $place_density
+
+# Place the link repeaters in the channels and each way's own reset and
+# enable flops at its pins
+insert_link_repeaters $link_repeater_cell
+place_way_control_cells $bank_halo
 estimate_parasitics -placement
 report_stage global_place
 
@@ -35,11 +40,18 @@ repair_design
 
 # Legalize, with the new cells off the banks and in their regions. Moving
 # them lengthens some nets, so a second repair mends those.
-settle_new_cells $bank_halo $spine_reach
+settle_new_cells $bank_halo
 detailed_placement
 estimate_parasitics -placement
 repair_design
-settle_new_cells $bank_halo $spine_reach
+settle_new_cells $bank_halo
+detailed_placement
+
+# Repair setup. The placer is not timing-driven at this size, and the merge
+# and tap selects of the chains come out of repair_design unsized.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_passes 2000 -repair_tns 20
+settle_new_cells $bank_halo
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/place_check.rpt
@@ -57,4 +69,7 @@ set die_top [[ord::get_db_block] dbuToMicrons [[[ord::get_db_block] getDieArea] 
 save_image -area [list 0 0 $west_detail_width $die_top] -width 2000 \
   -display_option {{Nets/*} false} -display_option {{Layers/*} false} -display_option {{Misc/Regions} false} \
   [file normalize $build_dir/images/3_place_west.png]
+
+# Join the supplies of the cells that placement added
+global_connect
 write_db $build_dir/3_place.odb

@@ -10,18 +10,17 @@ proc read_cluster_design {database} {
   read_db $database
 }
 
-# Move the cells that repair put over a bank into the nearer channel, or into
-# the spine if they stand within spine_reach of it, and give each new cell
-# the unit region that holds it, or else the nearest one unless it stands in
-# a channel. Cells in channels stay free. The legalizer would otherwise
-# search far around each bank, and a free cell could not enter the rows of a
-# region. Repeaters of the west-east wires over the rows belong in the
-# channels, so the spine takes only the cells near the banks' pins.
-proc settle_new_cells {bank_halo spine_reach} {
+# Move the cells that repair put over a bank to the spine's edge at the same
+# x, or link cells into the nearer channel, and give each new cell the unit
+# region that holds it, or else the nearest one unless it stands in a
+# channel. Cells in channels stay free. The legalizer would otherwise search
+# far around each bank, and a free cell could not enter the rows of a
+# region. Only the link runs west to east over the rows, and a spine net's
+# repeater in a channel sends the net up the channel and back.
+proc settle_new_cells {bank_halo} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round($bank_halo * $dbu) + 1}]
-  set spine_reach [expr {round($spine_reach * $dbu)}]
   set core [$block getCoreArea]
   set banks {}
   foreach inst [$block getInsts] {
@@ -56,9 +55,10 @@ proc settle_new_cells {bank_halo spine_reach} {
     foreach bank $banks {
       lassign $bank x0 y0 x1 y1 spine_side
       if {$x + [$master getWidth] <= $x0 - $halo || $x >= $x1 + $halo || $y + [$master getHeight] <= $y0 - $halo || $y >= $y1 + $halo} continue
-      if {$spine_side eq "north" && $y1 - $y < $spine_reach} {
+      set link [string match u_link/* [$inst getName]]
+      if {!$link && $spine_side eq "north"} {
         set best [list $x [expr {$y1 + $halo}]]
-      } elseif {$spine_side eq "south" && $y - $y0 < $spine_reach} {
+      } elseif {!$link && $spine_side eq "south"} {
         set best [list $x [expr {$y0 - $halo - [$master getHeight]}]]
       } elseif {$x - $x0 < $x1 - $x} {
         set best [list [expr {$x0 - $halo - [$master getWidth]}] $y]
@@ -217,8 +217,9 @@ proc report_named_paths {stage} {
   set summary {}
   foreach {name from to} {
     issue_loop        {u_controller/u_tracker.*}                     {u_controller/u_tracker.*}
-    status_grant_near {u_way0 u_way1 u_way2 u_way3}                  {u_controller/u_scheduler.*}
-    status_grant_far  {u_spine/ctrl_way_status*}                     {u_controller/u_scheduler.*}
+    status_near       {u_way0/sts_* u_way1/sts_* u_way2/sts_* u_way3/sts_*} {u_controller/g_status*}
+    status_far        {u_spine/ctrl_way_status*}                     {u_controller/g_status*}
+    status_grant      {u_controller/g_status*}                       {u_controller/u_scheduler.*}
     west_chain_far    {u_way4 u_way5 u_way6 u_way7 u_memif/*}        {u_spine/west_stage*}
     west_chain_near   {u_spine/west_stage*}                          {u_controller/* u_way0 u_way1 u_way2 u_way3}
     east_chain_near   {u_controller/* u_way0 u_way1 u_way2 u_way3}   {u_spine/east_stage*}
@@ -226,7 +227,7 @@ proc report_named_paths {stage} {
     link_eastbound    {u_link/eb_stage_west*}                        {u_link/eb_out*}
     link_westbound    {u_link/wb_stage_east*}                        {u_link/wb_out*}
   } {
-    set from_cells [get_cells -quiet $from]
+    set from_cells [concat [get_cells -quiet $from] [get_pins -quiet $from]]
     set to_cells [get_cells -quiet $to]
     if {[llength $from_cells] == 0 || [llength $to_cells] == 0} {
       lappend summary [format "%-10s %-16s no such cells" $stage $name]
@@ -253,4 +254,150 @@ proc report_named_paths {stage} {
     puts $channel $line
   }
   close $channel
+}
+
+# Return the height of the link input pin behind a first stage's output
+# cell, which lies on a link track clear of the power via rows
+proc link_pin_y {cell} {
+  foreach term [$cell getITerms] {
+    if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set stage [[$net getFirstOutput] getInst]
+    set port [lindex [[[$stage findITerm D] getNet] getBTerms] 0]
+    set box [$port getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  error "link cell [$cell getName] has no stage behind it"
+}
+
+# Put one repeater of every link bit beside its first stage and one in each
+# channel between the levels, at the bit's height, so that each span of the
+# link crosses one way on M6. The stages stand in the edge strips, and
+# repair would otherwise place pairs of repeaters wherever a bank ends.
+proc insert_link_repeaters {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Find the channel centres from the north row, west to east
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0"} {
+      lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set edges [lsort -integer -index 0 $edges]
+  set channels {}
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    lappend channels [expr {([lindex $edges $i 1] + [lindex $edges [expr {$i + 1}] 0]) / 2.0 / $dbu}]
+  }
+
+  # Chain the repeaters back from the second stage's D pin, nearest first
+  set count 0
+  foreach {group order} {link_eb_east -decreasing link_wb_west -increasing} {
+    foreach inst [[$block findGroup $group] getInsts] {
+      if {![[$inst getMaster] isSequential]} continue
+      set load [$inst findITerm D]
+      set driver [[$load getNet] getFirstOutput]
+      set source_x [lindex [[$driver getInst] getLocation] 0]
+      set y [expr {[link_pin_y [$driver getInst]] / double($dbu)}]
+      foreach x [concat [lsort -real $order $channels] [expr {double($source_x) / $dbu}]] {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$load getName]] -location [list $x $y] \
+          -buffer_name link_repeater -net_name link_span
+        set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+      }
+      incr count
+    }
+  }
+  puts "Inserted [expr {$count * ([llength $channels] + 1)}] link repeaters for $count bits, [llength $channels] channels"
+}
+
+# Return the instances that a net's signal pins belong to, drivers excluded
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [$term getInst]
+    }
+  }
+  return $loads
+}
+
+# Return each way's own reset and enable flops as pairs of instance and the
+# way pin that they serve, with the buffer or inverter after a flop and the
+# gate that feeds its D pin alone. Such a flop drives one rst_n or way_en pin,
+# directly or through one cell, and nothing else apart from its own D gate.
+proc way_control_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach way [$block getInsts] {
+    if {![[$way getMaster] isBlock]} continue
+    foreach name {rst_n way_en} {
+      set pin [$way findITerm $name]
+      set net [$pin getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] != 0 || [$net getFirstOutput] eq "NULL"} continue
+      set flop [[$net getFirstOutput] getInst]
+      set group {}
+      if {![[$flop getMaster] isSequential]} {
+        set inputs [lmap term [$flop getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        if {[llength $inputs] != 1 || [set input_net [[lindex $inputs 0] getNet]] eq "NULL"} continue
+        if {[$input_net getFirstOutput] eq "NULL"} continue
+        lappend group $flop
+        set flop [[$input_net getFirstOutput] getInst]
+        if {![[$flop getMaster] isSequential]} continue
+      }
+      lappend group $flop
+
+      # Take the D pin's gate when it drives that pin alone
+      set data_net [[$flop findITerm D] getNet]
+      if {$data_net ne "NULL" && [llength [net_loads $data_net]] == 1 && [$data_net getFirstOutput] ne "NULL"} {
+        set gate [[$data_net getFirstOutput] getInst]
+        if {![[$gate getMaster] isSequential]} {
+          lappend group $gate
+        }
+      }
+
+      # Keep the group only if its outputs reach nothing but this pin and itself
+      set alone 1
+      foreach inst $group {
+        foreach term [$inst getITerms] {
+          if {![$term isOutputSignal] || [set out [$term getNet]] eq "NULL"} continue
+          if {[llength [$out getBTerms]] != 0} {
+            set alone 0
+          }
+          foreach load [net_loads $out] {
+            if {$load ne $way && $load ni $group} {
+              set alone 0
+            }
+          }
+        }
+      }
+      if {!$alone} continue
+      foreach inst $group {
+        lappend cells [list $inst $pin]
+      }
+    }
+  }
+  return $cells
+}
+
+# Move each way's own reset and enable flops into the spine beside the pin
+# that they drive
+proc place_way_control_cells {bank_halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round(($bank_halo + 0.54) * $dbu)}]
+  set count 0
+  foreach pair [way_control_cells] {
+    lassign $pair inst pin
+    set way [$pin getInst]
+    set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+    if {[$way getOrient] eq "R0"} {
+      set y [expr {[[$way getBBox] yMin] - $gap - [[$inst getMaster] getHeight]}]
+    } else {
+      set y [expr {[[$way getBBox] yMax] + $gap}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  puts "Placed $count reset and enable cells beside their ways' pins"
 }

@@ -61,6 +61,14 @@ proc link_stage_of {inst stages} {
   error "link cell [$inst getName] joins no stage"
 }
 
+# Find each way's own reset and enable flops, which the spine holds beside
+# the way's pins
+set way_control {}
+foreach pair [way_control_cells] {
+  dict set way_control [lindex $pair 0] [[lindex $pair 1] getName]
+}
+puts "Way reset and enable cells: [llength [dict keys $way_control]]"
+
 # Sort the logic cells by unit
 set unit_insts {}
 set link_flops {}
@@ -68,6 +76,10 @@ set link_others {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCoreAutoPlaceable] || [$inst isFixed]} continue
+  if {[dict exists $way_control $inst]} {
+    dict lappend unit_insts spine $inst
+    continue
+  }
   set unit [unit_of $inst]
   if {$unit ne "link"} {
     dict lappend unit_insts $unit $inst

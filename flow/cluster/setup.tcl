@@ -2,11 +2,14 @@
 
 # Design
 set design llc_cluster
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set sdc_file sdc/cluster.sdc
 if {[info exists ::env(CLUSTER_SDC)]} {
   set sdc_file $::env(CLUSTER_SDC)
 }
-set macro_masters {}
+# The SRAMs stand inside the ways only. Their views are read because the
+# constraints derate them for the flat sign-off.
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x34}
 
 # Ways, hardened once as llc_bank and placed eight times
 set bank_master llc_bank
@@ -58,7 +61,12 @@ set pin_length 0.288
 set west_pin_layers {M4 M6}
 set north_pin_layers {M5 M7}
 set link_pin_layer M6
-set link_track_step 2
+
+# Spread the link's pins over every fourth M6 track. Global routing keeps
+# half of M6 over a way, 4 wires in a 0.57 um row of cells. A band on every
+# other track would need 4.4, and one on every third track, with 3, made the
+# router detour many of the link's spans.
+set link_track_step 4
 
 # Power grid: rails on M1 and M2 and straps on M5 as in a bank, a mesh on M8
 # and M9 above, bump sites on M9
@@ -79,13 +87,28 @@ set bump_pad_size 16.0
 # repeater over the middle of every bank on the link and the chains.
 set place_density 0.60
 set estimate_layers {M4 M5 M6 M7}
-set spine_reach 10.0
 set west_detail_width 280.0
 set case_analysis_ports {scan_en test_mode}
 
-# Routing
+# Clock tree: a trunk of four repeaters from the clock pin to the middle
+# channel, then two equal branches and a tap for each level and column
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_estimate_layers {M5 M6}
+set trunk_root_stages 4
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_delay_step 20.0
+
+# Link repeaters, one beside the first stage and one in each channel for
+# every bit
+set link_repeater_cell BUFx12f_ASAP7_75t_L
+
+# Routing. The global router already halves M6 over every way, whose
+# abstract obstructs M5, since the M5 to M6 via is wider than 0.8 of an M6
+# track. M6 takes no further adjustment, or a way keeps only a third of its
+# M6 tracks for the link and the spine's overflow.
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
-set routing_adjustment 0.25
-set congestion_iterations 5
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.10}
+set congestion_iterations 10
