@@ -191,3 +191,43 @@ same corner. Area is the standard-cell area without macros.
      - not run
      - 12,183
      - `cluster_place.rst <cluster_place.rst>`_
+   * - cluster-route-1
+     - cluster
+     - global route
+     - -856.2 placed, -1,784.1 routed
+     - -853,209 placed, -2,246,836 routed
+     - not read
+     - 3,859
+     - not run
+     - not read
+     - `cluster_route.rst <cluster_route.rst>`_
+   * - cluster-route-2
+     - cluster
+     - global route
+     - -359.3 placed, -884.5 routed
+     - -502,642 placed, -2,586,324 routed
+     - not read
+     - 3,224
+     - not run
+     - not read
+     - `cluster_route.rst <cluster_route.rst>`_
+   * - cluster-route-3
+     - cluster
+     - global route
+     - -485.7 placed, -1,024.5 routed
+     - -366,915 placed, -2,128,028 routed
+     - not read
+     - 442
+     - not run
+     - not read
+     - `cluster_route.rst <cluster_route.rst>`_
+   * - cluster-route-4
+     - cluster
+     - global route
+     - -471.6 placed, -1,052.3 routed
+     - -305,059 placed, -2,270,745 routed
+     - not read
+     - 0
+     - not run
+     - not read
+     - `cluster_route.rst <cluster_route.rst>`_
