@@ -220,21 +220,51 @@ What no run covers
   rule, which the specification leaves open.
 - The saturation of the register counters, which no port can preload.
 
+Coverage
+========
+
+The sign-off coverage check runs every bench run with line and branch
+coverage of the RTL. On the RTL of commit d0511d0, ``signoff run
+signoff/cluster.toml --only coverage`` gave 98.98% of lines (2,228 of 2,251)
+and 98.02% of branches (790 of 806), against 90% for each. No exclusion is
+used. Its ``coverage/uncovered.txt`` lists 16 points.
+
+============================================ ===========================================
+Points not reached                           Why
+============================================ ===========================================
+Second input line slot of a bank             No run makes a bank hold two complete lines
+(``llc_bank_line_buffers`` lines 97, 102)    while its macros are busy, as the mutant
+                                             section below explains.
+ECC event carry-over (``llc_bank_status``),  Every word and tag entry read has a zero
+tag-error arms (``llc_tracker`` lines 264,   syndrome, since no port can store an error.
+527, 628) and the error response
+(``llc_scheduler`` line 1074)
+Search credits run out (``llc_tracker``      No way's search queue fills in any run.
+line 358)
+Promotion granted while its entry is still   Not settled whether any order of events
+searching (``llc_tracker`` line 513)         reaches it.
+Partner choice past a disabled way           The enabled ways are always ways 0 to E-1,
+(``llc_scheduler`` line 162) and a           and the ``default`` arm is unreachable.
+``default`` arm (``llc_way_adapt`` line 368)
+Set-conflict terms (``llc_tracker`` lines    They feed only an assertion, which holds.
+893, 898)
+============================================ ===========================================
+
 Mutants
 =======
 
 The sign-off mutant check draws 30 single-bit faults over all modules and 20
 more in control logic, at each level, and a fault is caught when a run fails
 or hangs. The bank level runs this same bench with every way carrying the
-fault. The table gives the last runs with the present bench.
+fault. The table gives the runs on the RTL of commit d0511d0 with the present bench.
 
 ========= ============== =============== =====================
 Level     Draw           Caught          Needed
 ========= ============== =============== =====================
-cluster   all modules    23 of 30        26
+cluster   all modules    24 of 30        26
 cluster   control logic  17 of 20        14
-bank      all modules    21 of 30        26
-bank      control logic  18 of 20        14
+bank      all modules    19 of 30        26
+bank      control logic  19 of 20        14
 ========= ============== =============== =====================
 
 Neither level reaches the bar over all modules. At the bank level most
