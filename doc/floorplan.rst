@@ -172,6 +172,115 @@ fifths of the total, an error of 20% in the cell area moves the utilization
 by about 2 points. The clock tree, hold buffers and timing repair add cell
 area after synthesis, so check the figure again after the first placement.
 
+Bank flow
+---------
+
+The bank is built by ``make bank``, which runs these stages in order. Each
+stage reads the database of the stage before it and reruns only when the
+content of its inputs changes. Set ``BANK_DIR`` to build a trial in a folder
+of your own.
+
+============ ================ ==================================================
+Target       Database         Work
+============ ================ ==================================================
+bank-synth   ``1_synth.v``    synthesis at the slow corner, assertions ignored
+bank-scan    ``2_scan.odb``   floorplan, then every flop swapped for a scan flop
+bank-place   ``3_place.odb``  global placement, chains stitched, repair, legalizing
+bank-grt     ``4_grt.odb``    global route of the placement, to judge it only
+bank-cts     ``5_cts.odb``    clock tree, macro clocks, setup and hold repair
+bank-route   ``6_route.odb``  global route, repair, detailed route up to M5
+bank-final   ``final.odb``    fill, DEF, netlist ``final.v``, SPEF per corner
+bank-gds     ``final.gds``    KLayout stream-out with the kit's cell layouts
+bank-views   ``views/``       abstract LEF and one Liberty view per corner
+============ ================ ==================================================
+
+``make flow-ci`` builds the bank through placement, and
+``scripts/check_floorplan`` then holds the placed database to the figures in
+"Checked figures", the scan chains included.
+
+Bank scan chains
+----------------
+
+Synthesis maps every flip-flop to ``DFFHQNx1``, since the kit's ``DFFHQx4``
+has no scan twin. The scan stage swaps each one for the ``SDFHx1`` of the same
+drive in the database, because OpenROAD's ``scan_replace`` crashes on this
+kit. The bank has no reset synchronizer, so every flip-flop is a scan
+flip-flop. The stage also connects the test enable of every clock gate that
+synthesis inferred to ``scan_en``. The way's own gate keeps ``test_mode``.
+
+The chains are stitched after global placement. The flip-flops are cut into
+ten west-to-east strips of equal count, one strip for each chain. Within a
+strip, the flip-flops behind one clock gate follow each other, so that two
+neighbours in a chain hang on the same branch of the clock tree and the shift
+paths need few hold buffers. Each such group is walked in columns, up the
+first and down the next, so that a chain starts and ends near the south edge,
+where its ports are. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``,
+and the strips are numbered from west to east like the ports. ``SDFHx1`` has
+only ``QN``, so each flip-flop's ``QN`` drives the next ``SI`` and the data
+inverts at every stage.
+
+The stage writes ``reports/scan_chains.txt``, with one line for each chain:
+the scan-in port, the flip-flops in shift order, and the scan-out port. The
+shift simulation reads the chain order and the inversions from it.
+
+Bank clock tree
+---------------
+
+The way's clock gate sits at the clock pin, and the tree is built below it
+from ``BUFx12`` buffers, with clock wires estimated on M5 rather than at the
+platform's default resistance, which is that of the lower layers. The gates
+that synthesis inferred hang on that tree, and each has a tree of its own.
+
+Each macro clock pin has a ``BUFx4`` of its own, fixed in a short row just
+below the pin that the floorplan adds for it. The row reaches one M5 strap of
+each supply, and the channel's placement blockage covers all of it but the
+buffer and the two end caps, so no other cell is legalized there. A macro
+clock pin is 25 fF at the far end of an 84 um channel, and a driver at the
+mouth gave it a slew of about 470 ps and an arrival 200 ps after its own
+buffer.
+
+These buffers are taken off the clock net before the tree is built, because
+the tree builder would put them on a tree of their own. Afterwards the
+buffers of one channel share a ``BUFx12`` repeater at the channel mouth, which
+is fed from the net three levels above the leaf buffer nearest the mouth. The
+repeater, the wire up the channel and the macro's buffer take about as long
+as the levels skipped, so a macro sees about the registers' edge. In the
+final run, with estimated wires at the slow corner, the clock reached the
+registers behind the inferred gates at 342 to 374 ps, the other registers at
+371 to 398 ps and the macros at 362 to 398 ps. This is the bank insertion
+delay that the cluster's tree allows for.
+
+After the tree, the constraints are read again, which propagates the clock
+and counts the port budgets from the mean arrival at the registers. Setup is
+repaired at the slow corner with 20 ps of margin and hold at the fast corner
+with 8 ps, which covers the few ps by which hold inside a bank reads worse in
+flat timing. The flow leaves ``scan_en`` free from placement on, so that its
+net is buffered and the shift paths get hold repair, and it times the setup
+of ``scan_en`` only at the shift period, as the mode ``shift`` does.
+
+Bank routing and views
+----------------------
+
+Signals use M2 to M5 and the clock M4 and M5. Detailed routing uses the same
+layers and reaches the cell pins on M1. Setup and hold are repaired again on
+the global routes before the detailed route. The kit's technology LEF has no antenna rules and
+the kit has no diode, so the antenna step finds nothing to mend. The final
+stage removes the placement blockages and fills every gap in the rows, those
+under the macro clock pins included, with ``FILLER`` cells. Decaps are never
+used there, since they can break the spacing to routed wires.
+
+The GDS is streamed by KLayout from the final DEF, with a copy of the kit's
+technology file in the build folder whose LEF paths count from the DEF's
+folder. The fakeram macros have no layout and stay empty cells. ASAP7 has one
+set of extraction rules, so the SPEF of every corner holds the same
+parasitics.
+
+Each view is written in an OpenROAD session of its own. The abstract comes
+from the routed pins and obstructions. Each Liberty view loads only its own
+corner and reads the functional constraints without ``set_driving_cell``,
+since the timing model would otherwise count the clock port's driver into
+every arc.
+
 Spine and link
 ==============
 
@@ -184,21 +293,32 @@ tracks and M6 about 620, so the west end is about 80% full. Where global
 routing shows overflow there, let those wires use M6 over the banks' logic
 bands, which the link leaves free.
 
+Each way's last reset and enable flip-flops (``bank_rst_n`` and
+``bank_way_en`` in the spine) stand in the spine next to the way's ``rst_n``
+and ``way_en`` pins. The placement step finds them as the flip-flops that
+drive one of these pins and nothing else, and moves them there with their
+output cell and their D-input gate.
+
+Repair buffers that the placer leaves over a bank belong to spine nets, so
+they move to the spine's edge at the same x. Only link cells move into a
+channel, because a spine net whose buffer stands in a channel runs up the
+channel and back.
+
 The cluster routes the link on M6 and M7 over the partition rows, eastbound
 over the north row and westbound over the south row. Each direction takes a
-band of about 37 um (288 wires on every other M6 track) over the macro band of
-its row, away from the spine. M7 carries the short vertical runs in the
-columns and channels. Keep the link's M6 tracks clear of the rows of power via
-stacks.
+band of about 89 um over the macro band of its row, away from the spine, with
+its 288 pins on every fourth M6 track clear of the rows of power via stacks.
+M7 carries the short vertical runs in the columns and channels.
 
 The first link stage of each direction sits in the column at its input edge
 and the second in the column at its output edge, so the path between the two
-stages crosses about 950 um in one cycle. Repeaters stand in the three
-channels, which gives four segments of about 240 um. With
-the flow's M6 figures of about 12 ohm and 0.18 fF a micron, a segment has
-about 2.8 kohm and 42 fF, or an RC delay of about 45 ps. The crossing then
-takes about 0.4 ns at the slow corner, which is an estimate to check at the
-first placement.
+stages crosses about 950 um in one cycle. Every bit gets a ``BUFx12f``
+repeater next to its first stage and one in the middle of each of the three
+channels, at the height of its pins, which gives four spans of about 240 um.
+With the flow's M6 figures of about 12 ohm and 0.18 fF a micron, a span has
+about 2.8 kohm and 42 fF and takes about 110 ps with its repeater at the slow
+corner. The flow places these repeaters itself, because repair alone put two
+repeaters into each channel and one at every bank edge.
 
 Implement the link, the chains and the bank's data paths against 0.952 ns
 from the first placement. The 1.05 GHz revision may touch only 3% of a level's
@@ -219,6 +339,31 @@ cluster   M1 to M7       M8 and M9 mesh, via stacks down to M5
 Over a bank, the cluster uses only M6 and M7 for signals. The top's own
 standard-cell areas use the same M1 and M2 rails and M5 straps as a bank,
 joined to M8 by via stacks.
+
+The bank's abstract obstructs M1 to M5 over the whole block. The bloated
+obstruction that ``write_abstract_lef`` gives stops about 0.5 um short of the
+block's edges, and the global router then ran link spans on M2 along the
+outer edge of every bank, so the view step widens it. M2 to M5 are also
+blocked in the die margins beyond each bank.
+
+Global routing keeps these layer adjustments.
+
+===== ========== ==================================================
+Layer Adjustment Reason
+===== ========== ==================================================
+M2-M5 0.25       pin access in the columns, channels and spine
+M6    0          the router already halves M6 over every bank
+M7    0.10       vertical runs only, mostly empty
+===== ========== ==================================================
+
+The global router halves the capacity of M6 wherever a macro obstructs M5,
+because the M5 to M6 via is wider than 0.8 of an M6 track. Over a bank M6
+keeps 4 wires in each 0.57 um row of the routing grid, where the cluster has
+9 tracks. Any further adjustment would leave 3, less than the link needs, so
+M6 has none. This is also why the link's pins stand on every fourth track.
+A band on every other track would need 4.4 wires in each row, and one on
+every third track needs 3, with which the router detoured many of the
+link's spans.
 
 Power plan
 ==========
@@ -298,6 +443,23 @@ open in ``shift``.
 ``cfg_clk`` enters at the west end of the north edge and stays in the
 north-west corner, where the register port's ``cfg_clk`` side sits.
 
+The clock tree step (``make cluster-cts``) builds the trunk from
+``BUFx16f`` cells on the spine's centre line. Four repeaters carry the clock
+from the pin to the middle channel, where it splits into two equal branches
+to the outer channels, and each branch feeds three taps: two levels and a
+column. Every tap therefore sees seven trunk buffers. Each clock pin of
+``clk`` moves to the tap of its column, with the columns split at the
+channels' middles, and the tree builder then builds one tree below each tap,
+each clock gate and ``cfg_clk``, with ``-clk_nets`` so that the trunk is not
+buffered again.
+
+The tree builder balances each tree but not the trees against each other,
+and the controller and ``memif`` taps, with thousands of registers, get the
+deepest trees. The step therefore measures each tap's mean register latency
+and puts ``BUFx2`` delay cells (about 20 ps each) after the shallower taps
+until they meet the slowest one. The tree is not yet part of the route stage,
+which still reads the placed database.
+
 Scan
 ====
 
@@ -316,6 +478,20 @@ Bank chains come out at the bank's ``scan_in`` and ``scan_out`` ports and run
 straight to cluster ports, with ``scan_out`` numbered like ``scan_in``. The
 ``cfg_clk`` flip-flops form their own chain among the top's 20. Stitch chains
 by placement, and never end a chain on the first stage of a synchronizer.
+
+The cluster's constraints time the scan ports in both modes, so a bank chain
+must reach its cluster port in one 1 ns cycle in ``func``. That is about
+870 um from the west edge to ways 6 and 7. A bank view written before the
+bank has scan chains has no arcs on its scan ports, which would leave the
+cluster's ``scan_out`` ports unconstrained. The view step then gives each
+``scan_out`` the clock-to-output arcs of the bank's registered
+``sts_status[0]`` output, and each ``scan_in`` and ``scan_en`` the setup and
+hold checks of its ``way_en`` input, as the chains will have in the final
+views. A view of a bank with chains is left as written.
+
+The cluster's constraints also hold every pin to the kit's 320 ps transition
+limit, because the bank views carry no limit on their pins and repair would
+otherwise leave the long nets into the ways unbuffered.
 
 Threshold voltage
 =================

@@ -17,6 +17,14 @@ name = "shift"
 sdc = ["sdc/bank.sdc"]
 vars = { MODE = "shift" }
 
+# Scan is stitched in the layout: the flops' scan inputs and the clock gates'
+# test enables take scan_en, and the chains run from scan_in to scan_out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the RTL ties scan_out low and leaves scan_in and scan_en unread, and the flow swaps every flop for a scan flop and stitches the chains after global placement"
+
 [[macro]]
 name = "fakeram_256x128"
 

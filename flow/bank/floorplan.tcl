@@ -125,6 +125,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set macro_bottom [expr {$band_top - $data_height}]
 set band_floor [expr {$core_y + [snap_up [expr {$macro_bottom - $core_y}] $row_height]}]
 set mouth_top [expr {$core_y + [snap_up [expr {$macro_bottom + $channel_mouth - $core_y}] $row_height]}]
+
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
@@ -142,19 +143,100 @@ foreach row [$block getRows] {
   }
 }
 
-# Block placement over the same areas, for the placer and the resizer
-foreach channel $channels pair $pair_x {
-  lassign $channel channel_west channel_east
-  lassign $pair pair_west pair_east
-  create_blockage -region [list $channel_west $mouth_top $channel_east $core_top]
-  create_blockage -region [list $pair_west $band_floor $channel_west $core_top]
-  create_blockage -region [list $channel_east $band_floor $pair_east $core_top]
+# Give each macro clock pin its own buffer in a short row just below the pin.
+# The pin is 25 fF at the far end of an 84 um channel, and a driver at the
+# mouth gives it a slew of several hundred ps. The row reaches one M5 strap
+# of each supply, so that its rails are fed.
+set site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set core_x_dbu [expr {round($core_x * $dbu)}]
+set core_y_dbu [expr {round($core_y * $dbu)}]
+set reference_row [lindex [$block getRows] 0]
+set reference_index [expr {([[$reference_row getBBox] yMin] - $core_y_dbu) / $row_dbu}]
+set reference_orient [$reference_row getOrient]
+set flipped_orient [dict get {R0 MX MX R0} $reference_orient]
+set tap_sites [expr {[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth] / $site_dbu}]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set buffer_sites [expr {[$buffer_master getWidth] / $site_dbu}]
+set pocket_sites [expr {round(ceil(($strap_pitch + $strap_width) * $dbu / $site_dbu))}]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set pockets {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [[$inst findITerm $macro_clock_pin] getBBox]
+  set macro_box [$inst getBBox]
+  set row_index [expr {([$pin yMin] - $core_y_dbu) / $row_dbu - 1}]
+  set row_y [expr {$core_y_dbu + $row_index * $row_dbu}]
+  if {[$pin xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set column [expr {([$macro_box xMax] + $halo_dbu - $core_x_dbu + $site_dbu - 1) / $site_dbu}]
+  } else {
+    set column [expr {([$macro_box xMin] - $halo_dbu - $core_x_dbu) / $site_dbu - $pocket_sites}]
+  }
+  set row_x [expr {$core_x_dbu + $column * $site_dbu}]
+  set orient [expr {($row_index - $reference_index) % 2 == 0 ? $reference_orient : $flipped_orient}]
+  odb::dbRow_create $block clock_row_$index $site $row_x $row_y $orient HORIZONTAL $pocket_sites $site_dbu
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  $buffer setOrient $orient
+  if {[$pin xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    $buffer setLocation [expr {$row_x + $tap_sites * $site_dbu}] $row_y
+  } else {
+    $buffer setLocation [expr {$row_x + ($pocket_sites - $tap_sites - $buffer_sites) * $site_dbu}] $row_y
+  }
+  $buffer setPlacementStatus FIRM
+  [$buffer findITerm A] connect [[$inst findITerm $macro_clock_pin] getNet]
+  set clock_net [odb::dbNet_create $block macro_clock_$index]
+  [$inst findITerm $macro_clock_pin] disconnect
+  [$inst findITerm $macro_clock_pin] connect $clock_net
+  [$buffer findITerm Y] connect $clock_net
+  lappend pockets [list $row_x $row_y [expr {$row_x + $pocket_sites * $site_dbu}] [expr {$row_y + $row_dbu}]]
+  incr index
 }
+puts "Placed $index macro clock buffers in rows of their own"
 
 # Insert taps, with the tap cell also as end cap
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Block placement over the same areas, for the placer and the resizer. The
+# blockages leave out the clock buffers and the taps in their rows, since the
+# legalizer counts a fixed cell under a hard blockage as out of its row, and
+# cover the rest of those rows, so that no other cell is legalized there.
+set holes {}
+foreach pocket $pockets {
+  lassign $pocket pocket_west pocket_south pocket_east pocket_north
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $pocket_west && [$box xMax] <= $pocket_east && [$box yMin] == $pocket_south} {
+      lappend holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc block_region {west south east north} {
+  global holes dbu
+  foreach pocket $holes {
+    lassign [lmap value $pocket {expr {double($value) / $dbu}}] pocket_west pocket_south pocket_east pocket_north
+    if {$pocket_west >= $east - 0.001 || $pocket_east <= $west + 0.001 ||
+        $pocket_south >= $north - 0.001 || $pocket_north <= $south + 0.001} continue
+    block_region $west $south $east $pocket_south
+    block_region $west $pocket_north $east $north
+    block_region $west $pocket_south $pocket_west $pocket_north
+    block_region $pocket_east $pocket_south $east $pocket_north
+    return
+  }
+  if {$east - $west > 0.001 && $north - $south > 0.001} {
+    create_blockage -region [list $west $south $east $north]
+  }
+}
+foreach channel $channels pair $pair_x {
+  lassign $channel channel_west channel_east
+  lassign $pair pair_west pair_east
+  block_region $channel_west $mouth_top $channel_east $core_top
+  create_blockage -region [list $pair_west $band_floor $channel_west $core_top]
+  create_blockage -region [list $channel_east $band_floor $pair_east $core_top]
+}
 
 source flow/bank/pins.tcl
 source flow/bank/power.tcl

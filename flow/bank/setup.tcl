@@ -22,6 +22,8 @@ set core_utilization 0.52
 set channel_width 12.0
 set macro_halo 1.0
 set channel_mouth 10.0
+set macro_clock_pin clk
+set macro_clock_buffer BUFx4_ASAP7_75t_L
 # Core margins: bottom (room for the pins), top, left, right
 set core_margin {1.08 0.54 0.54 0.54}
 set tap_distance 25
@@ -46,8 +48,29 @@ set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_routing_layer M4
 
+# Scan: ten chains on the bank's own scan ports, in west-to-east strips
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 10
+set scan_strip_columns 4
+set root_clock_gate u_clock_gate.u_cell
+
 # Placement: ports held by case analysis get their buffers by name
 set case_analysis_ports {scan_en test_mode}
 set place_density 0.60
 set legalize_displacement {40 90}
 set routing_adjustment 0.25
+
+# Clock tree: BUFx12 throughout, and a buffer beside each macro clock pin
+set clock_buffers BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# Repair: setup at the slow corner and hold at the fast one, with margins
+set setup_margin 20
+set hold_margin 8
+set hold_buffer_percent 50
+
+# Detailed routing and fill
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,4 +1,4 @@
-# Placement stage: global placement, port buffers, design repair and legalization
+# Placement stage: global placement, scan chains, port buffers, design repair and legalization
 
 set block_name $::env(FLOW_BLOCK)
 source flow/common/procs.tcl
@@ -6,8 +6,9 @@ source flow/$block_name/setup.tcl
 set_thread_count 4
 
 read_libraries
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/2_scan.odb
 read_checked_sdc $sdc_file
+free_scan_enable
 source $platform_dir/setRC.tcl
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -15,6 +16,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 
 # Place for timing and routability
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the scan chains by location, before any parasitics are estimated
+source flow/common/scan_chains.tcl
 estimate_parasitics -placement
 report_stage global_place
 

@@ -64,6 +64,15 @@ proc read_checked_sdc {file} {
   puts "Read $file with every object query matched"
 }
 
+# Free the scan enable from its functional value. The flow then buffers its
+# net and repairs hold on the shift paths, while its setup is timed at the
+# shift period only, as in the shift mode.
+proc free_scan_enable {} {
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_false_path -setup -from [get_ports $scan_enable_port]
+}
+
 # Stop on any unconstrained endpoint or missing port delay
 proc check_constraints {stage} {
   global report_dir
@@ -139,6 +148,7 @@ proc check_macros {stage} {
 proc check_supplies {stage} {
   global report_dir
   foreach net {VDD VSS} {
+    file delete $report_dir/${stage}_grid_$net.rpt
     check_power_grid -net $net -error_file $report_dir/${stage}_grid_$net.rpt
     if {[file exists $report_dir/${stage}_grid_$net.rpt] && [file size $report_dir/${stage}_grid_$net.rpt] > 0} {
       error "$stage: $net has unconnected nodes, see ${stage}_grid_$net.rpt"
@@ -208,8 +218,9 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 2 -digits 1 >> $path
 
   lassign [placement_areas] cells macros core_area
-  set summary [format "%-10s wns %8.1f ps  tns %10.1f ps  instances %6d  cell area %7.1f um2  utilization %5.1f%%" \
+  set summary [format "%-12s wns %8.1f ps  tns %10.1f ps  hold %7.1f ps  instances %6d  cell area %7.1f um2  utilization %5.1f%%" \
     $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [llength [[ord::get_db_block] getInsts]] $cells [expr {100 * ($cells + $macros) / $core_area}]]
   puts $summary
   set channel [open $report_dir/${stage}_summary.txt w]

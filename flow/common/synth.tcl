@@ -26,12 +26,10 @@ foreach master $macro_masters {
   read_liberty -lib $platform_dir/lib/NLDM/$master.lib
 }
 
-# Elaborate the RTL, packages first
-read_slang --top $design {*}$::env(RTL_FILES)
+# Elaborate the RTL, packages first, without the assertions, which are for
+# simulation only
+read_slang --ignore-assertions --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
-
-# Drop the assertions, which are for simulation only
-chformal -remove
 
 # Map to generic gates and leave adders to ABC
 synth -top $design -flatten -noabc
