@@ -67,8 +67,9 @@ synchronizer output, so no transfer completes in the edge at which a reset
 arrives. The mesh outputs are gated by the ``clk`` synchronizer at the west
 end. ``fill_ready`` and ``evict_valid`` are gated by a second ``clk`` reset
 synchronizer in ``memif`` at the east end, and ``memif`` keeps its own
-registered copy of ``init_done``, so no output path crosses the die. Both
-synchronizers assert together. Their releases can differ by one cycle, which
+registered copy of ``init_done``, so no output path crosses the die. The rest
+of ``memif`` takes its reset from a third ``clk`` synchronizer at the east
+end, for the same reason. The synchronizers assert together. Their releases can differ by one cycle, which
 no port shows, because ``fill_ready`` stays low until the init walker has
 finished and nothing is evicted before then.
 
@@ -101,7 +102,8 @@ Byte address    Line address          Use
 =============== ===================== =================================
 
 The cluster does not check the cluster bits of a request. When it rebuilds an
-eviction address it takes them from the ``cluster_id[6:0]`` strap pins.
+eviction address it takes them from the ``cluster_id[6:0]`` strap pins,
+through a register at the west edge, since ``memif`` stands at the east end.
 
 Each way holds 12 macros. Every macro sits behind a wrapper
 (``llc_sram_tag``, ``llc_sram_data``, ``llc_sram_check``).

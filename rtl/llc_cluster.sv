@@ -168,11 +168,19 @@ module llc_cluster
   logic [BEAT_T_BITS-1:0]           memif_west_beat;
   logic [MEMIF_STATUS_BITS-1:0]     memif_status;
 
+  // Register the cluster number at the west edge for memif at the east end.
+  // It is a strap, so the cycle that the register adds changes nothing.
+  logic [CLUSTER_BITS-1:0] memif_cluster_id;
+
+  always_ff @(posedge clk) begin
+    memif_cluster_id <= cluster_id;
+  end
+
   llc_memif u_memif (
     .clk(clk),
     .rst_n(memif_rst_n),
     .async_rst_n(rst_n),
-    .cluster_id(cluster_id),
+    .cluster_id(memif_cluster_id),
     .op(memif_op),
     .east_beat(memif_east_beat),
     .west_beat(memif_west_beat),

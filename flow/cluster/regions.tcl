@@ -2,11 +2,15 @@
 
 # Return the unit of an instance from its name. The top's own cells are the
 # reset synchronizers and the port gates, which belong with the controller,
-# apart from the gates of the east ports, which belong with memif.
+# apart from memif's own reset synchronizer and the gates of the east ports,
+# which belong with memif.
 proc unit_of {inst} {
   set name [$inst getName]
   if {[regexp {^u_(controller|spine|memif|regs|link)/} $name match unit]} {
     return $unit
+  }
+  if {[regexp {^u_memif_reset_sync} $name]} {
+    return memif
   }
   if {[regexp {(^| )(fill|evict)_} [ports_at $inst isOutputSignal]]} {
     return memif
