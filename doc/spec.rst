@@ -65,7 +65,7 @@ merge the eight into one.
 Every ``valid`` and ``ready`` output of the cluster is gated by a reset
 synchronizer output, so no transfer completes in the edge at which a reset
 arrives. The mesh outputs are gated by the ``clk`` synchronizer at the west
-end. ``fill_ready`` and ``evict_valid`` are gated by a second ``clk`` reset
+end, and ``cfg_ack`` by the ``cfg_clk`` synchronizer. ``fill_ready`` and ``evict_valid`` are gated by a second ``clk`` reset
 synchronizer in ``memif`` at the east end, and ``memif`` keeps its own
 registered copy of ``init_done``, so no output path crosses the die. The rest
 of ``memif`` takes its reset from a third ``clk`` synchronizer at the east

@@ -107,7 +107,9 @@ module llc_regs (
     end
   end
 
-  assign cfg_ack = acknowledge;
+  // Gate the acknowledge with the synchronized reset, which asserts at once,
+  // so that it falls with cfg_rst_n and not at the next cfg_clk edge
+  assign cfg_ack = acknowledge && cfg_rst_n;
   assign cfg_rdata = read_data;
 
   // Configuration registers
