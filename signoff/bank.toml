@@ -56,3 +56,14 @@ output_pct = [0, 70]
 [[timing.port]]
 name = ["dout_*"]
 output_pct = [0, 60]
+
+# Beat routing fields, which the spine reads and the bank does not
+[[allow]]
+what = "unread_input"
+names = ["din_beat[0]", "din_beat[1]", "din_beat[2]", "din_beat[3]", "din_beat[4]", "din_beat[5]"]
+reason = "bits 0 to 5 of a beat are its destination fields (memif, controller, way and its valid bit), which steer the spine's taps; the bank that receives the beat is its destination and does not read them"
+
+[[allow]]
+what = "constant_output"
+names = ["dout_beat[48]"]
+reason = "bit 48 is the beat's raw flag, which only memif sets for a fill from memory whose check bits the receiving bank must encode; a bank always sends checked data, so its raw flag is 0"
