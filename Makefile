@@ -8,7 +8,7 @@ export THREADS
 -include flow.mk
 -include flow-cluster.mk
 
-.PHONY: help ci bench model xcheck scan signoff-quick
+.PHONY: help ci bench model xcheck scan signoff
 
 help:
 	@echo "make ci         the checks that CI runs on every landing"
@@ -16,7 +16,7 @@ help:
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make xcheck     four-state simulation of the outputs after reset"
 	@echo "make scan       scan shift simulation of the bank's stitched netlist"
-	@echo "make signoff    every level from a clean checkout to GDS, then signoff"
+	@echo "make signoff    the bank to GDS and the top through global route, then the scan check and signoff of both levels"
 
 ci:
 	scripts/ci
@@ -32,3 +32,10 @@ xcheck:
 
 scan:
 	tests/scan/run
+
+# The top has no routed database yet, so its sign-off fails on the missing
+# files until its flow reaches GDS
+signoff: bank cluster
+	tests/scan/run
+	signoff run signoff/bank.toml --out build/signoff/bank -j $(THREADS)
+	signoff run signoff/cluster.toml --out build/signoff/cluster -j $(THREADS)

@@ -5,8 +5,11 @@ Runs
 This folder keeps one table of the flow runs and a short record of each run
 that decided something. Slack is the worst setup slack at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates, 30 ps of setup uncertainty and ideal
-clocks, since no clock tree is built yet. Hold is the worst hold slack at the
-same corner. Area is the standard-cell area without macros.
+clocks until a clock tree is built. Hold is the worst hold slack, at the same
+corner before the tree and at the fast corner after it. Area is the
+standard-cell area without macros. ``signoff.csv`` holds the figures that
+``signoff run --record`` wrote for the bank, which its record check compares
+against.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +234,33 @@ same corner. Area is the standard-cell area without macros.
      - not run
      - not read
      - `cluster_route.rst <cluster_route.rst>`_
+   * - bank-final
+     - bank
+     - GDS and views
+     - +79.8 placed, -48.5 after the tree, -40.5 extracted
+     - 0 placed, -40.5 extracted
+     - -11.6 extracted
+     - 0
+     - 3 router violations
+     - 3,163 placed
+     - `bank_backend.rst <bank_backend.rst>`_
+   * - cluster-place-4
+     - cluster
+     - global route
+     - -322.6 placed, -958.6 routed
+     - -80,953 placed, -1,822,145 routed
+     - not read
+     - 0
+     - not run
+     - 12,502
+     - `cluster_route.rst <cluster_route.rst>`_
+   * - bank-signoff-1
+     - bank
+     - whole sign-off run
+     - -40.9 extracted
+     - -40.9 extracted
+     - -11.6 extracted
+     - 0
+     - signoff drc passes, 3 router violations
+     - 3,668 final
+     - `bank_signoff.rst <bank_signoff.rst>`_

@@ -223,3 +223,64 @@ last run and has not run in the placement stage yet.
 No detailed route, hold repair, extraction or signoff run was made. The bank
 views are still provisional, so the timing of every path into a way and the
 way's clock pin latency will change with the bank's routed views.
+
+Run cluster-place-4: timing repair in the placement stage
+=========================================================
+
+This run built the top from a clean copy of commit ``fe635d2`` with
+``make cluster-grt`` and 4 threads. The RTL is the retimed controller with
+registered statuses and the two-cycle slow-class grant. The placement stage
+now ends with ``repair_timing -setup`` and a second legalization, and the
+bank views came from the placed database of the bank's final run. Synthesis
+took 111 s, the floorplan 323 s, placement 1,345 s and global route 1,371 s.
+
+=================================== ============ ============
+Class (slack, ps)                   Placed       Routed
+=================================== ============ ============
+issue loop                          +9.9         -78.1
+status into controller, levels 0-1  +420.6       +253.0
+status into controller, levels 2-3  +310.5       -48.3
+status register to grant            +35.6        +1.3
+west chain, far                     +86.6        -188.7
+west chain, near                    +112.0       -267.0
+east chain, near                    -14.3        -515.8
+east chain, far                     +187.7       -153.6
+link, eastbound                     +328.5       -958.6
+link, westbound                     +331.7       -661.6
+=================================== ============ ============
+
+Global route ended without overflow, and the spine's fullest 10 um slice used
+85.6% of its M2, M4 and M6 capacity. The worst slack was -322.6 ps placed and
+-958.6 ps routed, with TNS of -80,953 ps and -1,822,145 ps.
+
+The cache's own classes now meet or nearly meet at placement. The placed
+worst paths are the scan ports of the far ways. The plan puts every
+``scan_in`` and ``scan_out`` pin on the west edge with a 40% budget in both
+modes, and ways 6 and 7 stand about 900 um away::
+
+    u_way6 -> scan_out[60]      -322.6 ps
+    u_way7 -> scan_out[70]      -317.9 ps
+    scan_in[60] -> u_way6       -238.9 ps
+
+They need a retiming flip-flop of the top's own in each far chain, placed
+halfway along the spine, which adds one bit to each such chain. Two more
+groups crossed the die in one cycle: ``cluster_id`` into ``memif`` (-136.5 ps)
+and memif's reset synchronizer, which the regions placed in the controller
+column (-110.8 ps over 315 endpoints). Commit ``18e7579`` registers
+``cluster_id`` for ``memif`` and puts the synchronizer in memif's region. No
+placement has run with them yet.
+
+After global route the link and the chains lose 300 to 1,300 ps to detours,
+as in route-4. The spans and the spine's wide nets need routing of their own
+before the rest of the top, or a timing-driven global route.
+
+What was not checked
+====================
+
+No clock tree, detailed route, extraction or GDS was built for the top. The
+bank views are those of the placed bank, not of the routed one, so the
+paths into and out of the ways rest on estimated delays.
+
+.. image:: img/cluster_place4_grt_congestion.png
+
+.. image:: img/cluster_place4_west.png

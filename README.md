@@ -11,35 +11,41 @@ farthest enabled level and switches far ways off when they earn too few hits.
 The mesh link passes through the cluster with two register stages in each
 direction.
 
-![The placed bank](runs/img/bank_place.png)
+![The routed bank](runs/img/bank_final.png)
 
-The picture shows one way after placement: the ten macro columns in facing
-pairs along the north edge and the logic band along the spine edge.
+The picture shows one way after detailed routing: the ten macro columns in
+facing pairs along the north edge, their pin channels, and the logic band
+along the spine edge.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, all on commit
-`eeb469b` or its RTL, which the later commits leave unchanged. No level has
-been through a clock tree, detailed route or a whole `signoff` run yet, so no
-timing figure is a sign-off figure.
+Each figure names the run that made it. The bank's figures come from its
+final run (record `runs/bank_backend.rst`) on the bank RTL of commit
+`2525572`, which later commits change only in form. The top's come from run
+cluster-place-4 on commit `fe635d2`. Slack is at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read-hit throughput | 2.0 cycles per line | 2.00 | bench run `workload`, `bench_read_hit_cycles_per_line` |
-| Read hit to first beat, level 0 | 11 cycles | 10 | bench run `latency` |
-| Read hit to first beat, level 3 | 15 cycles | 14 | bench run `latency` |
-| Bank cells | plan 22,000, limit 44,000 | 16,001 after synthesis, 18,682 placed | run bank-2 |
-| Top cells of its own | plan 17,000, limit 34,000 | 58,378 with buffers, 49,374 without | run cluster-synth-2 |
-| Bank utilization | 52% | 52.4% placed | run bank-2 |
-| Bank setup slack at SS, 1.0 GHz | 0 ps | +42.3 ps placed, -55.6 ps after global route, ideal clocks | run bank-2 |
-| Cluster setup slack at SS, 1.0 GHz | 0 ps | -854 ps placed, -1,174 ps after global route with 17,076 overflow, ideal clocks | run cluster-place-2 |
-| SLVT share | 25% (15% planned at freeze) | 0% at both levels | runs bank-2, cluster-synth-2 |
-| Mutants caught, all modules | 85% | 70% top, 80% bank | landing checks on `eeb469b` |
-| Mutants caught, control logic | 70% | 95% top | landing checks on `eeb469b` |
+| Read-hit throughput | 2.0 cycles per line | 2.00 | bench run `workload` |
+| Read hit to first beat, level 0 | 11 cycles | 11 | bench run `latency` |
+| Read hit to first beat, level 3 | 15 cycles | 15 | bench run `latency` |
+| Promoting read hits | plan 2.0 cycles per line | 2.80 | bench run `promotion` |
+| Bank cells | plan 22,000, limit 44,000 | 16,115 after synthesis, 25,351 routed with scan, tree and hold buffers | bank final run |
+| Top cells of its own | plan 17,000, limit 34,000 | 60,195 with buffers after synthesis | synthesis of commit `89edcfe` |
+| Bank utilization | 52% | 55.6% routed | bank final run |
+| Bank setup slack, 1.0 GHz | 0 ps | -40.9 ps, at the clock gate's `way_en` | bank sign-off run |
+| Bank hold slack | 0 ps | -11.6 ps, at 22 data macro inputs | bank sign-off run |
+| Bank DRC after detailed route | 0 | 3 router violations on M4 | bank final run |
+| Bank scan | every flop, chains of about 600 at most | 4,919 flops in 10 chains of 491 and 492, shift simulation passes | bank final run, `make scan` |
+| Cluster setup slack, 1.0 GHz | 0 ps | -322.6 ps placed, -958.6 ps after global route, ideal clocks | run cluster-place-4 |
+| Cluster global-route overflow | 0 | 0 | run cluster-place-4 |
+| SLVT share | 25% (15% planned at freeze) | 0% at both levels | bank final run, cluster-place-4 |
+| Lines and branches covered | 90% each | 98.98% and 98.02% | `signoff --only coverage` on `d0511d0` |
+| Mutants caught, all modules | 85% | 80% top, 63% bank | `signoff --only mutants` on `d0511d0` |
+| Mutants caught, control logic | 70% | 85% top, 95% bank | `signoff --only mutants` on `d0511d0` |
 | Clock 1.05 GHz after ECO | 0.952 ns | not started | none |
-| Static IR drop | 0.5% bank, 2.5% top | not run | none |
-| DRC, LVS, hold at FF | clean | not run | none |
-
+| Static IR drop | 0.5% bank, 2.5% top | 0.31% bank, top not run | bank sign-off run |
 
 The design is not signed off. Every open item stands in `signoff/pending`
 with its figure, and the section "Status" below says what is closed.
@@ -50,30 +56,51 @@ The specification, interface, floorplan plan, design-review table and
 integration notes are in `doc/`. The protocol is model-checked by two Murphi
 models (`make model`, about five and a half minutes), whose findings are in
 the specification. The RTL of every unit is written at full size: eight ways
-of 12 macros each and the top, with `TRACKER_ENTRIES` at 8 after the first
-synthesis. The self-checking testbench passes all 12 runs on the RTL at both
-levels, and the four-state check finds no unknown control output after reset.
+of 12 macros each and the top, with `TRACKER_ENTRIES` at 8. The
+self-checking testbench passes all 12 runs at both levels, and the four-state
+check finds no unknown control output after reset.
 
-The bank is placed on its designed floorplan and meets setup after placement
-with ideal clocks, and it misses by 55.6 ps after global route. The top is
-synthesized, floorplanned and placed with the eight ways as hardened
-partitions. It misses setup by 854 ps after placement, on logic depth in the
-controller (promotion completion, the status-to-grant loop and the tracker's
-credit update), which needs pipelining in the RTL, and its global route still
-overflows. Scan insertion, clock trees, detailed routing, GDS, views and the
-1.05 GHz ECO are not started.
+The controller registers every way status where it enters, which makes the
+read-hit latency 11 and 15 cycles, exactly the limits, and its slow-class
+grant takes two cycles. The top's own logic then has +249 ps of slack before
+placement. The bank's macro controls start from flip-flops only, and the bank
+met setup after global route with +61.1 ps (run bank-12).
+
+The bank is carried to GDS. Its flow swaps every flip-flop for a scan
+flip-flop, stitches ten chains by location, builds the clock tree with hold
+repair, routes on M1 to M5, fills, extracts and streams out, and writes the
+abstract and one Liberty view per corner, each in a session of its own. The
+routed bank misses setup by 40.9 ps, where `way_en` reaches the way's clock
+gate at the clock root with a 60% input budget, and hold by 11.6 ps at 22
+macro inputs, and the router left 3 violations. The first whole `signoff run`
+of the bank passes 22 checks, among them equivalence, the proof against the
+RTL, LVS, DRC, IR drop, clocks, constraints and coverage. It fails slack,
+routing and the gate-level simulation, whose runs start the macros from
+random contents and then show error and poison bits from never-written words
+(record `runs/bank_signoff.rst`). The bank's scan shift simulation passes all
+ten chains of the routed netlist.
+
+The top routes globally without overflow, and its placement with timing
+repair leaves -322.6 ps. The worst paths are the scan ports of the far
+ways, which the plan puts on the west edge with a 40% budget, about 900 um
+from ways 6 and 7. The link meets at placement and misses after global
+route, because the router detours a tenth of its spans. No clock tree,
+detailed route or GDS is built at the top yet, and RTL freeze is not
+declared.
 
 Open items, each with its figure, are in `signoff/pending`:
 
-- Mutants: 21 of 30 at the top and 24 of 30 in the bank are caught, against
-  26 needed. Most survivors lie in SEC-DED correction, which only a corrupted
-  macro reaches, so the ports cannot show them.
-- The top holds about three times the plan's cell count.
-- Promoting read hits stream at 2.5 cycles per line against the plan's 2.0.
+- Mutants: 24 of 30 at the top and 19 of 30 in the bank are caught, against
+  26 needed. Most survivors lie in SEC-DED checking and correction, which only
+  a stored error reaches. No port can store one, and the bench may not reach
+  inside the design.
+- The top holds about three and a half times the plan's cell count.
+- Promoting read hits stream at 2.80 cycles per line against the plan's 2.0.
+- The bank misses setup and hold slightly, its route has 3 violations, and
+  its gate-level runs fail from random macro contents.
 - The wide paths are not yet timed at 0.952 ns against the ECO's 3% budget.
 - A never-written line sent by a promotion counts as ECC errors after
   power-up.
-
 
 ## Using the repository
 
@@ -89,7 +116,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 | `make bench` | Every testbench run on the RTL, with figures |
 | `make model` | The Murphi models of the protocol, outside CI |
 | `make xcheck` | The four-state simulation of the control outputs after reset |
-| `make bank-grt` | The bank through synthesis, floorplan, placement and global route |
+| `make bank-grt` | The bank through synthesis, floorplan, scan, placement and global route |
+| `make bank` | The bank to its GDS, netlist, parasitics and views |
+| `make scan` | The scan shift simulation of the bank's routed netlist |
+| `make signoff` | The bank to GDS and the top through global route from a clean checkout, then the scan check and `signoff` at both levels. The top's sign-off fails until its flow reaches GDS. |
 | `make cluster-grt` | The cluster top with the ways as hardened partitions, through global route |
 
 Each flow stage saves its database under `build/` and reruns only when the
@@ -102,7 +132,7 @@ example under `/var/cache`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with `llc_pkg.sv` first |
 | `tb/`, `model/` | The self-checking cluster testbench and its reference model |
-| `tests/` | The four-state check (`tests/xcheck`) and test inputs |
+| `tests/` | The four-state check (`tests/xcheck`), the scan shift simulation (`tests/scan`) and test inputs |
 | `murphi/` | Protocol models of the messages and of the issue pipeline |
 | `sdc/` | Constraints of both levels, with modes `func` and `shift` |
 | `flow/` | The flow library and each level's setup, floorplan, pins and power scripts |
