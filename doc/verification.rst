@@ -2,7 +2,7 @@
 Verification
 ============
 
-The cluster is verified at its ports by one self-checking testbench, ``llc_tb``
+The cluster is checked at its ports by one self-checking testbench, ``llc_tb``
 in ``tb/llc_tb.sv``, written from the interface document and the
 specification. It instantiates ``llc_cluster`` as ``dut`` with its own
 parameters and plays every peer of the cluster:
