@@ -59,16 +59,17 @@ every other handshake output is gated, in the commit after this run. A rerun
 of the check alone on the same bank then passed 10 of its 24 items. The
 others fail because the gate-level runs also start the macros from random
 contents, while the RTL runs start them from zeros, which are valid code
-words. Write responses, read responses and write-backs then carry error or
-poison bits that come from never-written data and tag words::
+words. Write acknowledges and read responses then carry the error bit, and
+write-backs the poison bit::
 
     workload: write id 0 answered with header 3000
     evict: write-back 00000733de87002d is marked poisoned, but no written line can be
     reset_clk: read id 2a line 001700002d: error bit 1, expected 0
 
-This is the same family as the ECC counts of never-written lines in the
-pending list, and wider. The next step is a bench option that fills the
-macros' models with random contents, so that the RTL runs show it too.
+The cause inside the RTL is not yet found. It may be of the same family as
+the ECC counts of never-written lines in the pending list. The next step is a
+bench option that fills the macros' models with random contents, so that the
+RTL runs show it too and can be traced.
 
 The structure check found the beat's destination fields (bits 0 to 5 of
 ``din_beat``), which the spine reads and the bank does not, and the raw flag

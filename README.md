@@ -76,8 +76,8 @@ macro inputs, and the router left 3 violations. The first whole `signoff run`
 of the bank passes 22 checks, among them equivalence, the proof against the
 RTL, LVS, DRC, IR drop, clocks, constraints and coverage. It fails slack,
 routing and the gate-level simulation, whose runs start the macros from
-random contents and then show error and poison bits from never-written words
-(record `runs/bank_signoff.rst`). The bank's scan shift simulation passes all
+random contents and then show error and poison bits that the RTL runs, with
+zero-filled macros, do not (record `runs/bank_signoff.rst`). The bank's scan shift simulation passes all
 ten chains of the routed netlist.
 
 The top routes globally without overflow, and its placement with timing
