@@ -7,13 +7,16 @@ CLUSTER_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 CLUSTER_SDC ?= sdc/cluster.sdc
 CLUSTER_COMMON := flow/common/procs.tcl flow/cluster/setup.tcl flow/cluster/procs.tcl $(CLUSTER_SDC) /opt/signoff/sdc.tcl
 
-# The ways' working views come from the bank's placed database, written by
-# the cluster's own view step: an abstract that leaves M5 to the top's
-# floorplan (the global router halves M6 over a macro's own M5 obstruction)
-# and one Liberty file per corner. Sign-off times the top with the bank's
+# The ways' working views come from the bank's routed database and its
+# parasitics, written by the cluster's own view step: an abstract that
+# leaves M5 to the top's floorplan (the global router halves M6 over a
+# macro's own M5 obstruction) and one Liberty file per corner. For a trial
+# of the top from a placed bank, give CLUSTER_BANK_DB=build/bank/3_place.odb
+# and an empty CLUSTER_BANK_SPEF. Sign-off times the top with the bank's
 # hand-off views. The views hash the database but do not depend on it as a
 # target, so that a cluster run never rebuilds the bank in its own folder.
-CLUSTER_BANK_DB ?= build/bank/3_place.odb
+CLUSTER_BANK_DB ?= build/bank/final.odb
+CLUSTER_BANK_SPEF ?= build/bank/final
 CLUSTER_BANK_VIEWS ?= $(CLUSTER_DIR)/bank_views
 CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_BANK_VIEWS)/,llc_bank.lef llc_bank_slow.lib llc_bank_typical.lib llc_bank_fast.lib)
 
@@ -83,13 +86,14 @@ $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_DIR)/stamps/synth
 # Provisional bank views from the bank's placed database: the abstract, and
 # the Liberty of each corner in a session of its own
 $(CLUSTER_DIR)/stamps/views: FORCE
-	$(call cluster_stamp,$(CLUSTER_BANK_DB) sdc/bank.sdc /opt/signoff/sdc.tcl flow/cluster/bank_views.tcl)
+	$(call cluster_stamp,$(CLUSTER_BANK_DB) $(if $(CLUSTER_BANK_SPEF),$(addprefix $(CLUSTER_BANK_SPEF)_,slow.spef typical.spef fast.spef)) \
+	  sdc/bank.sdc /opt/signoff/sdc.tcl flow/cluster/bank_views.tcl)
 
 $(CLUSTER_DIR)/bank_views/llc_bank.lef: $(CLUSTER_DIR)/stamps/views
 	$(call cluster_stage,views_lef,BANK_DB=$(CLUSTER_BANK_DB) BANK_VIEW=lef $(CLUSTER_OPENROAD) flow/cluster/bank_views.tcl)
 
 $(CLUSTER_DIR)/bank_views/llc_bank_%.lib: $(CLUSTER_DIR)/stamps/views
-	$(call cluster_stage,views_$*,BANK_DB=$(CLUSTER_BANK_DB) BANK_VIEW=$* $(CLUSTER_OPENROAD) flow/cluster/bank_views.tcl)
+	$(call cluster_stage,views_$*,BANK_DB=$(CLUSTER_BANK_DB) BANK_SPEF=$(CLUSTER_BANK_SPEF) BANK_VIEW=$* $(CLUSTER_OPENROAD) flow/cluster/bank_views.tcl)
 
 # Floorplan, ways, regions, pins and power grid
 $(CLUSTER_DIR)/stamps/floorplan: $(CLUSTER_DIR)/1_synth.v $(CLUSTER_VIEW_DEPS) FORCE

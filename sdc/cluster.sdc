@@ -83,14 +83,31 @@ set_input_delay {*}$clk_arrival -min 0 $link_inputs
 set_output_delay {*}$clk_arrival -max [expr {$link_budget * $period}] $link_outputs
 set_output_delay {*}$clk_arrival -min 0 $link_outputs
 
-# Scan, test and cluster number ports
+# Scan, test and cluster number ports. The top's last scan chain holds the
+# cfg_clk registers, since the flow gives each clock domain chains of its own
+# and the smaller domain the highest ports, so its ports count from cfg_clk.
 set other_budget 0.40
-set other_inputs [get_ports {scan_en test_mode scan_in[*] cluster_id[*]}]
-set other_outputs [get_ports {scan_out[*]}]
+set cfg_scan_chain 105
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < $cfg_scan_chain} {incr chain} {
+  lappend clk_scan_inputs scan_in\[$chain\]
+  lappend clk_scan_outputs scan_out\[$chain\]
+}
+set other_inputs [get_ports [concat {scan_en test_mode cluster_id[*]} $clk_scan_inputs]]
+set other_outputs [get_ports $clk_scan_outputs]
 set_input_delay {*}$clk_arrival -max [expr {$other_budget * $period}] $other_inputs
 set_input_delay {*}$clk_arrival -min 0 $other_inputs
 set_output_delay {*}$clk_arrival -max [expr {$other_budget * $period}] $other_outputs
 set_output_delay {*}$clk_arrival -min 0 $other_outputs
+
+# Scan ports of the cfg_clk chain
+set cfg_scan_input [get_ports scan_in\[$cfg_scan_chain\]]
+set cfg_scan_output [get_ports scan_out\[$cfg_scan_chain\]]
+set_input_delay {*}$cfg_arrival -max [expr {$other_budget * $cfg_period}] $cfg_scan_input
+set_input_delay {*}$cfg_arrival -min 0 $cfg_scan_input
+set_output_delay {*}$cfg_arrival -max [expr {$other_budget * $cfg_period}] $cfg_scan_output
+set_output_delay {*}$cfg_arrival -min 0 $cfg_scan_output
 
 # Register port on cfg_clk, north edge
 set register_budget 0.45

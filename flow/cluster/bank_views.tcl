@@ -59,7 +59,7 @@ if {$view eq "lef"} {
 # gets the slow corner's clock-to-output, which hides hold at the top.
 set corner_tag [dict get {slow SS typical TT fast FF} $view]
 source $platform_dir/liberty_suppressions.tcl
-foreach flavour {LVT RVT} {
+foreach flavour {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
     set date [dict get {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} $group]
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_$date.lib.gz
@@ -84,12 +84,14 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $channel
+# Propagate the clock of a routed bank, whose parasitics are read below
+set ::clock_tree_built [expr {[info exists ::env(BANK_SPEF)] && $::env(BANK_SPEF) ne ""}]
 source $views_sdc
 
 # Estimate wires from placement, or read the routed block's parasitics
 source $platform_dir/setRC.tcl
 if {[info exists ::env(BANK_SPEF)] && $::env(BANK_SPEF) ne ""} {
-  read_spef $::env(BANK_SPEF)
+  read_spef $::env(BANK_SPEF)_$view.spef
 } else {
   estimate_parasitics -placement
 }

@@ -192,32 +192,6 @@ proc tap_latencies {} {
   return $means
 }
 
-# Delay the shallower taps until their registers meet the slowest tap's
-# mean latency. The tree builder balances the tree below each tap but not
-# the taps against each other, and the controller and memif taps, with
-# thousands of registers, get the deepest trees.
-set means [tap_latencies]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-for {set round 1} {$round <= 2} {incr round} {
-  dict for {tap mean} $means {
-    set count [expr {int(round(($target - $mean) / $clock_delay_step))}]
-    puts [format "Round %d: tap %-10s mean latency %6.1f ps, %d delay buffers" $round $tap $mean $count]
-    set tap_inst [$block findInst clock_tap_$tap]
-    set location [lmap value [$tap_inst getLocation] {expr {double($value) / $dbu}}]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $clock_delay_cell -net [[[$tap_inst findITerm Y] getNet] getName] \
-        -location $location -buffer_name clock_delay_$tap -net_name clock_delay_${tap}_net
-    }
-  }
-  estimate_parasitics -placement
-  set means [tap_latencies]
-}
-dict for {tap mean} $means {
-  puts [format "Tap %-10s mean latency %6.1f ps" $tap $mean]
-}
-read_checked_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
 # Return the early and late insertion delay of a way's timing view at the
 # rising edge, in ps. A view written from a placed way, before its tree,
 # has none.
@@ -245,6 +219,52 @@ proc pin_latency {name corner} {
   set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
   return [expr {1e12 * [dict get $times clk $corner]}]
 }
+
+# Delay the shallower taps until their registers meet the slowest tap's
+# mean latency. The tree builder balances the tree below each tap but not
+# the taps against each other, and the controller and memif taps, with
+# thousands of registers, get the deepest trees.
+set means [tap_latencies]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+
+# Allow for the wire from a level's tap to a way's clock buffer, up to
+# 120 um on M5 and M6
+set way_wire_allowance 20.0
+
+# Delay every tap further where a way fed from its level's tap would clock
+# its registers after the top's. The ways' own trees are deeper than the
+# taps' trees, and the delay buffers stand behind the taps' outputs, where
+# the ways are fed.
+set way_delay_ss [way_insertion_delay [dict get $bank_libs ss]]
+if {[llength $way_delay_ss] > 0} {
+  set way_delay_ss [expr {([lindex $way_delay_ss 0] + [lindex $way_delay_ss end]) / 2}]
+  foreach level {level0 level1 level2 level3} {
+    set need [expr {[pin_latency clock_tap_$level/Y ss] + $way_buffer_allowance + $way_wire_allowance + $way_delay_ss}]
+    puts [format "Tap %-10s output %6.1f ps, a way's registers from it at %6.1f ps" $level \
+      [pin_latency clock_tap_$level/Y ss] $need]
+    set target [expr {max($target, $need)}]
+  }
+}
+puts [format "Tap register target %.1f ps" $target]
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {tap mean} $means {
+    set count [expr {int(round(($target - $mean) / $clock_delay_step))}]
+    puts [format "Round %d: tap %-10s mean latency %6.1f ps, %d delay buffers" $round $tap $mean $count]
+    set tap_inst [$block findInst clock_tap_$tap]
+    set location [lmap value [$tap_inst getLocation] {expr {double($value) / $dbu}}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $clock_delay_cell -net [[[$tap_inst findITerm Y] getNet] getName] \
+        -location $location -buffer_name clock_delay_$tap -net_name clock_delay_${tap}_net
+    }
+  }
+  estimate_parasitics -placement
+  set means [tap_latencies]
+}
+dict for {tap mean} $means {
+  puts [format "Tap %-10s mean latency %6.1f ps" $tap $mean]
+}
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # Return the tap above a clock buffer through buffers alone, or nothing for
 # a buffer below a clock gate, whose branch stops while the gate is shut
