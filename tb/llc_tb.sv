@@ -1516,6 +1516,7 @@ module llc_tb;
     wait_responses();
     wait_quiet(50);
     overlapping_promotions();
+    slot_chases();
     final_sweep();
   endtask
 
@@ -1562,6 +1563,53 @@ module llc_tb;
     end
     wait_responses();
     note($sformatf("%0d reads chased", chased));
+  endtask
+
+  // Promotions out of level 1 in the high slots of the promotion table. Each group of six sets
+  // first reads lines placed at levels 2 and 3 in five sets, whose promotions take the lower
+  // slots, then promotes a line out of level 1 in the sixth set and chases it at once with reads
+  // of both level-0 lines. One of them is the line that the promotion demotes, and the reads wait
+  // until both ways have reported their line written. The level-1 way writes the demoted line
+  // last, so a slot that freed its set on another write-done of that way would let a chasing read
+  // search that way before the line is written.
+  task automatic slot_chases();
+    int first;
+    bit [23:0] tags[$];
+    note("slot chases: eight lines in each of 48 sets, walked to fill all eight ways");
+    for (int i = 0; i < 48 * 8; i++)
+      tags.push_back(24'h00D000 + 24'(i));
+    for (int line = 0; line < 8; line++) begin
+      for (int s = 0; s < 48; s++)
+        void'(issue(1, line_address(192 + s, tags[8 * s + line]), random_line()));
+      for (int step = 0; step < 3 - line / 2; step++)
+        for (int s = 0; s < 48; s++)
+          void'(issue(0, line_address(192 + s, tags[8 * s + line]), '0));
+      wait_responses();
+    end
+    wait_quiet(50);
+
+    note("slot chases: 24 groups of five far reads, a promotion out of level 1 and four chasing reads");
+    for (int round = 0; round < 3; round++) begin
+      for (int group = 0; group < 8; group++) begin
+        first = 6 * group;
+
+        // Take the lower slots from levels 2 and 3
+        for (int k = 0; k < 5; k++)
+          void'(issue(0, line_address(192 + first + k,
+                                      tags[8 * (first + k) + (k % 2 == 0 ? 6 : 4) + $urandom_range(1)]), '0));
+
+        // Delay the level-1 promotion by zero to two flits
+        repeat (round)
+          void'(issue(0, line_address(192 + first, tags[8 * first]), '0));
+
+        // Promote out of level 1 and chase both level-0 lines
+        void'(issue(0, line_address(192 + first + 5, tags[8 * (first + 5) + 2 + $urandom_range(1)]), '0));
+        for (int c = 0; c < 4; c++)
+          void'(issue(0, line_address(192 + first + 5, tags[8 * (first + 5) + c % 2]), '0));
+        wait_responses();
+        wait_quiet(20);
+      end
+    end
   endtask
 
   // Misses with dirty victims, memory stalls and delayed fills
