@@ -159,10 +159,14 @@ Run               What it does                                                De
                   1 into a full level 0 in 16 sets, then 512 reads over
                   eight walked lines in each of eight sets, then 400 write
                   hits at level 0 mixed with promoting reads from level 1.
-                  Last, it fills all eight ways of 64 sets in both halves
+                  Next, it fills all eight ways of 64 sets in both halves
                   with random tags and reads them in turn, so that many
                   promotions overlap, a third of them chased at once by a
-                  read or write of the same line. Before the back-to-back
+                  read or write of the same line. Last, in 24 groups of six
+                  of 48 more full sets, five reads of lines at levels 2
+                  and 3 take the lower promotion slots, and a promotion out
+                  of level 1 follows, chased by reads of both level-0 lines
+                  of its set. Before the back-to-back
                   part it sends write hits at level 2 in 16 sets whose
                   level 1 holds one line and one empty way while level 3
                   is full, each pair of sets behind 0 to 7 slow misses so
@@ -311,18 +315,22 @@ The sign-off mutant check draws 30 single-bit faults over all modules and 20
 more in control logic, at each level, and a fault is caught when a run fails
 or hangs. The bank level runs this same bench with every way carrying the
 fault. The draw follows the RTL, so the RTL with ``ECC_INJECT`` has a draw of
-its own. The last column gives whole runs of ``signoff --only mutants`` on the
-RTL and bench of commit 41a3166 at both levels.
+its own. The third column gives whole runs of ``signoff --only mutants`` on the
+RTL and bench of commit 41a3166 at both levels. The fourth gives the whole
+cluster run on the same RTL with the bench of commit a696aff, which adds the
+slot-chase phase to the ``promotion`` run. The bank was not run again with
+that bench.
 
-========= ============== ======================= ======================= ======
-Level     Draw           Before ``ECC_INJECT``   RTL and bench of        Needed
-                         (RTL of d0511d0)        41a3166
-========= ============== ======================= ======================= ======
-cluster   all modules    24 of 30                25 of 30                26
-cluster   control logic  17 of 20                17 of 20                14
-bank      all modules    19 of 30                28 of 30                26
-bank      control logic  19 of 20                19 of 20                14
-========= ============== ======================= ======================= ======
+========= ============== =================== =================== =================== ======
+Level     Draw           Before              RTL and bench of    RTL of 41a3166,     Needed
+                         ``ECC_INJECT``      41a3166             bench of a696aff
+                         (RTL of d0511d0)
+========= ============== =================== =================== =================== ======
+cluster   all modules    24 of 30            25 of 30            25 of 30            26
+cluster   control logic  17 of 20            17 of 20            17 of 20            14
+bank      all modules    19 of 30            28 of 30            not run             26
+bank      control logic  19 of 20            19 of 20            not run             14
+========= ============== =================== =================== =================== ======
 
 The bank level passes. Its survivors are the second input line slot
 (``load_second_from_incoming``), the DROP flag of an output line register
@@ -338,8 +346,9 @@ survivors of ECC logic from the run on the bench of 131ecd2 (the corrected
 flag of word 2 of way 0's swap buffer and way 3's injection decode), both in
 the ``registers`` run. Its five survivors are ``uncorrectable_count[29]``,
 ``line_tag[15]`` of way 0, ``way_reset_release``, the COUNT_CARRY constant
-and the done matching of promotion slot 5 for way 2. The first four are in the
-table below, and the last is described after it. In control logic the
+and the done matching of promotion slot 5 for way 2, in the run on 41a3166
+and again in the run with the bench of a696aff. All five are in the table
+below, and the last is described in more detail after it. In control logic the
 survivors are ``op_in_init`` of way 6, ``macro_write`` of way 7 and
 ``staging_valid`` of way 0, all in the table.
 
@@ -390,35 +399,84 @@ port's acknowledge synchronizer            at least two ``cfg_clk`` edges, and i
                                            first stage, which is reset, clears the second
                                            stage. The ``reset_cfg`` run checks the shortest
                                            such reset.
+Done matching of promotion slot 5 for way  Way 2 can hold its line of the promotion for at
+2 stuck at 1                               most four cycles after the line is complete, and a
+                                           search of the set that the fault frees reaches
+                                           way 2's tag macros in the fifth at the earliest.
+                                           The cycles are counted below.
 ========================================== ==================================================
 
-Two faults may be reachable but have no test. The first is in the done
-matching of one promotion slot. In the draw of 41a3166 the compare of slot 5
-with way 2 is stuck at 1, so any write-done of way 2 is taken as the slot's
-own. The slot then frees its set early only when the false done falls after
-the slot's other write and before way 2's own write. One PROMOTE grant
-schedules both writes a few cycles apart, so the window is a cycle or two
-unless way 2's macros are busy with hit reads. A request to the slot's set
-must issue in that window, and its search must read way 2's tag entry before
-way 2's line is written. A temporary probe of the promotion table, which is
-not part of the bench, was run on the RTL simulation of the ``promotion``
-run. Slot 5 was taken 47 times, 17 of them by a promotion in which way 2
-writes. A false done would have freed the slot early 12 times, for 16 cycles
-in all, and no search to the slot's set issued in those cycles. Three
-variants of the run were probed in the same way: bursts of level-1
-promotions in eight sets, chased by reads of every line that the promotion
-can demote (commit 9bbb3f7), chases to another line of the set in place of
-the same line, and 4,000 instead of 1,600 such chased reads. They left 20 to
-24 such cycles and no search in them. The mutated design also passed the
-``promotion`` run with the bursts, so they were taken out again in bad7038.
-A probe phase of random reads and chases over 8 to 64 sets, with 4, 6 or 8
-ways enabled, up to 40% writes and up to 6,000 requests, gave at most 15 such
-cycles and no search in them either.
+In the draw of 41a3166 the compare of promotion slot 5 with way 2 in the done
+matching is stuck at 1, so every write-done of way 2 is taken as the slot's
+own while the slot holds a promotion of way 2. The slot then frees its set as
+soon as the other way has reported too, and a request of that set that waited
+for the slot issues. The fault shows at a port only if that request's search
+reads way 2's tag entry before way 2 has written its own line of the
+promotion, and the bank's timing never allows it. The cycles below come from
+a trace of a promotion out of way 2 in the RTL simulation, counted from the
+cycle ``g`` in which the scheduler grants the PROMOTE.
 
-The second is in the bank's second input line slot
-(``load_second_from_incoming``), which survives in the bank draw of 41a3166.
-The slot holds a line only when the oldest line
-is still unwritten as the next one completes. The forced write of the oldest
+=========================================================== ==========
+Event                                                       Cycle
+=========================================================== ==========
+The partner at level 0 writes the promoted line             ``g+6``
+Way 2 holds the demoted line complete and can write it      ``g+8``
+The partner's done completes the slot, at the earliest      ``g+9``
+A request of the set that waited for the slot issues        ``g+10``
+Its search can take way 2's tag macros, at the earliest     ``g+12``
+=========================================================== ==========
+
+Way 2 writes a waiting line in the first cycle in which no hit read and no
+SWAP, READ_LINE or tag operation takes its macros, and a search takes the tag
+macros only in a cycle without a line write. The demoted line must therefore
+wait from ``g+8`` to ``g+11``, and way 2 must make a hit read in ``g+12``
+itself, five cycles in all. A hit read fills one of the way's two output line
+registers, which the SEND of its own promotion releases five cycles later at
+the earliest, so each register gives at most one hit read in those cycles.
+The swap buffer gives at most two more, the read and the tag write of a
+READ_LINE in mode INVALIDATE. Any other line that reaches way 2 forces the
+oldest line's write, and a line that waits ahead of the demoted line is forced
+from the cycle after the demoted line starts to arrive. At most four of the
+five cycles can be taken, so the first search of the set reads way 2's tag
+entry after the demoted line is written. When way 2 is the partner of a
+promotion out of level 2, the other write is the hit way's at level 2, which
+comes after way 2's own, so way 2 would have to hold its line even longer.
+
+Earlier attempts looked for such a search without finding one. A temporary
+probe of the promotion table, which is not part of the bench, was run on the
+RTL simulation of the ``promotion`` run. Slot 5 was taken 47 times, 17 of
+them by a promotion in which way 2 writes, and a false done would have freed
+the slot early 12 times, for 16 cycles in all, with no search to the slot's
+set in those cycles. Bursts of level-1 promotions in eight sets chased by
+reads of every line that the promotion can demote (commit 9bbb3f7, taken out
+again in bad7038), chases to another line of the set, longer chases and a
+probe phase of random reads over 8 to 64 sets with 4, 6 or 8 ways enabled
+gave windows of at most 24 cycles in all and no search in them.
+
+The ``promotion`` run now ends with a slot-chase phase (commit a696aff). In
+each of 24 groups of six sets, reads of lines placed at levels 2 and 3 in five
+sets take the lower slots, and a read out of level 1 in the sixth set follows,
+chased at once by reads of both level-0 lines of its set. A probe of the same
+kind, run on the mutated RTL, counted slot 5 taken 70 times in the run, 25 of
+them by a promotion out of way 2, against 47 and 17 before the phase was
+added. In none of them did the slot complete before way 2 had written its
+line. To check that
+the chasing reads see the fault once the timing allows it, a copy of the
+mutated RTL outside the repository was changed to hold each of way 2's lines
+of a promotion for a set number of cycles once it is complete. Held for five
+cycles, one more than the arbitration can give, the phase run alone from
+reset failed on a read that missed and returned memory's stale line. Held for
+four, it passed. The unmutated RTL with the same change passed with holds of
+five and eight cycles. In the whole ``promotion`` run, where the phase follows
+the others, the held copy was caught only with a hold of seven cycles, by a
+hang, and passed with holds of five, six and eight. The fault therefore stays
+a survivor that no port-level test can catch, and the phase stays in the run
+as a test of reads queued behind promotions in the high slots.
+
+One fault may be reachable but has no test. It is in the bank's second input
+line slot (``load_second_from_incoming``), which survives in the bank draw of
+41a3166. The slot holds a line only when the oldest line is still unwritten as
+the next one completes. The forced write of the oldest
 line gives way only to the read of a SWAP or READ_LINE and to the tag write of
 an invalidation, so a flush of a draining way must meet two lines that arrive
 back to back in the same way. No run of the bench fills the second slot,
