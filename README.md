@@ -43,7 +43,7 @@ bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (record
 | Cluster global-route overflow | 0 | 0 | run cluster-place-8 |
 | SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, none at the top | run bank-14, cluster-place-8 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules | bank sign-off, second pass |
-| Mutants caught, all modules | 85% | 83% top (25 of 30), 93% bank (28 of 30) | `signoff --only mutants` on `41a3166` |
+| Mutants caught, all modules | 85% | 83% top (25 of 30), 93% bank (28 of 30) | `signoff --only mutants`, top on `5f96bd9`, bank on `41a3166` |
 | Mutants caught, control logic | 70% | 85% top, 95% bank | same runs |
 | Clock 1.05 GHz after ECO | 0.952 ns | not started | none |
 | Static IR drop | 0.5% bank, 2.5% top | 0.31% bank (VDD), top not run | bank sign-off, second pass |
@@ -96,10 +96,12 @@ Open items, each with its figure, are in `signoff/pending`:
 
 - The top's spine paths miss by up to 588 ps after global route, and the top
   has no clock tree, detailed route, GDS, sign-off run or flat timing.
-- Mutants: 25 of 30 at the top are caught, against 26 needed. Four
-  survivors change no port within a run. The fifth, in the promotion table's
-  done match for slot 5, acts in windows of one or two cycles that no
-  traffic shape tried has met. The reasons are in the verification document.
+- Mutants: 25 of 30 at the top are caught, against 26 needed. None of the
+  five survivors changes a port in any traffic that the interface allows.
+  The last one, in the promotion table's done match for slot 5, needs a
+  search five cycles after the promotion's demoted line is ready, and the
+  bank can hold that line back for four at most. Three sets of tests aimed
+  at it. The reasons are in the verification document.
 - The top holds about three and a half times the plan's cell count.
 - Promoting read hits stream at 2.80 cycles per line against the plan's 2.0.
 - The wide paths are not yet timed at 0.952 ns against the ECO's 3% budget.
