@@ -364,3 +364,33 @@ against.
      - 0
      - 4,047 routed
      - `bank_signoff_second.rst <bank_signoff_second.rst>`_
+   * - grt-study
+     - cluster
+     - global route variants of cluster-place-8 and -9
+     - -339.6 to -626.8 routed
+     - not read
+     - not read
+     - 0, or 117,204 with CUGR
+     - not run
+     - 13,975
+     - `cluster_spine_layers.rst <cluster_spine_layers.rst>`_
+   * - cluster-place-9
+     - cluster
+     - placement with the routed bank's views
+     - -94.5 placed
+     - -50,286 placed
+     - -49.4 placed
+     - not run
+     - not run
+     - 13,987
+     - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_
+   * - cts-4
+     - cluster
+     - clock tree and repair, failed in legalization
+     - -486.6 after setup repair (the reset bound)
+     - -188,120 after setup repair
+     - -69.2 after 17,153 hold buffers
+     - not run
+     - not run
+     - 14,526 before hold repair
+     - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_
