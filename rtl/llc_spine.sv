@@ -235,8 +235,38 @@ module llc_spine
   assign east_far = east_stage | east_source[4] | east_source[5] | east_source[6] | east_source[7];
   assign memif_east_beat = east_far;
 
-  // Decode the destinations of the staged beats ahead of the stage, so that
-  // the taps behind it are selected from a flop
+  // Decode each source's destination beside its pins, before the merge, so
+  // that a way's selection crosses the half as one wide OR and not behind
+  // the merge. At most one source of a half is valid, and idle sources
+  // drive zero (both checked below), so the OR of the sources' hits equals
+  // the hit of the merged beat.
+  logic [WAYS-1:0] ctrl_source_hit;
+  logic [WAYS-1:0] memif_source_hit;
+  logic [WAYS-1:0][WAYS-1:0] west_source_hit;
+  logic [WAYS-1:0][WAYS-1:0] east_source_hit;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_source_hit
+    assign ctrl_source_hit[w] = ctrl_source.valid && ctrl_source.dest_way_valid && ctrl_source.dest_way == 3'(w);
+    assign memif_source_hit[w] = memif_source.valid && memif_source.dest_way_valid && memif_source.dest_way == 3'(w);
+    for (genvar s = 0; s < WAYS; s++) begin : g_source
+      assign west_source_hit[s][w] = west_source_valid[s] && source_dest_valid[s] && source_dest_way[s] == 3'(w);
+      assign east_source_hit[s][w] = east_source_valid[s] && source_dest_valid[s] && source_dest_way[s] == 3'(w);
+    end
+  end
+
+  // Merge the hits of each half
+  logic [WAYS-1:0] west_far_hit;
+  logic [WAYS-1:0] west_near_source_hit;
+  logic [WAYS-1:0] east_near_hit;
+  logic [WAYS-1:0] east_far_source_hit;
+
+  assign west_far_hit = memif_source_hit | west_source_hit[4] | west_source_hit[5] | west_source_hit[6] | west_source_hit[7];
+  assign west_near_source_hit = west_source_hit[0] | west_source_hit[1] | west_source_hit[2] | west_source_hit[3];
+  assign east_near_hit = ctrl_source_hit | east_source_hit[0] | east_source_hit[1] | east_source_hit[2] | east_source_hit[3];
+  assign east_far_source_hit = east_source_hit[4] | east_source_hit[5] | east_source_hit[6] | east_source_hit[7];
+
+  // Stage the hits of the beats that cross the middle, so that the taps
+  // behind it are selected from a flop
   logic [NEAR_WAYS-1:0]    west_stage_hit;
   logic [WAYS-1:NEAR_WAYS] east_stage_hit;
 
@@ -245,12 +275,8 @@ module llc_spine
       west_stage_hit <= '0;
       east_stage_hit <= '0;
     end else begin
-      for (int w = 0; w < NEAR_WAYS; w++) begin
-        west_stage_hit[w] <= west_far.valid && west_far.dest_way_valid && west_far.dest_way == 3'(w);
-      end
-      for (int w = NEAR_WAYS; w < WAYS; w++) begin
-        east_stage_hit[w] <= east_near.valid && east_near.dest_way_valid && east_near.dest_way == 3'(w);
-      end
+      west_stage_hit <= west_far_hit[NEAR_WAYS-1:0];
+      east_stage_hit <= east_near_hit[WAYS-1:NEAR_WAYS];
     end
   end
 
@@ -263,27 +289,15 @@ module llc_spine
     beat_t east_tap;
 
     if (w < NEAR_WAYS) begin : g_near
-      logic [NEAR_WAYS-1:0] source_hit;
-
-      for (genvar s = 0; s < NEAR_WAYS; s++) begin : g_source
-        assign source_hit[s] = west_source_valid[s] && source_dest_valid[s] && source_dest_way[s] == 3'(w);
-      end
-
       assign west_tap = west_near;
       assign east_tap = east_near;
-      assign west_hit[w] = west_stage_hit[w] || source_hit != '0;
-      assign east_hit[w] = east_tap.valid && east_tap.dest_way_valid && east_tap.dest_way == 3'(w);
+      assign west_hit[w] = west_stage_hit[w] || west_near_source_hit[w];
+      assign east_hit[w] = east_near_hit[w];
     end else begin : g_far
-      logic [WAYS-1:NEAR_WAYS] source_hit;
-
-      for (genvar s = NEAR_WAYS; s < WAYS; s++) begin : g_source
-        assign source_hit[s] = east_source_valid[s] && source_dest_valid[s] && source_dest_way[s] == 3'(w);
-      end
-
       assign west_tap = west_far;
       assign east_tap = east_far;
-      assign west_hit[w] = west_tap.valid && west_tap.dest_way_valid && west_tap.dest_way == 3'(w);
-      assign east_hit[w] = east_stage_hit[w] || source_hit != '0;
+      assign west_hit[w] = west_far_hit[w];
+      assign east_hit[w] = east_stage_hit[w] || east_far_source_hit[w];
     end
 
     assign bank_din_beat[w*BEAT_T_BITS +: BEAT_T_BITS] = (west_hit[w] ? west_tap : '0) | (east_hit[w] ? east_tap : '0);
