@@ -43,10 +43,10 @@ Part                     Size (um)    Notes
 controller column        40 wide      includes the west core margin
 bank                     228 x 140    four across, two high
 channel between banks    10 wide      three in each row, at most 10
-memif column             18 wide      includes the east core margin
+memif column             24 wide      includes the east core margin
 spine                    40 high      between the two rows
 core margin              6.5 high     at the north and south edges
-total                    1,000 x 333  40 + 4 x 228 + 3 x 10 + 18 across
+total                    1,006 x 333  40 + 4 x 228 + 3 x 10 + 24 across
 ======================== ============ ===================================
 
 The channels between banks are plain channels. They hold the link repeaters

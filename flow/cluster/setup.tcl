@@ -43,7 +43,10 @@ set abc_load 3.898
 # Floorplan, west to east: controller column, four levels of two ways with
 # channels between them, memif column. The spine runs between the rows.
 set controller_width 40.0
-set memif_width 18.0
+# The memif column also holds the hold buffers of the fill port's 274 input
+# bits, whose paths into about 1,000 memif registers miss hold by up to
+# 130 ps at the fast corner once the tree is built
+set memif_width 24.0
 set channel_width 10.0
 set spine_min_height 40.0
 set core_margin 1.08
