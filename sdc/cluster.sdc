@@ -125,9 +125,11 @@ set crossing_bound 1000
 # The resets assert asynchronously at their synchronizers and at the gated
 # valid and ready outputs. Bound every path from each reset port, and drop
 # hold, since the release is retimed by the synchronizer. The zero input
-# delay only marks the port's clock domain.
-set_input_delay {*}$clk_arrival 0 [get_ports rst_n]
-set_input_delay {*}$cfg_arrival 0 [get_ports cfg_rst_n]
+# delay only marks the port's clock domain, so it names the clock without
+# the mean arrival's reference pin: that would start each bounded path at
+# the tree's depth, about 830 ps at the top, and bound more than the wire.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
