@@ -41,6 +41,7 @@ bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (record
 | Cluster link after global route | 0 ps | +328.3 ps eastbound, +355.4 ps westbound | run cluster-place-8 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains of 36 and 565 to 567, way chains 507 and 508 at the ports | run cluster-place-8 |
 | Cluster global-route overflow | 0 | 0 | run cluster-place-8 |
+| Way clock pins | the top's mean register latency less the way's insertion delay | within 4.5 ps at SS and 19.7 ps at FF | run cts-4 |
 | SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, none at the top | run bank-14, cluster-place-8 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules | bank sign-off, second pass |
 | Mutants caught, all modules | 85% | 83% top (25 of 30), 93% bank (28 of 30) | `signoff --only mutants`, top on `5f96bd9`, bank on `41a3166` |
@@ -84,18 +85,28 @@ next to the scan pins. Its placement with timing repair meets the trial
 target with -23.9 ps (run cluster-place-8). Its floorplan, and not the ways'
 abstract, blocks M5 over the ways, since the global router halves M6 over a
 macro's own M5 obstruction. The link then routes straight and meets by more
-than 300 ps after global route (record `runs/cluster_link.rst`). The spine's
-chains and command fan-out still lose up to 600 ps between placement and
-global route, because the router puts much of their long wire on M2, whose
-resistance is about four times M6's, so the top's clock tree, detailed route
-and GDS are not built yet. The stages for them are written (`make cluster`),
-with flat timing in `make flat-timing`, and a clock-tree trial is recorded in
-`runs/cluster_backend.rst`. RTL freeze is not declared.
+than 300 ps after global route (record `runs/cluster_link.rst`).
+
+The top now builds against the routed bank's views, whose clock tree path
+(308.5 ps at SS) sets how early each way's clock pin must be. The clock
+stage delays the top's registers to about 830 ps so that every way, fed from
+its level's tap, lands within 5 ps of its target at SS (run cts-4, record
+`runs/cluster_clock_tree.rst`). That depth has two costs. The input ports'
+hold, counted from the mean arrival with no margin, then needs about 17,000
+buffers, and in run cts-4 the 18 um memif column could not hold them. The
+spine's chains also still lose several hundred picoseconds between placement
+and global route. Eight global-route variants showed that the layer is not
+the cause (record `runs/cluster_spine_layers.rst`), and the spine's RTL now
+decodes each chain source's destination before the merge. The top's detailed
+route, GDS, sign-off run and flat timing are therefore not built, and RTL
+freeze is not declared.
 
 Open items, each with its figure, are in `signoff/pending`:
 
-- The top's spine paths miss by up to 588 ps after global route, and the top
-  has no clock tree, detailed route, GDS, sign-off run or flat timing.
+- The top has no finished clock tree, detailed route, GDS, sign-off run or
+  flat timing. Its last clock stage (run cts-4) failed to legalize the hold
+  buffers of its input ports, and its spine paths missed by up to 588 ps
+  after the last global route (run cluster-place-8).
 - Mutants: 25 of 30 at the top are caught, against 26 needed. None of the
   five survivors changes a port in any traffic that the interface allows.
   The last one, in the promotion table's done match for slot 5, needs a
@@ -125,7 +136,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 | `make scan` | The scan shift simulation of the bank's routed netlist, and of the top's final netlist with the bank's in every way. The top's part fails until the top's flow writes its final netlist. |
 | `make figures` | Areas, utilization and SLVT share of each level's final database. It fails until the top has one. |
 | `make cluster-grt` | The cluster top with the ways as hardened partitions, through placement and a trial global route |
-| `make cluster` | The top's later stages: clock tree, global route with repair, detailed route behind a slack gate, fill, extraction and GDS |
+| `make cluster` | The top's later stages: clock tree, global route with repair, detailed route behind a slack gate, fill, extraction and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. |
 | `make flat-timing` | Setup and hold of the routed top with the ways' own netlists and parasitics, each corner and mode |
 | `make signoff` | Both levels from a clean checkout, then the scan check, level figures, flat timing and `signoff` at both levels. It fails while the top's detailed route waits for its global-route slack. |
 
@@ -142,7 +153,7 @@ example under `/var/cache`.
 | `tests/` | The four-state check (`tests/xcheck`), the scan shift simulation (`tests/scan`) and test inputs |
 | `murphi/` | Protocol models of the messages and of the issue pipeline |
 | `sdc/` | Constraints of both levels, with modes `func` and `shift` |
-| `flow/` | The flow library and each level's setup, floorplan, pins and power scripts |
+| `flow/` | The flow library and each level's setup, floorplan, pins and power scripts, and in `flow/studies/` the scripts of the recorded studies |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Specification, interface, floorplan, integration notes, design review, verification and models |
 | `runs/` | The table of runs and a record of each run that decided something |
