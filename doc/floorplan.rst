@@ -34,7 +34,7 @@ them from the first synthesized netlist and again from the first placement.
 Outline
 =======
 
-The first outline is about 1,000 x 333 um. The widths and heights add up as
+The outline is about 1,006 x 333 um. The widths and heights add up as
 follows.
 
 ======================== ============ ===================================
@@ -539,9 +539,9 @@ These numbers are estimates until the named run corrects them.
 ============================================= ===============================
 Estimate                                      Corrected from
 ============================================= ===============================
-outline 1,000 x 333 um                        first synthesis
+outline 1,006 x 333 um                        first synthesis, clock tree
 bank 228 x 140 um, 5,000 flip-flops           first synthesis, then placement
-spine 40 um, columns 40 and 18 um             first synthesis and global route
+spine 40 um, columns 40 and 24 um             first synthesis, global route and clock tree
 top cell count of 17,000 to 20,000            first synthesis
 link crossing of about 0.4 ns                 first placement
 strap drop of about 0.5%                      cluster ``ir`` check
