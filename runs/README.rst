@@ -394,3 +394,33 @@ against.
      - not run
      - 14,526 before hold repair
      - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_
+   * - cluster-place-10
+     - cluster
+     - placement, source decode and 24 um memif column
+     - -24.1 placed
+     - -393 placed
+     - -49.8 placed
+     - not run
+     - not run
+     - 13,876
+     - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_
+   * - cts-5
+     - cluster
+     - clock tree with setup and hold repair
+     - -131.8 built, -35.8 repaired
+     - -1,860 repaired
+     - -91.0 repaired
+     - not run
+     - not run
+     - 15,680
+     - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_
+   * - route-1
+     - cluster
+     - global route, before repair
+     - -484.9 routed
+     - -1,014,129 routed
+     - -71.6 routed
+     - 0
+     - not run
+     - 15,680
+     - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_

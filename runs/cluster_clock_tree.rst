@@ -132,3 +132,60 @@ run cluster-place-9, whose stage stamps were carried over by hand, since
 those ports met with ideal clocks. The spread of the gated branches was not
 balanced, and the scan chains' hold misses were not traced further than the
 table above.
+
+Second pass: source decode and a wider memif column
+===================================================
+
+Runs cluster-place-10, cts-5 and route-1 carried the top of commit 5498d4f
+from synthesis through the global route with repair, with 4 threads. Three
+changes stood against the first pass. The spine decodes each chain source's
+destination before the merge, the memif column is 24 um wide, and the reset
+ports mark their clock without the mean arrival's reference pin, so that the
+reset's bound covers the wire alone.
+
+The source decode took the near half of the east chain from +48.4 ps to
++166.8 ps at placement, and the top from -94.5 ps to -24.1 ps. The picture
+shows the placement density, with the wider memif column at the east edge
+now below the controller column's density.
+
+.. image:: img/cluster_place10_density.png
+
+The clock stage then finished. Every way's clock pin landed within 14.5 ps
+of its target at SS and 21.7 ps at FF, setup repair took the top from
+-131.8 ps to -17.3 ps, and hold repair left 91.6 ps on a memif register when
+it reached its buffer limit::
+
+    cts_built    wns   -131.8 ps  tns   -81157.8 ps  hold  -133.9 ps  instances  93961
+    cts          wns    -35.8 ps  tns    -1859.6 ps  hold   -91.0 ps  instances 110716  cell area 15679.8 um2
+    cts        west_chain_near  slack     -4.5 ps  u_spine/west_stage[135]_reg/QN -> u_way1/din_beat[135]
+    cts        east_chain_far   slack     -7.4 ps  u_spine/east_stage[210]_reg/QN -> u_way7/din_beat[210]
+
+The global route had no overflow, and before its repair the chains' taps
+missed again, by up to 367.7 ps::
+
+    route_global wns   -484.9 ps  tns -1014128.7 ps  hold   -71.6 ps  instances 110716
+    route_global west_chain_near  slack   -367.7 ps  u_spine/west_stage[91]_reg/QN -> u_way1/din_beat[91]
+    route_global east_chain_far   slack   -328.7 ps  u_spine/east_stage[210]_reg/QN -> u_way7/din_beat[210]
+    route_global east_chain_near  slack   -144.1 ps  u_way1/dout_beat[337] -> u_spine/east_stage[21]_reg/D
+
+Much of that loss is in the clock. With global-route wires on the clock
+nets, the stage flop of the worst path is clocked at 1,082.9 ps, 248 ps
+after the level-1 tap's mean latency at the clock stage (834.7 ps). Its own
+latency at the clock stage was not read. Its branch passes 16
+delay buffers behind the level-1 tap and then a leaf buffer whose input wire
+takes about 70 ps, while ``u_way1`` is fed from the level-0 tap ahead of any
+delay buffers::
+
+     1    0.9   16.7  104.4  543.9 ^ clock_tap_level1/Y (BUFx16f_ASAP7_75t_L)
+     1    0.9   10.9   22.1  566.1 ^ clock_delay_level115567/Y (BUFx2_ASAP7_75t_L)
+     ...
+     1    2.4   19.5   24.5  893.6 ^ clock_delay_level115522/Y (BUFx2_ASAP7_75t_L)
+     2   21.7   27.1   28.6  922.2 ^ clkbuf_0_clock_tap_level1_net/Y (BUFx16f_ASAP7_75t_L)
+    18   38.8   47.0   31.0  983.9 ^ clkbuf_2_3_0_clock_tap_level1_net/Y (BUFx12f_ASAP7_75t_L)
+    11    9.0   27.5   98.2 1082.1 ^ clkbuf_leaf_31_clock_tap_level1_net/Y (BUFx8_ASAP7_75t_L)
+                27.6    0.9 1082.9 ^ u_spine/west_stage[91]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+The clock stage balances the taps with placement wires on M5 and M6, and the
+tree's own nets then route differently, so the next pass needs the tree
+timed with routed clock wires before the ways' feeds are chosen, or a
+shallower top tree with fewer delay buffers behind the taps.

@@ -21,9 +21,11 @@ along the spine edge.
 
 Each figure names the run that made it. The bank's figures come from run
 bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (record
-`runs/bank_signoff_second.rst`), and the top's from run cluster-place-8
-(record `runs/cluster_place_final.rst`). Slack is at the slow corner (SS,
-0.63 V, 100 C) and hold at the fast corner.
+`runs/bank_signoff_second.rst`). The top's come from runs cluster-place-10,
+cts-5 and route-1 on commit `5498d4f` (record `runs/cluster_clock_tree.rst`),
+and the top's trial placement on the provisional bank views is in record
+`runs/cluster_place_final.rst`. Slack is at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,12 +39,12 @@ bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (record
 | Bank setup and hold slack, 1.0 GHz | 0 ps | +12.7 ps setup, +1.5 ps hold, in both modes at both corners | bank sign-off, second pass |
 | Bank DRC after detailed route | 0 | 0 router violations | run bank-14 |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506 | run bank-14 |
-| Cluster setup slack, 1.0 GHz | -50 ps placed (trial), 0 ps at sign-off | -23.9 ps placed, -587.9 ps after global route, ideal clocks | run cluster-place-8 |
-| Cluster link after global route | 0 ps | +328.3 ps eastbound, +355.4 ps westbound | run cluster-place-8 |
-| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains of 36 and 565 to 567, way chains 507 and 508 at the ports | run cluster-place-8 |
-| Cluster global-route overflow | 0 | 0 | run cluster-place-8 |
-| Way clock pins | the top's mean register latency less the way's insertion delay | within 4.5 ps at SS and 19.7 ps at FF | run cts-4 |
-| SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, none at the top | run bank-14, cluster-place-8 |
+| Cluster setup slack, 1.0 GHz | -50 ps placed (trial), 0 ps at sign-off | -24.1 ps placed with ideal clocks, -35.8 ps after the tree, -484.9 ps after global route before repair | runs cluster-place-10, cts-5, route-1 |
+| Cluster link after global route | 0 ps | +197.9 ps eastbound, +233.2 ps westbound, before repair | run route-1 |
+| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains of 36 and 565 to 567, way chains 507 and 508 at the ports | run cluster-place-10 |
+| Cluster global-route overflow | 0 | 0 | run route-1 |
+| Way clock pins | the top's mean register latency less the way's insertion delay | within 14.5 ps at SS and 21.7 ps at FF | run cts-5 |
+| SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, none at the top | run bank-14, cts-5 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules | bank sign-off, second pass |
 | Mutants caught, all modules | 85% | 83% top (25 of 30), 93% bank (28 of 30) | `signoff --only mutants`, top on `5f96bd9`, bank on `41a3166` |
 | Mutants caught, control logic | 70% | 85% top, 95% bank | same runs |
@@ -90,23 +92,26 @@ than 300 ps after global route (record `runs/cluster_link.rst`).
 The top now builds against the routed bank's views, whose clock tree path
 (308.5 ps at SS) sets how early each way's clock pin must be. The clock
 stage delays the top's registers to about 830 ps so that every way, fed from
-its level's tap, lands within 5 ps of its target at SS (run cts-4, record
-`runs/cluster_clock_tree.rst`). That depth has two costs. The input ports'
-hold, counted from the mean arrival with no margin, then needs about 17,000
-buffers, and in run cts-4 the 18 um memif column could not hold them. The
-spine's chains also still lose several hundred picoseconds between placement
-and global route. Eight global-route variants showed that the layer is not
-the cause (record `runs/cluster_spine_layers.rst`), and the spine's RTL now
-decodes each chain source's destination before the merge. The top's detailed
-route, GDS, sign-off run and flat timing are therefore not built, and RTL
-freeze is not declared.
+its level's tap, lands within 15 ps of its target at SS (runs cts-4 and
+cts-5, record `runs/cluster_clock_tree.rst`). The input ports' hold, counted
+from the mean arrival with no margin, then needs thousands of hold buffers,
+for which the memif column is now 24 um wide. Eight global-route variants
+showed that the spine's loss after global route does not come from M2 alone
+(record `runs/cluster_spine_layers.rst`), and the spine now decodes each
+chain source's destination before the merge. With both changes the top
+placed at -24.1 ps and finished its clock stage at -35.8 ps (runs
+cluster-place-10 and cts-5). Its global route had no overflow but missed by
+484.9 ps before repair, much of it in the tree's own routed wires, which
+move the spine's stage flops up to 250 ps from the taps' balanced mean. The
+top's detailed route, GDS, sign-off run and flat timing are therefore not
+built, and RTL freeze is not declared.
 
 Open items, each with its figure, are in `signoff/pending`:
 
-- The top has no finished clock tree, detailed route, GDS, sign-off run or
-  flat timing. Its last clock stage (run cts-4) failed to legalize the hold
-  buffers of its input ports, and its spine paths missed by up to 588 ps
-  after the last global route (run cluster-place-8).
+- The top has no detailed route, GDS, sign-off run or flat timing. Its last
+  global route (run route-1) missed setup by 484.9 ps before repair, on the
+  chains' taps into the ways and with the stage flops clocked late by the
+  tree's routed wires.
 - Mutants: 25 of 30 at the top are caught, against 26 needed. None of the
   five survivors changes a port in any traffic that the interface allows.
   The last one, in the promotion table's done match for slot 5, needs a
