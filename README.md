@@ -101,17 +101,17 @@ showed that the spine's loss after global route does not come from M2 alone
 chain source's destination before the merge. With both changes the top
 placed at -24.1 ps and finished its clock stage at -35.8 ps (runs
 cluster-place-10 and cts-5). Its global route had no overflow but missed by
-484.9 ps before repair, much of it in the tree's own routed wires, which
-move the spine's stage flops up to 250 ps from the taps' balanced mean. The
-top's detailed route, GDS, sign-off run and flat timing are therefore not
+484.9 ps before repair. On its worst chain path the tree's routed wires
+clock the stage flop 248 ps after its tap's balanced mean. The top's
+detailed route, GDS, sign-off run and flat timing are therefore not
 built, and RTL freeze is not declared.
 
 Open items, each with its figure, are in `signoff/pending`:
 
 - The top has no detailed route, GDS, sign-off run or flat timing. Its last
   global route (run route-1) missed setup by 484.9 ps before repair, on the
-  chains' taps into the ways and with the stage flops clocked late by the
-  tree's routed wires.
+  chains' taps into the ways, and on the worst chain path the stage flop is
+  clocked 248 ps late by the tree's routed wires.
 - Mutants: 25 of 30 at the top are caught, against 26 needed. None of the
   five survivors changes a port in any traffic that the interface allows.
   The last one, in the promotion table's done match for slot 5, needs a
