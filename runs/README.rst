@@ -416,7 +416,7 @@ against.
      - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_
    * - route-1
      - cluster
-     - global route, before repair
+     - global route; repair stopped after 62 minutes
      - -484.9 routed
      - -1,014,129 routed
      - -71.6 routed

@@ -189,3 +189,16 @@ The clock stage balances the taps with placement wires on M5 and M6, and the
 tree's own nets then route differently, so the next pass needs the tree
 timed with routed clock wires before the ways' feeds are chosen, or a
 shallower top tree with fewer delay buffers behind the taps.
+
+What failed or was not checked in the second pass
+=================================================
+
+The repair after the global route of run route-1 began with
+``repair_design`` on the global-route parasitics and printed no progress
+line in 62 minutes, at 110% of one core, so it was stopped and no
+``6_grt.odb`` was written. Its setup and hold repair, the slack gate and
+every later stage did not run. The repair at global route needs a cheaper
+form at this size, for example ``repair_design`` limited to the nets that
+break a limit, or the slew and capacitance repair kept at the clock stage
+with a routed-wire estimate. The latency of the stage flops at the clock
+stage and the spread of all registers with routed clock wires were not read.
