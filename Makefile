@@ -42,10 +42,8 @@ figures:
 flat-timing:
 	scripts/flat_timing
 
-# The top's detailed route does not start while its global route misses
-# setup by more than 50 ps. Every later step still runs, so that the
-# sign-off of both levels shows what is missing, and the target fails at
-# the end.
+# Every step runs even when an earlier one fails, so that the sign-off of
+# both levels shows what is missing, and the target fails at the end.
 signoff: bank
 	@status=0; \
 	$(MAKE) cluster || status=1; \

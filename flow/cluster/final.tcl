@@ -34,6 +34,13 @@ read_spef -corner ss $build_dir/final_slow.spef
 read_spef -corner ff $build_dir/final_fast.spef
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
+
+# Mend setup misses on the extracted wires by threshold voltage, then apply
+# the swaps to the database written before extraction in a session of its
+# own
+source flow/cluster/eco.tcl
+source flow/common/eco_vt.tcl
+exec openroad -no_init -no_splash -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
 report_stage final
 report_named_paths final
 report_clock_skew -digits 1 > $report_dir/final_skew.rpt

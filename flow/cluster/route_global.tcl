@@ -1,4 +1,4 @@
-# Cluster global routing with repair
+# Cluster global routing
 
 source flow/common/procs.tcl
 source flow/cluster/setup.tcl
@@ -34,37 +34,10 @@ report_stage route_global
 report_named_paths route_global
 report_spine_congestion route_global
 
-# Repair slew and capacitance on the routed wires, with the ports held by
-# case analysis free as after the tree, then setup and hold, and reroute
-# the nets that each repair and its legalization touched. A route with
-# overflow is kept as it is, for its reports.
-if {$overflow == 0} {
-  unset_case_analysis [get_ports $case_analysis_ports]
-  repair_design
-  global_route -start_incremental
-  settle_new_cells $bank_halo
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
-  read_checked_sdc $sdc_file
-  free_scan_enable
-
-  estimate_parasitics -global_routing
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -max_passes $repair_max_passes \
-    -repair_tns $repair_tns_percent
-  # Keep the database when hold repair reaches its buffer limit, so that the
-  # remaining misses can be read
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "Hold repair stopped: $message"
-  }
-  global_route -start_incremental
-  settle_new_cells $bank_halo
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
-  estimate_parasitics -global_routing
-}
+# Leave repair to the clock stage and to the ECO on the routed database. At
+# this size, repair_design on global-route parasitics reroutes every net it
+# touches incrementally, and it made no progress in 62 minutes.
 check_placement -verbose -report_file_name $report_dir/route_check.rpt
-report_stage route_repair
-report_named_paths route_repair
 save_stage_image 6_grt_congestion {Nets/*} false {Layers/*} false {Instances/StdCells/*} false \
   {Heat Maps/Routing Congestion} true
 
