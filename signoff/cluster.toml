@@ -1,5 +1,5 @@
 # Sign-off of the cluster top with its eight hardened ways
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster.power.toml"]
 design = "designs/cluster.json"
 patience = 4
 
