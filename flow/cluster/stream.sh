@@ -15,6 +15,7 @@ done
 # ways' abstract among its LEFs. Its LEF paths count from the DEF's folder,
 # and a wrong one loses every signal via with only a warning.
 lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+lefs="$lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 lefs="$lefs $(realpath "$BANK_LEF")"
 mkdir -p "$BUILD_DIR/klayout"
 python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
@@ -26,7 +27,7 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd design_name=llc_cluster \
   -rd in_def="$BUILD_DIR/final.def" \
-  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $BANK_GDS" \
+  -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds $BANK_GDS" \
   -rd seal_file="" \
   -rd out_file="$BUILD_DIR/final.gds" \
   -rd tech_file="$BUILD_DIR/klayout/asap7.lyt" \
