@@ -29,7 +29,39 @@ foreach way [get_cells -filter {ref_name == llc_bank} *] {
   read_spef -path [get_full_name $way] $::env(BANK_SPEF)
   puts "FLAT way [get_full_name $way]"
 }
-report_parasitic_annotation
+
+# Count the drivers without parasitics that drive a load. A driver with no
+# load, such as a clock tree's dummy load or an unread input port, has no
+# wire to extract.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[set pins [get_pins -quiet $name]] ne ""} {
+    set net [get_nets -quiet -of_objects $pins]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name not found"
+  }
+  set loads 0
+  if {$net ne ""} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads > 0} {
+    incr unannotated
+    puts "Unannotated driver with loads: $name"
+  } else {
+    incr unloaded
+  }
+}
+puts "Found $unloaded unannotated drivers without loads."
+puts "Found $unannotated unannotated drivers with loads."
 
 # Read the constraints with the clocks propagated
 set ::clock_tree_built 1
