@@ -28,6 +28,33 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the RTL ties the top chains' scan_out low and leaves their scan_in unread, and the flow swaps every top flop but the reset synchronizers' for a scan flop, stitches the top's chains after global placement and ties each port stage's scan input to its data input"
 
+# Reserved and unchecked header bits, as the interface document's header
+# tables give them
+[[allow]]
+what = "unread_input"
+names = ["mreq_hdr[54]", "mreq_hdr[55]", "mreq_hdr[56]", "mreq_hdr[57]", "mreq_hdr[58]", "mreq_hdr[59]", "mreq_hdr[60]", "mreq_hdr[61]", "mreq_hdr[62]", "mreq_hdr[63]", "mreq_hdr[64]", "mreq_hdr[65]", "mreq_hdr[66]", "mreq_hdr[67]", "mreq_hdr[68]", "mreq_hdr[69]", "mreq_hdr[70]", "mreq_hdr[71]", "mreq_hdr[72]", "mreq_hdr[73]", "mreq_hdr[74]", "mreq_hdr[75]", "mreq_hdr[76]", "mreq_hdr[77]", "mreq_hdr[78]", "mreq_hdr[79]"]
+reason = "bits 79 to 54 of a mesh request header are reserved and driven to 0 by the chip"
+
+[[allow]]
+what = "unread_input"
+names = ["mreq_hdr[0]", "mreq_hdr[1]", "mreq_hdr[2]", "mreq_hdr[3]", "mreq_hdr[4]", "mreq_hdr[5]", "mreq_hdr[6]"]
+reason = "bits 6 to 0 of a request's line address select the cluster, which the mesh has already done; the cluster does not check them and takes its own bits from cluster_id"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_hdr[7]", "fill_hdr[8]", "fill_hdr[9]", "fill_hdr[10]", "fill_hdr[11]", "fill_hdr[12]", "fill_hdr[13]", "fill_hdr[14]", "fill_hdr[15]"]
+reason = "bits 15 to 7 of a fill header are reserved and driven to 0 by the memory side"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[23]", "cfg_wdata[31]"]
+reason = "no register has a field in bits 23 or 31 of its write data; ECC_INJECT, the widest, uses bits 22 to 16 and 30 to 24"
+
+[[allow]]
+what = "constant_output"
+names = ["evict_hdr[48]", "evict_hdr[49]", "evict_hdr[50]", "evict_hdr[51]", "evict_hdr[52]", "evict_hdr[53]", "evict_hdr[54]", "evict_hdr[55]", "evict_hdr[56]", "evict_hdr[57]", "evict_hdr[58]", "evict_hdr[59]", "evict_hdr[60]", "evict_hdr[61]", "evict_hdr[62]", "evict_hdr[63]", "mrsp_hdr[15]"]
+reason = "bits 63 to 48 of a memory request header and bit 15 of a response header are reserved and always 0"
+
 [[macro]]
 name = "fakeram_256x128"
 
