@@ -424,3 +424,43 @@ against.
      - not run
      - 15,680
      - `cluster_clock_tree.rst <cluster_clock_tree.rst>`_
+   * - clock-routed
+     - cluster
+     - study: cts-5 timed with placement and global-route wires
+     - -484.9 routed
+     - -1,014,129 routed
+     - -71.6 routed
+     - 0
+     - not run
+     - 15,680
+     - `cluster_first_route.rst <cluster_first_route.rst>`_
+   * - long-net-100
+     - cluster
+     - study: global route, 11,661 nets of 100 um or more held to M4 to M7
+     - -562.1 routed
+     - -1,278,949 routed
+     - -254.2 routed
+     - 0
+     - not run
+     - 15,680
+     - `cluster_first_route.rst <cluster_first_route.rst>`_
+   * - long-net-40
+     - cluster
+     - study: global route, 20,374 nets of 40 um or more held to M4 to M7
+     - -696.4 routed
+     - -1,286,031 routed
+     - -251.1 routed
+     - 0
+     - not run
+     - 15,680
+     - `cluster_first_route.rst <cluster_first_route.rst>`_
+   * - route-2
+     - cluster
+     - global and detailed route, fill, extraction, Vt ECO, GDS
+     - -484.9 routed, -284.9 extracted after ECO
+     - -673,635 extracted
+     - -91.6 extracted
+     - 0
+     - 0 router violations
+     - 15,680
+     - `cluster_first_route.rst <cluster_first_route.rst>`_

@@ -190,6 +190,14 @@ tree's own nets then route differently, so the next pass needs the tree
 timed with routed clock wires before the ways' feeds are chosen, or a
 shallower top tree with fewer delay buffers behind the taps.
 
+A later study (run record "Cluster top, first detailed route", section
+"Where the global route loses its slack") read every register's
+latency with both kinds of wires and corrects this reading. The 1,082.9 ps
+above is derated and the 834.7 ps is not. With global-route wires every
+register is clocked 81 to 92 ps later than at the clock stage, and none more
+than 87 ps after the new mean, so the clock explains a small part of the
+miss and the data wires on M2 the larger part.
+
 What failed or was not checked in the second pass
 =================================================
 

@@ -20,12 +20,12 @@ along the spine edge.
 ## Targets and results
 
 Each figure names the run that made it. The bank's figures come from run
-bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (record
-`runs/bank_signoff_second.rst`). The top's come from runs cluster-place-10,
-cts-5 and route-1 on commit `5498d4f` (record `runs/cluster_clock_tree.rst`),
-and the top's trial placement on the provisional bank views is in record
-`runs/cluster_place_final.rst`. Slack is at the slow corner (SS, 0.63 V,
-100 C) and hold at the fast corner.
+bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (run
+record "Bank sign-off, second pass"). The top's come from run route-2, which
+carried the RTL of commit `5498d4f` from its clock stage (run cts-5) to GDS
+with the flow of commit `f137018` and the stream-out fix after it (run
+record "Cluster top, first detailed route"). Slack is at the slow corner
+(SS, 0.63 V, 100 C) and hold at the fast corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,17 +34,19 @@ and the top's trial placement on the provisional bank views is in record
 | Read hit to first beat, level 3 | 15 cycles | 15 | bench run `latency` |
 | Promoting read hits | plan 2.0 cycles per line | 2.80 | bench run `promotion` |
 | Bank cells | plan 22,000, limit 44,000 | 26,624 routed with scan, tree and hold buffers | run bank-14, `make figures` |
-| Top cells of its own | plan 17,000, limit 34,000 | 60,195 with buffers after synthesis | synthesis of commit `89edcfe` |
+| Top cells of its own | plan 17,000, limit 34,000 | 60,195 with buffers after synthesis; 52,725 routed, buffers and ties aside (sign-off allows 51,000) | synthesis of commit `89edcfe`; run route-2 |
 | Bank utilization | 52% | 55.9% routed | run bank-14, `make figures` |
 | Bank setup and hold slack, 1.0 GHz | 0 ps | +12.7 ps setup, +1.5 ps hold, in both modes at both corners | bank sign-off, second pass |
 | Bank DRC after detailed route | 0 | 0 router violations | run bank-14 |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506 | run bank-14 |
-| Cluster setup slack, 1.0 GHz | -50 ps placed (trial), 0 ps at sign-off | -24.1 ps placed with ideal clocks, -35.8 ps after the tree, -484.9 ps after global route before repair | runs cluster-place-10, cts-5, route-1 |
-| Cluster link after global route | 0 ps | +197.9 ps eastbound, +233.2 ps westbound, before repair | run route-1 |
-| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains of 36 and 565 to 567, way chains 507 and 508 at the ports | run cluster-place-10 |
-| Cluster global-route overflow | 0 | 0 | run route-1 |
+| Cluster setup slack, 1.0 GHz | -50 ps placed (trial), 0 ps at sign-off | -24.1 ps placed with ideal clocks, -35.8 ps after the tree, -484.9 ps after global route, -284.9 ps extracted after the Vt ECO, -298.4 ps flat | runs cluster-place-10, cts-5, route-2, `make flat-timing` |
+| Cluster link | 0 ps | +197.9 ps eastbound and +233.2 ps westbound after global route, -68.2 ps and +108.7 ps extracted | runs route-1, route-2 |
+| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains of 36 and 565 to 567, way chains 507 and 508 at the ports; all 106 chains shift on the final netlists | run cluster-place-10, `make scan` on route-2 |
+| Cluster global-route overflow | 0 | 0 | run route-2 |
+| Cluster DRC after detailed route | 0 | 0 router violations | run route-2 |
+| Cluster hold slack | 0 ps | -91.6 ps extracted, -90.8 ps flat | run route-2, `make flat-timing` |
 | Way clock pins | the top's mean register latency less the way's insertion delay | within 14.5 ps at SS and 21.7 ps at FF | run cts-5 |
-| SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, none at the top | run bank-14, cts-5 |
+| SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, 2,008 of 95,388 top cells (2.1%) | run bank-14, route-2, `make figures` |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules | bank sign-off, second pass |
 | Mutants caught, all modules | 85% | 83% top (25 of 30), 93% bank (28 of 30) | `signoff --only mutants`, top on `5f96bd9`, bank on `41a3166` |
 | Mutants caught, control logic | 70% | 85% top, 95% bank | same runs |
@@ -77,7 +79,7 @@ check: equivalence, the proof against the RTL, the gate-level runs from random
 and all-ones starts, LVS, DRC, routing, IR drop (0.31%), power (78.4 mW),
 slack, clocks, constraints, coverage and mutants (28 of 30). The run ended
 FAIL only because three rows of `signoff/pending` had no failure left under
-them, and those rows are now removed (record `runs/bank_signoff_second.rst`).
+them, and those rows are now removed (run record "Bank sign-off, second pass").
 The bank's scan shift simulation passes all ten chains of its routed
 netlist.
 
@@ -87,38 +89,42 @@ next to the scan pins. Its placement with timing repair meets the trial
 target with -23.9 ps (run cluster-place-8). Its floorplan, and not the ways'
 abstract, blocks M5 over the ways, since the global router halves M6 over a
 macro's own M5 obstruction. The link then routes straight and meets by more
-than 300 ps after global route (record `runs/cluster_link.rst`).
+than 300 ps after global route (run record "Cluster top, link at global route").
 
-The top now builds against the routed bank's views, whose clock tree path
+The top builds against the routed bank's views, whose clock tree path
 (308.5 ps at SS) sets how early each way's clock pin must be. The clock
 stage delays the top's registers to about 830 ps so that every way, fed from
-its level's tap, lands within 15 ps of its target at SS (runs cts-4 and
-cts-5, record `runs/cluster_clock_tree.rst`). The input ports' hold, counted
-from the mean arrival with no margin, then needs thousands of hold buffers,
-for which the memif column is now 24 um wide. Eight global-route variants
-showed that the spine's loss after global route does not come from M2 alone
-(record `runs/cluster_spine_layers.rst`), and the spine now decodes each
-chain source's destination before the merge. With both changes the top
-placed at -24.1 ps and finished its clock stage at -35.8 ps (runs
-cluster-place-10 and cts-5). Its global route had no overflow but missed by
-484.9 ps before repair. On its worst chain path the tree's routed wires
-clock the stage flop 248 ps after its tap's balanced mean. The top's
-detailed route, GDS, sign-off run and flat timing are therefore not
-built, and RTL freeze is not declared.
+its level's tap, lands within 15 ps of its target at SS (run cts-5). The top
+placed at -24.1 ps and finished its clock stage at -35.8 ps, but its global
+route missed by 484.9 ps, because the router puts the spine's long nets on
+M2 and M3 where placement estimated M4 to M7. Repair at global route, eight
+layer variants and long nets held to M4 and above each left that miss
+(run records "Cluster top, spine wires by layer" and "Cluster top, first detailed
+route"), so run route-2 routed the top in detail from its global route
+without repair. The detailed route ended without a violation, and the final
+stage filled, extracted, swapped 2,008 cells of the failing paths to SLVT
+and streamed the GDS with the ways' layout. The top misses setup by
+284.9 ps and hold by 91.6 ps at that stage. Flat timing of both levels reads
+-298.4 ps of setup and -90.8 ps of hold. The scan shift simulation passes all
+106 chains on the final netlists. RTL freeze is not declared, since the
+top's setup miss calls for changes to the spine or its floorplan.
 
 Open items, each with its figure, are in `signoff/pending`:
 
-- The top has no detailed route, GDS, sign-off run or flat timing. Its last
-  global route (run route-1) missed setup by 484.9 ps before repair, on the
-  chains' taps into the ways, and on the worst chain path the stage flop is
-  clocked 248 ps late by the tree's routed wires.
+- The top misses setup at 1.0 GHz by 284.9 ps after extraction, on the
+  chains and the status return across the spine, and hold by 91.6 ps, with
+  3,640 pins above the transition limit, most of them in the spine.
+- The top's gate-level runs stop at the first clock edge, before reset has
+  acted, on an assertion inside a way, since the way's reset comes from a
+  spine register with a synchronous reset that can start at 1.
 - Mutants: 25 of 30 at the top are caught, against 26 needed. None of the
   five survivors changes a port in any traffic that the interface allows.
   The last one, in the promotion table's done match for slot 5, needs a
   search five cycles after the promotion's demoted line is ready, and the
   bank can hold that line back for four at most. Three sets of tests aimed
   at it. The reasons are in the verification document.
-- The top holds about three and a half times the plan's cell count.
+- The top holds 52,725 cells of its own after routing against the 51,000
+  that sign-off allows.
 - Promoting read hits stream at 2.80 cycles per line against the plan's 2.0.
 - The wide paths are not yet timed at 0.952 ns against the ECO's 3% budget.
 
@@ -138,12 +144,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 | `make xcheck` | The four-state simulation of the control outputs after reset |
 | `make bank-grt` | The bank through synthesis, floorplan, scan, placement and global route |
 | `make bank` | The bank to its GDS, netlist, parasitics and views, with the timing ECO in its final stage |
-| `make scan` | The scan shift simulation of the bank's routed netlist, and of the top's final netlist with the bank's in every way. The top's part fails until the top's flow writes its final netlist. |
-| `make figures` | Areas, utilization and SLVT share of each level's final database. It fails until the top has one. |
+| `make scan` | The scan shift simulation of the bank's routed netlist, and of the top's final netlist with the bank's in every way |
+| `make figures` | Areas, utilization and SLVT share of each level's final database |
 | `make cluster-grt` | The cluster top with the ways as hardened partitions, through placement and a trial global route |
-| `make cluster` | The top's later stages: clock tree, global route with repair, detailed route behind a slack gate, fill, extraction and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. |
+| `make cluster` | The top's later stages: clock tree with repair, global route, detailed route, fill, extraction, the Vt ECO and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. The detailed route takes about two hours on 12 threads. |
+| `scripts/power_sources` | Writes the top's supply feed points at its micro-bump sites, `signoff/cluster.power.toml`, from the floorplan's bump-site report. The file is committed, so run it again after a change to the top's floorplan or power grid. |
 | `make flat-timing` | Setup and hold of the routed top with the ways' own netlists and parasitics, each corner and mode |
-| `make signoff` | Both levels from a clean checkout, then the scan check, level figures, flat timing and `signoff` at both levels. It fails while the top's detailed route waits for its global-route slack. |
+| `make signoff` | Both levels from a clean checkout, then the scan check, level figures, flat timing and `signoff` at both levels. It fails while the top misses timing. |
 
 Each flow stage saves its database under `build/` and reruns only when the
 content of its inputs changes. Make `build/` a link to a folder with room, for
