@@ -118,9 +118,11 @@ Final stage and Vt ECO
 
 The final stage filled the rows (2,135,186 filler cells), extracted the
 parasitics and then swapped the LVT cells of the 200 worst paths to SLVT in
-each of four rounds, 2,008 cells in all, on the extracted wires. The slack
-before the swaps was not written. After them the top misses setup by
-284.9 ps and hold by 91.6 ps::
+each of four rounds, 2,008 cells in all, on the extracted wires. The stage
+did not write the slack before the swaps. A session read afterwards from
+the routed database and the same parasitics gave -420.1 ps of setup
+(TNS -1,058,587.7 ps) and -99.5 ps of hold. After the swaps the top misses
+setup by 284.9 ps and hold by 91.6 ps::
 
     final        wns   -284.9 ps  tns  -673634.6 ps  hold   -91.6 ps  instances 2245902  cell area 15679.8 um2
     final      west_chain_near  slack   -251.1 ps  u_spine/west_stage[200]_reg/QN -> u_controller/mrsp_data[151]_reg/D
@@ -152,6 +154,18 @@ reads 870 ps in memif, and the 2,756 in the spine have a median of 383 ps
 and a worst of 674 ps. The clock
 stage's repair sized the drivers of the long nets for wires on M4 to M7, and
 the router put most of those nets on M2 and M3.
+
+The hold misses are input ports. Their budgets count from the mean clock
+arrival, and the registers behind them sit later in the tree. The worst, at
+SS, runs from ``scan_in[89]`` through three buffers into
+``u_controller/request_ids[9]_reg``, which is clocked at 948.9 ps against
+the mean of 805.9 ps::
+
+    805.9  805.9   clock network delay (propagated)
+      0.0  805.9 v input external delay
+    ...
+    948.9  948.9   clock network delay (propagated)
+    -91.6   slack (VIOLATED)
 
 The stream-out first failed, because it had neither the LEF nor the layout
 of the SLVT cells, and it now reads both. The picture shows the routed top
@@ -214,7 +228,7 @@ Before and after
 Figure                       route-1          route-2, global  route-2, final
 ============================ ================ ================ ==================
 Stage reached                global route     global route     GDS
-Setup WNS (ps)               -484.9           -484.9           -284.9
+Setup WNS (ps)               -484.9           -484.9           -420.1 extracted, -284.9 after the ECO
 Setup TNS (ps)               -1,014,128.7     -1,014,128.7     -673,634.6
 Hold WNS (ps)                -71.6            -71.6            -91.6
 Overflow                     0                0                0
@@ -230,14 +244,13 @@ What failed or was not checked
 The Vt ECO does not leave the clock network alone. Of its 2,008 swaps, 137
 are clock buffers, among them four trunk buffers, four level taps, 46 delay
 buffers and six ways' clock buffers, so the tree after the ECO is not the one
-that the clock stage balanced. Hold read -91.6 ps at the end against
--71.6 ps at global route, and how much of that the swaps caused was not
-measured. The ECO must skip the clock network in the next pass. The eastbound link lost 266 ps from global route to extraction: two
+that the clock stage balanced. The worst hold read -99.5 ps before the
+swaps and -91.6 ps after them, so they did not worsen it, but the ECO must
+skip the clock network in the next pass. The eastbound link lost 266 ps from global route to extraction: two
 M6 spans of about 250 um over the north row read 22 fF and 72 fF, and the
 cause of the difference was not found. No hold repair and no transition
 repair ran after the clock stage, since repair at global route was taken
-out and no ECO round with new cells has been written for the top. The
-slack of the extracted top before the Vt swaps was not written.
+out and no ECO round with new cells has been written for the top.
 
 The gate-level runs of the top fail at the first clock edge, before reset
 has acted (see the sign-off section), and the fix was not tried. The
