@@ -221,6 +221,61 @@ failed on the new count, as it should::
     Found 315591 unannotated drivers with loads.
     func   fast  setup     -33.2 ps  tns      -1323.5 ps  hold    -122.0 ps  fail ( unannotated drivers with loads: 315591; ...)
 
+Sign-off run
+============
+
+``signoff run signoff/cluster.toml -j 10`` started on the final database
+and GDS of run route-2 with the configuration of commit 9e5e1c3. It had not
+finished when this record was written, since its DRC reads the top's GDS in
+687 windows and took about 4.5 minutes for each ten of them, so the run
+wrote no ``report.json`` and no verdict. The checks that it had printed:
+
+=========== ======== ================================================================
+Check       Verdict  Figure or reason
+=========== ======== ================================================================
+lock        pass     2 of 2
+design      pass     14 of 14
+bench       pass     16 of 16
+coverage    pass     3 of 3
+rtl         pass     6 of 6, with scan_en at 0
+equiv       pass     6 of 6, with scan_en at 0
+grid        pass     7 of 7
+placement   pass     4 of 4
+power       pass     4 of 4, each way counted with the 78.38 mW of its own run
+lvs         pass     7 of 7, the GDS's metal and vias traced to the cells' pins
+size        fail     52,725 cells of the top's own, buffers and ties aside (at most 51,000)
+structure   fail     17 constant outputs and 44 unread inputs not listed under allow
+gatesim     fail     0 of 24 runs, each stopped at 1.00 ns by an assertion in ``u_way0``
+macros      fail     the way's abstract differs from the bank's hand-off LEF on M1 to M5
+crossings   fail     1,027 crossings in each mode with no crossing entry
+mutants     open     25 of 30 (pending row)
+drc         running  not finished
+=========== ======== ================================================================
+
+The configuration lists no clock-domain crossing yet. The check drafted
+entries for the register port's request and served synchronizers, the two
+reset synchronizers, the register port's address, write data and read word,
+which a handshake holds stable, and the ways' ``dout_beat`` into the spine's
+stages, whose scheme it could not tell. Those entries need the design's own
+reasons and were not written.
+
+The unlisted ports are the reserved header bits, the cluster-select bits of
+a request's address and two write-data bits that no register uses. They are
+now listed with their reasons, and ``--only structure`` then passed 7 of 7.
+The macros check compares the abstract that the top was laid out with, which
+the top's flow writes from the bank's database with M5 left to the top's own
+blockage, with the bank's hand-off abstract. Every gate-level run stops at
+the first clock edge, before the bench has applied reset, on an assertion in
+the way's line buffers::
+
+    [1.00 ns] %Error: llc_bank_line_buffers.sv:139: Assertion failed in llc_tb.dut.u_u_way0.u_line_buffers.no_beat0_without_beat1: 'assert' failed.
+
+The bench starts with ``rst_n`` high and pulses it later, and a way's reset
+comes from a spine register with a synchronous reset, which can hold 1 from
+a random or all-ones start until that edge. The way's assertions are then
+enabled while its line buffers hold random state. This reading comes from
+the logs and the RTL, and no run has tested it yet.
+
 Before and after
 ================
 

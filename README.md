@@ -106,8 +106,14 @@ stage filled, extracted, swapped 2,008 cells of the failing paths to SLVT
 and streamed the GDS with the ways' layout. The top misses setup by
 284.9 ps and hold by 91.6 ps at that stage. Flat timing of both levels reads
 -298.4 ps of setup and -90.8 ps of hold. The scan shift simulation passes all
-106 chains on the final netlists. RTL freeze is not declared, since the
-top's setup miss calls for changes to the spine or its floorplan.
+106 chains on the final netlists. The top's first whole `signoff run`
+passed the bench, coverage, equivalence, the proof against the RTL, the
+grid, placement, power and LVS checks, and failed the cell count, the
+gate-level runs, the comparison of the way's abstract and the clock-domain
+crossings, which the top's configuration does not list yet. Its DRC, which reads the GDS
+in 687 windows, had not finished when the run was recorded, so the run has
+no verdict. RTL freeze is not declared, since the top's setup miss calls for
+changes to the spine or its floorplan.
 
 Open items, each with its figure, are in `signoff/pending`:
 
