@@ -33,11 +33,12 @@ The record of run route-1 put much of its miss down to a stage flop that was
 clocked 248 ps after its tap's mean. That compared a derated global-route
 arrival with the underated mean of the clock stage. Read both at global
 route, no register is clocked more than 87 ps after the mean (1,017.9
-against 930.5 ps), and most of the loss is in the data wires. The worst path of the global route
-runs from the controller's ``east_beat`` register through the merge of the
-near half of the east chain to ``u_way1``, and its wire delays grow from
-tens of ps to 117, 157, 182 and 313 ps. Its nets are routed mostly on M2
-(46 ohm/um), where placement estimated M4 to M7 (12 to 20 ohm/um)::
+against 930.5 ps), and most of the loss is in the data wires. The worst
+path of the global route runs from the controller's ``east_beat`` register
+through the merge of the near half of the east chain to ``u_way1``, and four
+of its stages take 117, 157, 182 and 313 ps, mostly in their input wires.
+Its nets are routed mostly on M2 (46 ohm/um), where placement estimated M4
+to M7 (12 to 20 ohm/um)::
 
     u_spine/net11843   driver at x 248.2 um, loads at x 372   198.4 um   M2 134.0  M3 60.4  M4 1.1  M5 2.9
     u_spine/net8096    15 loads from x 50 to 256 um            236.6 um   M2 224.6  M3 12.0
@@ -99,7 +100,7 @@ Detailed route
 ==============
 
 The detailed route read the global route's guides from ``6_grt.odb`` and
-finished without a violation after eight passes, in 1 hour 54 minutes on 12
+finished without a violation after nine passes, in 1 hour 54 minutes on 12
 threads with a peak of 15.7 GB::
 
     [INFO DRT-0199]   Number of violations = 35993.     pass 0, 36 min
@@ -151,9 +152,9 @@ link_westbound      +233.2         +108.7
 
 The stage reports 3,640 pins above the 320 ps transition limit. The worst
 reads 870 ps in memif, and the 2,756 in the spine have a median of 383 ps
-and a worst of 674 ps. The clock
-stage's repair sized the drivers of the long nets for wires on M4 to M7, and
-the router put most of those nets on M2 and M3.
+and a worst of 674 ps. The clock stage's repair sized the drivers of the
+long nets for wires on M4 to M7, and the router put most of those nets on
+M2 and M3.
 
 The hold misses are input ports. Their budgets count from the mean clock
 arrival, and the registers behind them sit later in the tree. The worst, at
