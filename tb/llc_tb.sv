@@ -989,10 +989,15 @@ module llc_tb;
   endfunction
 
   task automatic initial_reset();
+    // Hold the design's assertions off until reset has acted. A way's reset
+    // comes from a spine register, which a gate-level run starts at a random
+    // value, so the way's checks would otherwise judge random state.
+    $assertoff;
     #(period_ns * 0.25);
     rst_n = 0;
     cfg_rst_n = 0;
     #(period_ns * 20.3);
+    $asserton;
     cfg_rst_n = 1;
     rst_n = 1;
     reset_release_cycle = cycle;
