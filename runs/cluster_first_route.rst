@@ -226,10 +226,10 @@ Sign-off run
 ============
 
 ``signoff run signoff/cluster.toml -j 10`` started on the final database
-and GDS of run route-2 with the configuration of commit 9e5e1c3. It had not
-finished when this record was written, since its DRC reads the top's GDS in
-687 windows and took about 4.5 minutes for each ten of them, so the run
-wrote no ``report.json`` and no verdict. The checks that it had printed:
+and GDS of run route-2 with the configuration of commit 9e5e1c3. Its DRC reads
+the top's GDS in 687 windows and took about 4.5 minutes for each ten of
+them, and the run was stopped with 92 windows read, so it wrote no
+``report.json`` and no verdict. The checks that it had printed:
 
 =========== ======== ================================================================
 Check       Verdict  Figure or reason
@@ -246,7 +246,7 @@ power       pass     4 of 4, each way counted with the 78.38 mW of its own run
 lvs         pass     7 of 7, the GDS's metal and vias traced to the cells' pins
 size        fail     52,725 cells of the top's own, buffers and ties aside (at most 51,000)
 structure   fail     17 constant outputs and 44 unread inputs not listed under allow
-gatesim     fail     0 of 24 runs, each stopped at 1.00 ns by an assertion in ``u_way0``
+gatesim     fail     0 of 24 runs, each stopped at 1.00 ns by an assertion in ``u_way0``; 24 of 24 after the bench fix below
 macros      fail     the way's abstract differs from the bank's hand-off LEF on M1 to M5
 crossings   fail     1,027 crossings in each mode with no crossing entry
 mutants     open     25 of 30 (pending row)
@@ -274,8 +274,11 @@ the way's line buffers::
 The bench starts with ``rst_n`` high and pulses it later, and a way's reset
 comes from a spine register with a synchronous reset, which can hold 1 from
 a random or all-ones start until that edge. The way's assertions are then
-enabled while its line buffers hold random state. This reading comes from
-the logs and the RTL, and no run has tested it yet.
+enabled while its line buffers hold random state. The bench now holds the
+design's assertions off until its first reset has acted (commit 26add8c),
+and ``signoff run --only gatesim`` then passed all 24 runs on the synthesis
+and final netlists from three random starts and all ones. The CI dry run of
+that commit kept the mutant counts (25 of 30 at the top).
 
 Before and after
 ================
@@ -308,7 +311,8 @@ cause of the difference was not found. No hold repair and no transition
 repair ran after the clock stage, since repair at global route was taken
 out and no ECO round with new cells has been written for the top.
 
-The gate-level runs of the top fail at the first clock edge, before reset
-has acted (see the sign-off section), and the fix was not tried. The
-global-route studies ran from scripts of the same commands as those in
+The whole sign-off run was stopped during its DRC, with 92 of 687 windows
+read, to free the cores for the checks of the bench fix, so DRC, IR drop,
+routing, slack, clocks, electrical and the constraint checks of the top have
+no result. The global-route studies ran from scripts of the same commands as those in
 ``flow/studies/``, which were tidied afterwards without being run again.
