@@ -64,8 +64,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x34"
 
+# The top is laid out with its own abstract of the way, which the top's flow
+# writes from the bank's routed database. It obstructs M1 to M4 over the
+# whole block and M5 only along the pin edge, and the top's floorplan blocks
+# M5 over the rest of each way, because the global router halves M6 over a
+# macro's own M5 obstruction. Its pins and size are the hand-off abstract's.
 [[macro]]
 name = "llc_bank"
-lef = "build/bank/views/llc_bank.lef"
+lef = "build/cluster/bank_views/llc_bank.lef"
 gds = "build/bank/final.gds"
 lib = { slow = "build/bank/views/llc_bank_slow.lib", typical = "build/bank/views/llc_bank_typical.lib", fast = "build/bank/views/llc_bank_fast.lib" }
