@@ -74,3 +74,41 @@ name = "llc_bank"
 lef = "build/cluster/bank_views/llc_bank.lef"
 gds = "build/bank/final.gds"
 lib = { slow = "build/bank/views/llc_bank_slow.lib", typical = "build/bank/views/llc_bank_typical.lib", fast = "build/bank/views/llc_bank_fast.lib" }
+
+# Register port handshake: the request and served levels each cross in a
+# two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_reg", "u_regs.served_reg"]
+reason = "the register port's request level crosses to clk and its served level back to cfg_clk, each in an llc_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is an asynchronous input that asserts the clk domain's reset synchronizers at once and releases them on their second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+reason = "cfg_rst_n is an asynchronous input that asserts the cfg_clk domain's reset synchronizer at once and releases it on its second edge"
+
+# Held data of the register port. The clk side reads these inputs under
+# the request synchronizer, whose source is the cfg_clk register of
+# cfg_req and not the inputs themselves, so the check cannot trace the
+# qualifier and takes them on the reason.
+[[crossing]]
+scheme = "other"
+from = ["cfg_addr", "cfg_wdata", "cfg_we"]
+reason = "the requester holds address, write data and write enable from before cfg_req rises until cfg_ack, and the clk side reads them only in the access cycle, which follows from the request synchronizer's output; the bench's register runs check the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_word[*]_reg"]
+to = ["u_regs.cfg_rdata[*]_reg"]
+reason = "the read word is written in the access cycle and held while served is high, and the cfg_clk side captures it only on the rising edge of the acknowledge synchronizer's output"
+
+# Constant beat bit of the ways
+[[crossing]]
+scheme = "static"
+from = ["u_way*.dout_beat[48]"]
+reason = "bit 48 of a way's beat is the raw flag, which only the controller's write data sets; the way ties it low, so its view has no arc for it"
