@@ -464,3 +464,13 @@ against.
      - 0 router violations
      - 15,680
      - `cluster_first_route.rst <cluster_first_route.rst>`_
+   * - route-eco
+     - cluster
+     - study: repair with new cells on the routed database of route-2, stopped at legalization
+     - -420.1 extracted, -405.2 after repair (estimate)
+     - -733,791 after repair (estimate)
+     - -78.3 extracted, +5.0 after repair (estimate)
+     - not run
+     - not run
+     - 16,813 after repair
+     - `cluster_route_eco.rst <cluster_route_eco.rst>`_

@@ -40,6 +40,50 @@ read_checked_sdc $sdc_file
 # own
 source flow/cluster/eco.tcl
 source flow/common/eco_vt.tcl
+
+# Find the clock network: every buffer, inverter and clock gate from the
+# clock ports to the registers and ways
+set block [ord::get_db_block]
+set clock_cells {}
+set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm cfg_clk] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB|ICG)} $master] || [dict exists $clock_cells [$inst getName]]} continue
+      dict set clock_cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next
+}
+puts "Clock network: [dict size $clock_cells] cells"
+
+# Undo the swaps of clock network cells, so that the tree stays the one
+# that the clock stage balanced. The swap rounds walk each path's clock
+# network as well as its data path.
+set kept {}
+set undone 0
+foreach line [split [read_file $report_dir/eco_vt.txt] "\n"] {
+  if {$line ne "" && ![string match "#*" $line] && [dict exists $clock_cells [lindex $line 0]]} {
+    lassign $line name old new
+    replace_cell [get_cells $name] $old
+    incr undone
+    continue
+  }
+  lappend kept $line
+}
+set channel [open $report_dir/eco_vt.txt w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel
+puts "ECO: $undone clock network cells kept at LVT"
 exec openroad -no_init -no_splash -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
 report_stage final
 report_named_paths final
