@@ -474,3 +474,13 @@ against.
      - not run
      - 16,813 after repair
      - `cluster_route_eco.rst <cluster_route_eco.rst>`_
+   * - signoff-top
+     - cluster
+     - whole sign-off run on the final database of route-2: SIGNOFF FAIL, 20 checks passed
+     - -298.0 at sign-off
+     - -728,700 at sign-off
+     - -90.0 at SS, -85.1 at FF
+     - 0
+     - 688 M6.W.2 and 70 V7.M7.EN.1 markers in a fifth of the die
+     - 15,233
+     - `cluster_signoff.rst <cluster_signoff.rst>`_

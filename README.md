@@ -24,7 +24,9 @@ bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (run
 record "Bank sign-off, second pass"). The top's come from run route-2, which
 carried the RTL of commit `5498d4f` from its clock stage (run cts-5) to GDS
 with the flow of commit `f137018` and the stream-out fix after it (run
-record "Cluster top, first detailed route"). Slack is at the slow corner
+record "Cluster top, first detailed route"), and those marked top sign-off
+from the whole `signoff run` on its final database (run record "Cluster
+top, whole sign-off"). Slack is at the slow corner
 (SS, 0.63 V, 100 C) and hold at the fast corner.
 
 | Target | Limit | Measured | Source |
@@ -39,19 +41,20 @@ record "Cluster top, first detailed route"). Slack is at the slow corner
 | Bank setup and hold slack, 1.0 GHz | 0 ps | +12.7 ps setup, +1.5 ps hold, in both modes at both corners | bank sign-off, second pass |
 | Bank DRC after detailed route | 0 | 0 router violations | run bank-14 |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506 | run bank-14 |
-| Cluster setup slack, 1.0 GHz | -50 ps placed (trial), 0 ps at sign-off | -24.1 ps placed with ideal clocks, -35.8 ps after the tree, -484.9 ps after global route, -284.9 ps extracted after the Vt ECO, -298.4 ps flat | runs cluster-place-10, cts-5, route-2, `make flat-timing` |
+| Cluster setup slack, 1.0 GHz | -50 ps placed (trial), 0 ps at sign-off | -24.1 ps placed with ideal clocks, -35.8 ps after the tree, -484.9 ps after global route, -284.9 ps extracted after the Vt ECO, -298.4 ps flat, -298.0 ps at sign-off | runs cluster-place-10, cts-5, route-2, `make flat-timing`, top sign-off |
 | Cluster link | 0 ps | +197.9 ps eastbound and +233.2 ps westbound after global route, -68.2 ps and +108.7 ps extracted | runs route-1, route-2 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains of 36 and 565 to 567, way chains 507 and 508 at the ports; all 106 chains shift on the final netlists | run cluster-place-10, `make scan` on route-2 |
 | Cluster global-route overflow | 0 | 0 | run route-2 |
 | Cluster DRC after detailed route | 0 | 0 router violations | run route-2 |
-| Cluster hold slack | 0 ps | -91.6 ps extracted, -90.8 ps flat | run route-2, `make flat-timing` |
+| Cluster hold slack | 0 ps | -91.6 ps extracted, -90.8 ps flat, -90.0 ps at sign-off (SS) and -85.1 ps (FF) | run route-2, `make flat-timing`, top sign-off |
+| Cluster DRC, kit deck | no rule beyond a stock block's | 688 M6.W.2 and 70 V7.M7.EN.1 markers in a fifth of the die | top sign-off |
 | Way clock pins | the top's mean register latency less the way's insertion delay | within 14.5 ps at SS and 21.7 ps at FF | run cts-5 |
 | SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, 2,008 of 95,388 top cells (2.1%) | run bank-14, route-2, `make figures` |
-| Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules | bank sign-off, second pass |
+| Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | bank sign-off, second pass; top sign-off |
 | Mutants caught, all modules | 85% | 83% top (25 of 30), 93% bank (28 of 30) | `signoff --only mutants`, top on `5f96bd9`, bank on `41a3166` |
 | Mutants caught, control logic | 70% | 85% top, 95% bank | same runs |
 | Clock 1.05 GHz after ECO | 0.952 ns | not started | none |
-| Static IR drop | 0.5% bank, 2.5% top | 0.31% bank (VDD), top not run | bank sign-off, second pass |
+| Static IR drop | 0.5% bank, 2.5% top | 0.31% bank (VDD), 23.9% top (VDD) and 12.4% (VSS) | bank sign-off, second pass; top sign-off |
 
 The design is not signed off. Every open item stands in `signoff/pending`
 with its figure, and the section "Status" below says what is closed.
@@ -106,25 +109,34 @@ stage filled, extracted, swapped 2,008 cells of the failing paths to SLVT
 and streamed the GDS with the ways' layout. The top misses setup by
 284.9 ps and hold by 91.6 ps at that stage. Flat timing of both levels reads
 -298.4 ps of setup and -90.8 ps of hold. The scan shift simulation passes all
-106 chains on the final netlists. The top's first whole `signoff run`
-passed the bench, coverage, equivalence, the proof against the RTL, the
-grid, placement, power and LVS checks, and failed the cell count, the
-comparison of the way's abstract and the clock-domain crossings, which the
-top's configuration does not list yet. Its gate-level runs failed before
-reset had acted and pass since the bench holds assertions off until then.
-Its DRC reads the GDS in 687 windows and was stopped unfinished, so the run
-has no verdict. RTL freeze is not declared, since the top's setup miss calls for
-changes to the spine or its floorplan.
+106 chains on the final netlists. The top's first whole `signoff run` (record "Cluster top, whole sign-off")
+passed the bench, gate-level runs, coverage, equivalence, the proof against
+the RTL, structure, the grid, placement, power, LVS, parasitics, corners
+and the constraint checks. It failed slack, transitions, clock skew at the
+port registers, IR drop and DRC, whose two rules sit on the top's via
+stacks from M8 to M5, and the cell count, crossings and mutants stand open.
+The crossings are now listed, and `--only crossings` passes on the same
+database. A study of an ECO with new cells on the routed top (record
+"Cluster top, timing ECO on the routed top") mended transitions and hold
+at the estimate but left the worst setup slack where it was and found no
+legalization worth a detailed route. RTL freeze is declared below.
 
 Open items, each with its figure, are in `signoff/pending`:
 
-- The top misses setup at 1.0 GHz by 284.9 ps after extraction, on the
-  chains and the status return across the spine, and hold by 91.6 ps, with
-  3,640 pins above the transition limit, most of them in the spine.
-- The top's sign-off configuration lists no clock-domain crossing yet (1,027
-  found), and the way's abstract that the top was laid out with differs
-  from the bank's hand-off abstract. The top's DRC, IR drop, routing and
-  timing checks have no sign-off result yet.
+- The top misses setup at 1.0 GHz by 284.9 ps after extraction and 298.0
+  ps at sign-off, on the chains and the status return across the spine,
+  and hold by 90.0 ps, with 3,600 pins above the transition limit, most of
+  them in the spine. Port registers sit up to 78.2 ps from the mean clock
+  arrival against 50 ps.
+- The top's static IR drop reads 23.9% on VDD and 12.4% on VSS against
+  2.5%. The check's voltage file draws each way's current at one point at
+  its centre, and the worst point is the top's M1 rail nearest one of
+  those points, while the grid joins every way strap through about 210
+  via stacks. Whether the check's model of a way or the grid causes the
+  drop is not settled yet.
+- The top's DRC finds M6.W.2 and V7.M7.EN.1 markers at the via stacks from
+  its M8 straps to the M5 straps. The grid script now keeps those stacks'
+  M6 pads within the rule, which takes effect with the top's next run.
 - Mutants: 25 of 30 at the top are caught, against 26 needed. None of the
   five survivors changes a port in any traffic that the interface allows.
   The last one, in the promotion table's done match for slot 5, needs a
@@ -135,6 +147,27 @@ Open items, each with its figure, are in `signoff/pending`:
   that sign-off allows.
 - Promoting read hits stream at 2.80 cycles per line against the plan's 2.0.
 - The wide paths are not yet timed at 0.952 ns against the ECO's 3% budget.
+
+## RTL freeze
+
+The RTL is frozen at commit `63d3203`, the last change to `rtl/`. Runs
+bank-14 and route-2 carry it to GDS at both levels. The top's remaining
+setup, hold, transition, IR-drop and DRC misses lie in its wiring,
+buffering, clock arrivals and power grid. The read-hit latencies already equal their
+limits of 11 and 15 cycles, so the spine cannot take another register
+stage. Further work towards sign-off changes the floorplan, the flow and
+the ECO scripts, and leaves the RTL as it is. The top's cell count, 1,725
+over the 51,000 that sign-off allows, is left to synthesis and to the clock
+tree's 422 inverters that serve as dummy loads, and it stays open if those
+cannot bring it down.
+
+The measured areas from `make figures` on the final databases of runs
+bank-14 and route-2 are:
+
+| Level | Cell area (um2) | Macro area (um2) | Die (um) | Die area (um2) |
+|---|---|---|---|---|
+| `llc_bank` | 3,997.1 | 13,390.4 | 228.42 x 138.51 | 31,638.5 |
+| `llc_cluster` | 15,233.1 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
 
 ## Using the repository
 
