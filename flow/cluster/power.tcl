@@ -25,16 +25,19 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
   -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset [expr {$m9_strap_pitch / 4}]
 
 # Join the layers. Stacks above M6 need a cut pitch, because pdngen's
-# default via arrays there break the cut spacing rules.
+# default via arrays there break the cut spacing rules. Stacks from M5 to M8
+# take at most six rows of cuts, so that their M6 pads stay within M6's
+# maximum width of 640 nm across the layer. Across the whole 1.6 um M8
+# strap they were 1.5 um tall and broke M6.W.2.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join every bank M5 strap, which is a bank supply pin, to the M8 pairs
 define_pdn_grid -name ways -voltage_domains CORE -macro -cells $bank_master \
   -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
-add_pdn_connect -grid ways -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid ways -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 
