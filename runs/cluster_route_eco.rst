@@ -66,8 +66,9 @@ found 3,505 endpoints and inserted 3,057 buffers, and hold then met::
 Legalization
 ============
 
-Three ways of legalizing the repaired database were tried, each from the
-same repair, which repeated exactly:
+Three ways of legalizing the repaired database were tried. The first
+followed a hold repair with the 15 ps margin, and the other two the same
+repair with 5 ps, which repeated exactly:
 
 =============================================== ==================================================
 Legalization                                    Result
@@ -79,7 +80,7 @@ every cell free, unit regions kept              10,455 new cells placed; 13,996 
 unchanged cells locked, regions taken off       still running after 35 minutes, stopped
 =============================================== ==================================================
 
-The locked link stage flop had kept its master and place, so the
+The link stage flop keeps its master and place through repair, so the
 legalizer failed on a locked cell of a unit region. With every cell free,
 the legalizer returned cells to their rows' orientation, which undid the
 clock stage's mirroring, and the stale wires of 85,543 nets made it a full
@@ -94,7 +95,7 @@ What failed or was not checked
 ==============================
 
 No ECO database, extraction or sign-off figure came of the study, and the
-figures after repair rest on estimates for the changed nets. The first two
+figures after repair rest on estimates for the changed nets. The earlier
 runs extracted in the same session in which they repaired, and the final
 stage notes that extraction rewrites the wires of the database that it
 reads, so the script now reads the final stage's parasitics instead. Why

@@ -5,10 +5,10 @@ Cluster top, whole sign-off
 ``signoff run signoff/cluster.toml -j 10 --record`` ran every check on the
 final database, netlist and GDS of run route-2 (commit 5498d4f, whose RTL
 is that of 63d3203, and the flow of commit f137018), with the configuration
-of commit 16d8281. It is the
-top's first whole run with a verdict. The bank's own whole run, which the
-top's levels check needs, had passed before it (record "Bank sign-off,
-second pass", repeated on the current bank build).
+of commit 16d8281. It is the top's first whole run with a verdict. The
+bank's own whole run, which the top's levels check needs, had passed before
+it (record "Bank sign-off, second pass", repeated on the current bank
+build).
 
 The run took 4 hours on 10 cores. The DRC ended 2.5 hours in and the
 routing check last, and the run ended::
@@ -43,7 +43,7 @@ size        open     52,725 cells of the top's own, buffers and ties aside (at m
 mutants     open     25 of 30 caught (85% needed)
 crossings   open     1,027 crossings in each mode, none listed in this configuration
 electrical  fail     3,600 pins over the 320 ps transition limit at SS, 1 over its capacitance limit
-slack       fail     setup -298.0 ps (func, SS), hold -90.0 ps (SS) and -85.1 ps (FF)
+slack       fail     setup -298.0 ps (func, SS) and -87.5 ps (TT), hold -90.0 ps (SS) and -85.1 ps (FF)
 clocks      fail     port skew 78.2 ps at SS (at most 50), clock slew 139.4 ps at TT (at most 60)
 drc         fail     688 M6.W.2 and 70 V7.M7.EN.1 markers in 687 of the die's 3,434 windows
 ir          fail     static drop 23.9% on VDD and 12.4% on VSS (at most 2.5%)
@@ -59,7 +59,7 @@ Timing
 The slack check reads the same miss as the flow's final stage and flat
 timing: 6,325 of 32,181 endpoints miss setup in the functional mode at SS,
 by 728.7 ns in all, and the worst path runs from a level-1 way's
-``dout_dir`` to the egress register in the controller. The way's own
+``dout_dir`` to the response data register in the controller. The way's own
 clock-to-output arc takes 531.9 ps, and the spine's decode, merge and the
 two repeaters of the wire to the controller column take the rest::
 
@@ -78,7 +78,8 @@ record describes. The link's outputs miss output hold by up to 12.4 ps at
 FF on 160 of 1,294 ports. Port skew at the port registers reaches 78.2 ps
 at SS, on 492 of 5,481 registers, the worst being the eastbound link's
 output stage, whose clock arrives 78 ps before the mean. The clock slew
-misses are 26 pins behind the clock gate of ``u_spine/bank_way_en``.
+misses are 26 pins, the worst the clock pin of
+``u_spine/bank_way_en[1]_reg``.
 
 DRC
 ===
