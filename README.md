@@ -109,8 +109,8 @@ stage filled, extracted, swapped 2,008 cells of the failing paths to SLVT
 and streamed the GDS with the ways' layout. The top misses setup by
 284.9 ps and hold by 91.6 ps at that stage. Flat timing of both levels reads
 -298.4 ps of setup and -90.8 ps of hold. The scan shift simulation passes all
-106 chains on the final netlists. The top's first whole `signoff run` (record "Cluster top, whole sign-off")
-passed the bench, gate-level runs, coverage, equivalence, the proof against
+106 chains on the final netlists. The top's first whole `signoff run`
+(record "Cluster top, whole sign-off") passed the bench, gate-level runs, coverage, equivalence, the proof against
 the RTL, structure, the grid, placement, power, LVS, parasitics, corners
 and the constraint checks. It failed slack, transitions, clock skew at the
 port registers, IR drop and DRC, whose two rules sit on the top's via
@@ -152,10 +152,10 @@ Open items, each with its figure, are in `signoff/pending`:
 
 The RTL is frozen at commit `63d3203`, the last change to `rtl/`. Runs
 bank-14 and route-2 carry it to GDS at both levels. The top's remaining
-setup, hold, transition, IR-drop and DRC misses lie in its wiring,
-buffering, clock arrivals and power grid. The read-hit latencies already equal their
-limits of 11 and 15 cycles, so the spine cannot take another register
-stage. Further work towards sign-off changes the floorplan, the flow and
+setup, hold, transition and DRC misses lie in its wiring, buffering, clock
+arrivals and power grid, and its IR drop in the grid or in the check's
+model of a way. The read-hit latencies already equal their limits of 11
+and 15 cycles, so the spine cannot take another register stage. Further work towards sign-off changes the floorplan, the flow and
 the ECO scripts, and leaves the RTL as it is. The top's cell count, 1,725
 over the 51,000 that sign-off allows, is left to synthesis and to the clock
 tree's 422 inverters that serve as dummy loads, and it stays open if those
