@@ -156,7 +156,7 @@ $(CLUSTER_DIR)/6_route.odb: $(CLUSTER_DIR)/stamps/route
 
 # Fill, final database, DEF, netlist and parasitics
 $(CLUSTER_DIR)/stamps/final: $(CLUSTER_DIR)/6_route.odb FORCE
-	$(call cluster_stamp,$< $(CLUSTER_COMMON) $(CLUSTER_VIEW_FILES) flow/cluster/final.tcl flow/cluster/eco.tcl \
+	$(call cluster_stamp,$< $(CLUSTER_COMMON) $(CLUSTER_VIEW_FILES) flow/cluster/final.tcl flow/cluster/eco.tcl flow/cluster/clock_balance.tcl \
 	  flow/common/eco_vt.tcl flow/common/eco_apply.tcl)
 
 $(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/stamps/final

@@ -66,9 +66,9 @@ while {[llength $nets] > 0} {
 }
 puts "Clock network: [dict size $clock_cells] cells"
 
-# Undo the swaps of clock network cells, so that the tree stays the one
-# that the clock stage balanced. The swap rounds walk each path's clock
-# network as well as its data path.
+# Undo the swaps of clock network cells, which the swap rounds reach
+# through each path's clock network as well as its data path. Only the
+# balance below changes the tree's cells.
 set kept {}
 set undone 0
 foreach line [split [read_file $report_dir/eco_vt.txt] "\n"] {
@@ -80,10 +80,14 @@ foreach line [split [read_file $report_dir/eco_vt.txt] "\n"] {
   }
   lappend kept $line
 }
-set channel [open $report_dir/eco_vt.txt w]
-puts -nonewline $channel [join $kept "\n"]
-close $channel
 puts "ECO: $undone clock network cells kept at LVT"
+
+# Balance the clock taps on the extracted wires, and apply those swaps
+# with the data paths' swaps
+source flow/cluster/clock_balance.tcl
+set channel [open $report_dir/eco_vt.txt w]
+puts $channel [join [concat $kept $balance_swaps] "\n"]
+close $channel
 exec openroad -no_init -no_splash -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
 report_stage final
 report_named_paths final
