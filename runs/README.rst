@@ -594,3 +594,13 @@ their record checks compare against.
      - not run
      - not read
      - `cluster_route4.rst <cluster_route4.rst>`_
+   * - route-4-final
+     - cluster
+     - route-4 continued to detailed route, final stage with the clock taps balanced by Vt on the extracted wires, and GDS
+     - -363.1 before the balance, -346.0 final
+     - -668,461 final
+     - -7.8 final
+     - 0
+     - 0 router violations
+     - 16,413
+     - `cluster_route4_final.rst <cluster_route4_final.rst>`_
