@@ -481,6 +481,16 @@ and puts ``BUFx2`` delay cells (about 20 ps each) after the shallower taps
 until they meet the slowest one, or the latest way's registers where those
 come later.
 
+The routed wires move the taps apart again, by about 100 ps in run
+route-4, and any cell added to the routed tree would need a new route,
+which moves them once more. The final stage therefore balances the taps on
+the extracted wires by threshold voltage alone. It swaps a tap's delay
+cells and tree buffers to RVT to slow the tap or to SLVT to speed it,
+nearest level first, until each tap's registers lie within a few ps of the
+registers' mean at SS. A Vt twin has the same footprint and pins, so no
+cell or wire moves. The ways' buffers and their delay cells keep their
+flavour.
+
 The ways' clock pins are taken off ``clk`` before the tree is built, so the
 tree builder never sees them. Each pin then gets a ``BUFx8`` beside it, fed
 from its level's tap or a buffer of the tap's tree near the pin, at the
