@@ -604,3 +604,13 @@ their record checks compare against.
      - 0 router violations
      - 16,413
      - `cluster_route4_final.rst <cluster_route4_final.rst>`_
+   * - cluster-eco-2
+     - cluster
+     - ECO round 1 at 952 ps on route-4-final, 2,000 Vt swaps
+     - -394.0 base, -394.2 ECO (at 952 ps)
+     - -964,470 base, -827,904 ECO
+     - -7.8 at FF
+     - 0
+     - not run
+     - 15,967
+     - `cluster_eco_route4.rst <cluster_eco_route4.rst>`_
