@@ -612,5 +612,5 @@ their record checks compare against.
      - -7.8 at FF
      - 0
      - not run
-     - 15,967
+     - 16,413
      - `cluster_eco_route4.rst <cluster_eco_route4.rst>`_
