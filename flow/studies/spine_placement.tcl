@@ -125,8 +125,9 @@ puts [format "Stage region x %.1f to %.1f um, %.1f um2 for %d registers of %.1f 
 
 # Return the tags of the ends that a spine cell's fan-in or fan-out cone
 # reaches through the spine's combinational cells: the way's number for a
-# way pin, stage_west or stage_east for a stage register, spine for another
-# spine register, and ctrl or memif for anything beyond the spine
+# way pin, stage_west or stage_east for a stage register, reset for a reset
+# synchronizer, spine for another spine register, and ctrl or memif for
+# anything beyond the spine
 proc end_tag {inst} {
   global stage_direction scan_kept_masters
   set name [$inst getName]
@@ -136,7 +137,10 @@ proc end_tag {inst} {
   if {[dict exists $stage_direction $inst]} {
     return stage_[dict get $stage_direction $inst]
   }
-  if {[[$inst getMaster] getName] in $scan_kept_masters || [string match TIE* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] in $scan_kept_masters} {
+    return reset
+  }
+  if {[string match TIE* [[$inst getMaster] getName]]} {
     return ""
   }
   if {[string match u_spine/* $name]} {
@@ -191,7 +195,7 @@ proc cone_tags {inst direction} {
 # spine or leaves its stage. Any other cell takes the westmost level that
 # it reads or drives, or level 0.
 proc level_of {inst} {
-  set in [cone_tags $inst in]
+  set in [lsearch -all -inline -not -exact [cone_tags $inst in] reset]
   set out [cone_tags $inst out]
   set out_levels [lsort -integer -unique [lmap tag $out {expr {[string is integer $tag] ? $tag / 2 : [continue]}}]]
   set in_levels [lsort -integer -unique [lmap tag $in {expr {[string is integer $tag] ? $tag / 2 : [continue]}}]]
@@ -218,7 +222,9 @@ proc level_of {inst} {
 
 # Rebuild the spine's regions: the stage region at the middle channel and,
 # with SPINE_LEVELS, one region for each level's column, whose decode, tap
-# and merge cells it holds. The flow's scripts need a region named spine,
+# and merge cells it holds. The gates that reset a stage register's data
+# join the stage, since the reset comes from the controller's column and
+# would otherwise cross to the level of the data's source and back. The flow's scripts need a region named spine,
 # which is then level 0's, and its congestion report reads that region's
 # first box.
 set spine_group [$block findGroup spine]
@@ -272,10 +278,15 @@ if {$with_levels} {
     2 [list $stage_x1 [lindex $edges 3]] \
     3 [list [lindex $edges 3] [lindex $edges 4]]]
   set level_counts [dict create 0 0 1 0 2 0 3 0]
+  set reset_gates 0
   foreach inst $spine_insts {
     if {[dict exists $way_control $inst]} {
       set level [expr {[dict get $way_control $inst] / 2}]
     } elseif {[dict exists $cell_group $inst] || ![is_spine_logic $inst]} {
+      continue
+    } elseif {"reset" in [cone_tags $inst in] && [llength [lsearch -all -inline -not -glob [cone_tags $inst out] stage_*]] == 0} {
+      dict set cell_group $inst spine_stage
+      incr reset_gates
       continue
     } else {
       set level [level_of $inst]
@@ -283,7 +294,7 @@ if {$with_levels} {
     dict set cell_group $inst [expr {$level == 0 ? "spine" : "spine_level$level"}]
     dict incr level_counts $level
   }
-  puts "Spine cells by level: [join [lmap {level count} $level_counts {format "%s %d" $level $count}] {, }]"
+  puts "Spine cells by level: [join [lmap {level count} $level_counts {format "%s %d" $level $count}] {, }], reset gates of the stages $reset_gates"
   foreach level {1 2 3} {
     dict set groups spine_level$level [create_spine_region spine_level$level [dict get $level_spans $level]]
   }
