@@ -594,3 +594,13 @@ their record checks compare against.
      - not run
      - not read
      - `cluster_route4.rst <cluster_route4.rst>`_
+   * - spine-placement
+     - cluster
+     - study: route-4's scan database with the spine's stage registers at the middle channel and its decode, tap and merge cells in their levels' columns, placement to global route
+     - -7.1 placed, -108.2 after the tree, -288.9 routed
+     - -542,963 routed
+     - -1.5 after the tree, -22.6 routed
+     - 0
+     - not run
+     - 16,700
+     - `cluster_spine_placement.rst <cluster_spine_placement.rst>`_

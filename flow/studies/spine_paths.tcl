@@ -86,3 +86,32 @@ foreach line $lines {
   }
 }
 close $channel
+
+# Report the routing demand across the whole spine from the database's
+# routing grid. The stage and level regions split the spine, and the flow's
+# report reads the first box of the spine's region alone, so this session
+# joins them into one region. The database is not written.
+if {[info exists ::env(PATHS_CONGESTION)] && $::env(PATHS_CONGESTION)} {
+  set x0 {}
+  set x1 {}
+  foreach region [$block getRegions] {
+    if {![string match spine* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+      lappend x0 [$box xMin]
+      lappend x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+    }
+  }
+  foreach region [$block getRegions] {
+    if {[string match spine* [$region getName]]} {
+      foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+      }
+      odb::dbRegion_destroy $region
+    }
+  }
+  set whole [odb::dbRegion_create $block spine]
+  odb::dbBox_create $whole [tcl::mathfunc::min {*}$x0] $y0 [tcl::mathfunc::max {*}$x1] $y1
+  report_spine_congestion ${label}_whole
+}
