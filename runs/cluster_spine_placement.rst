@@ -111,9 +111,10 @@ Trial routes
 ============
 
 Each placement was judged first by the flow's trial global route, with
-ideal clocks. The stage region alone was placed and routed on 3 and 6
-threads, the levels without and with the reset gates on 2 and 6 threads,
-and route-4's own placement on 3 threads. Slack in ps:
+ideal clocks. The stage region alone was placed on 3 threads and routed on
+6, the levels without the reset gates were placed and routed on 2 threads
+and with them on 6, and route-4's own placement was routed on 3 and again
+on 6, with the same figures. Slack in ps:
 
 ================== ========= ======== ============= ==============
 Figure             route-4   Stage    Stage and     Stage, levels
@@ -228,8 +229,9 @@ What failed or was not checked
 - The stage region alone and the first level rule were judged by their
   trial routes only, with ideal clocks, and did not go through the clock
   stage. The placements and trial routes ran on 2 to 6 threads, and the
-  clock stage on 6 against route-4's 8. Whether the thread count moves
-  these figures was not checked.
+  clock stage on 6 against route-4's 8. Route-4's placement gave the same
+  trial route figures on 3 and on 6 threads, but whether the thread count
+  moves the placement or the clock stage was not checked.
 - The stage region alone was placed with an earlier revision of the study,
   whose groups and boxes are the same as the committed study's without
   ``SPINE_LEVELS``. This was compared on the written scan databases.
