@@ -423,3 +423,137 @@ link on every fourth track (F-4), and the ways stay on their taps (C-2).
      - Taken. The plan now says that the ways' pins leave ``clk`` before the
        tree is built and are balanced by the step.
      - The clock stage's log.
+
+Review of the spine regions and the clock balance by threshold voltage
+======================================================================
+
+A second review of the changed plan, read against the requirements alone,
+weighed two changes. The first splits the spine into five placement
+regions: a band 30 um wide at the middle channel for the stage registers
+of both chains and of the status return, and one column for each level's
+decode, tap and merge cells (record "Cluster top, placement of the spine's
+chains"). The second balances the clock taps in the final stage by the
+threshold voltage of each tap's own cells (record "Cluster top, detailed
+route and clock balance"). The cases S-1 to S-6 concern the regions and V-1
+to V-8 the balance. The balance is in the flow of release 1.0. The regions
+are not: they wait on the branch ``spine-flow`` for run route-5, whose
+placement and clock stage answer S-1, S-5 and S-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The band holds every stage register with its reset gate under a spine
+       that is already about 80% full on M4 and M6, with no room left for
+       hold buffers or ECO resizing.
+     - Medium
+     - The placement report gives the band 1,628.1 um2 for 1,059 cells of
+       372.2 um2 (22.9%). Routing through the band is open until route-5's
+       global route.
+     - ``place_regions.rpt`` and the spine's congestion report.
+   * - S-2
+     - The structural rule could catch registers that are no stage, such as
+       ``memif``'s eviction port register or the link's stages.
+     - Medium
+     - Taken. The step searches only the spine's own cells, so ``memif``
+       and the link keep their regions. It writes every stage register and
+       every other spine register to ``spine_stages.txt``: 538 westbound,
+       471 eastbound and 32 others on route-4's scan database.
+     - ``spine_stages.txt``.
+   * - S-3
+     - Cones that follow scan inputs would make the match depend on the scan
+       order.
+     - Medium
+     - Taken. The cone search skips the clock, scan input and scan enable
+       pins, and the chains are stitched only after global placement.
+     - The study's log.
+   * - S-4
+     - A merge cell whose cone reaches two levels, or a broadcast cell that
+       reaches all ways, has no column under the plan's rule.
+     - Medium
+     - Open in the plan's text. The step puts a westbound chain cell at the
+       level of its last way source, an eastbound one at the level of its
+       last way source on the east, and any other cell at the westmost level
+       that it reads or drives.
+     - The per-region cell counts of the step.
+   * - S-5
+     - The band lies at the split between the level 1 and level 2 taps, so
+       its registers hang on two branches without a common path after the
+       split, under 5% OCV.
+     - Medium
+     - Open. Route-5's clock stage and global route show the paths across
+       the split.
+     - The ``slack`` check at both corners.
+   * - S-6
+     - The plan does not give the region type, and the trunk, its split and
+       the ways' reset flops may find no place in a full band.
+     - Medium
+     - The regions are inclusive, so other cells may stand in them. Route-5's
+       clock stage shows where the trunk lands.
+     - ``check_placement`` after each stage.
+   * - V-1
+     - Nothing shows that swaps alone recover the drift of about 100 ps after
+       routing.
+     - High
+     - Closed by run route-4. The swaps took the taps' spread at SS from
+       101.1 to 9.1 ps, and the controller and ``memif`` taps have 3 and 5
+       delay cells and their trees to swap.
+     - ``reports/clock_balance.rpt``.
+   * - V-2
+     - The balance aims at SS only, so the taps can stand apart at FF, where
+       hold is judged.
+     - High
+     - Open. Hold at the final stage is -7.8 ps, and the taps' spread at FF
+       was not read.
+     - The ``slack`` and ``clocks`` checks at FF.
+   * - V-3
+     - SLVT clock cells count against the SLVT cap and the ECO's headroom.
+     - Medium
+     - Closed by figure. The balance swapped 97 cells, and the base top holds
+       1,917 SLVT cells (2.0%) against 15% at freeze and 25% at sign-off.
+     - ``make figures``.
+   * - V-4
+     - Swapping part of a tree or a shared trunk buffer moves part of a tap
+       or several taps, and "a few ps" cannot be tested.
+     - Medium
+     - Taken. The step swaps only a tap's own delay cells and whole levels
+       of its tree, never the trunk, stops within 4 ps of the mean or when
+       no level fits, and runs three rounds at most. Level 1 stopped 6.1 ps
+       from the mean in route-4.
+     - ``reports/clock_balance.rpt``.
+   * - V-5
+     - The ways' clock pins are not aimed again after the route and the
+       swaps, so the skew between bank and top registers goes unchecked.
+     - High
+     - Open. The balance moved the registers' mean by 2.7 ps. The ways'
+       pins against their targets after the route were not read.
+     - Flat timing and the ``slack`` check.
+   * - V-6
+     - An RVT swap in a large tree can push the clock's transition over its
+       limit.
+     - Medium
+     - Open until the ``clocks`` and ``electrical`` checks of route-4 are
+       read.
+     - The ``clocks`` check (clock slew at TT).
+   * - V-7
+     - The ECO must not run the balance again, and a frozen check that does
+       not compare masters would miss a Vt change on a clock cell.
+     - Medium
+     - Taken. The ECO round swaps data-path cells only and leaves the clock
+       network as the base has it. Whether the frozen check compares masters
+       is the tool's, and no whole run of ``signoff/cluster_eco.toml`` has
+       been made.
+     - ``scripts/eco_touched`` and the ``frozen`` check.
+   * - V-8
+     - A single cell of another flavour between its neighbours can leave
+       narrow implant shapes.
+     - Low
+     - Closed by run route-4's DRC, which found no judged marker in its 687
+       windows.
+     - The ``drc`` check.
