@@ -254,16 +254,16 @@ Each step writes its log and its time to the revision's ``logs`` folder.
 Steps rerun only when the content of their inputs changes. When you copy a
 level's folder, check it with ``sha256sum -c MANIFEST`` in that folder.
 
-The base revision's views took these times on two threads, from the final
-databases of runs bank-14 and route-2.
+The base revision's views took these times on two cores, from the final
+databases of runs bank-15 and route-4.
 
 ====================== ============== ====================
 Step                   ``llc_bank``   ``llc_cluster``
 ====================== ============== ====================
-Liberty, each corner   38 to 49 s     235 to 242 s
-SDC, each mode         46 to 74 s     258 to 312 s
-abstract               7 s            63 s
-GDS                    copied         158 s
+Liberty, each corner   25 to 33 s     109 to 116 s
+SDC, each mode         49 to 52 s     130 to 134 s
+abstract               5 s            22 s
+GDS                    copied         62 s
 ====================== ============== ====================
 
 How each view is made
@@ -273,10 +273,10 @@ The GDS of a bank is the one that the bank's flow streamed. The cluster's
 GDS is streamed again from the cluster's DEF with that revision's bank
 layout merged into all eight ways. The step fails unless the top places the
 bank eight times, every way lies inside the die and the DEF reader found the
-bank's abstract for every way. The base revision's cluster GDS has the same
-cells, the same count of shapes on every layer of each cell and the same
-cell boxes as the GDS of the cluster's own flow in run route-2. No layout
-XOR of the two was run. The SRAM macros (``fakeram_256x128``,
+bank's abstract for every way. In run route-2, the base revision's cluster GDS had
+the same cells, the same count of shapes on every layer of each cell and
+the same cell boxes as the GDS of the cluster's own flow. That comparison
+was not repeated for run route-4, and no layout XOR of the two was run. The SRAM macros (``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeram7_256x34``) are empty cells in both, because
 the kit's SRAMs have no layout. Your assembly must accept them as black
 boxes.
@@ -305,9 +305,10 @@ reference pin, the register nearest the mean clock arrival at both corners,
 and the clock is propagated. The written file holds the constraints but not
 their comments, so take the reason for each exception from ``sdc/bank.sdc``
 or ``sdc/cluster.sdc``, which the file's second line names. Both of the base
-revision's cluster SDC files were read in OpenSTA against the hand-off
-netlist of the cluster and the bank's slow view, and every object that they
-name was found.
+revision's cluster SDC files from run route-2 were read in OpenSTA against
+the hand-off netlist of the cluster and the bank's slow view, and every
+object that they name was found. That read was not repeated for run
+route-4.
 
 Corners and modes
 -----------------
@@ -345,12 +346,14 @@ and write-data bits that the cluster never reads or drives at a constant 0
 Each Liberty view carries the shortest and the longest delay of the routed
 clock tree from each clock pin, as the timer found them in that view's
 session. Balance the chip's ``clk`` to the cluster with the cluster's
-figures, which the base views give in ps as follows.
+figures, which the base views of runs bank-15 and route-4 give in ps as
+follows. Each range runs from the lowest to the highest of the view's
+rising and falling, shortest and longest delays.
 
 =============== ============ ============ ============
 Clock           slow         typical      fast
 =============== ============ ============ ============
-cluster ``clk`` 736 to 1,011 611 to 755   436 to 668
+cluster ``clk`` 697 to 999   547 to 734   487 to 647
 ``cfg_clk``     47 to 58     37 to 44     32 to 37
 bank ``clk``    273 to 363   199 to 273   157 to 220
 =============== ============ ============ ============

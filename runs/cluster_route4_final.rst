@@ -124,6 +124,35 @@ to 719 ps). The scan enable net that feeds them was not traced.
 The picture shows the routed top after the final stage, with the ways'
 abstracts in the two rows and the spine between them.
 
+Flat timing and scan
+====================
+
+``make flat-timing`` read the final netlists and parasitics of route-4 and
+bank-15, and the same script with the ECO settings read those of the ECO
+round (record "Cluster top timing ECO to 1.05 GHz, round 1 on run
+route-4") at 952 ps, each on 2 cores::
+
+    func   slow  setup    -349.7 ps  tns    -775597.9 ps  hold       8.6 ps  fail ( negative setup slack;)
+    shift  slow  setup     113.4 ps  tns          0.0 ps  hold       8.6 ps  pass
+    func   fast  setup     -15.2 ps  tns        -15.2 ps  hold      -8.8 ps  fail ( negative setup slack; negative hold slack;)
+    shift  fast  setup     352.8 ps  tns          0.0 ps  hold      -8.0 ps  fail ( negative hold slack;)
+
+======== ====== ================== ==================
+Mode     Corner Base, 1,000 ps     ECO, 952 ps
+======== ====== ================== ==================
+func     SS     -349.7 / +8.6      -397.9 / +8.6
+func     FF     -15.2 / -8.8       -63.4 / -8.8
+shift    SS     +113.4 / +8.6      +113.4 / +8.6
+shift    FF     +352.8 / -8.0      +352.8 / -8.0
+======== ====== ================== ==================
+
+The table gives setup and hold slack in ps. Flat timing reads 3.7 ps more
+setup miss and 1.0 ps more hold miss than the final stage, which times the
+ways by their views. ``make scan`` shifted all 106 chains of the final
+netlists of both revisions without a mismatch::
+
+    106 passed, 0 failed
+
 DRC
 ===
 
