@@ -455,24 +455,26 @@ Figures of each revision
 ========================
 
 Every check of the base revision's bank passes at 1.0 GHz, and every check
-of the ECO revision's bank passes at 1.05 GHz. The base top misses timing,
-IR drop and DRC, so the base is not signed off, and its views are those of
-the top's best routed database (run route-2). The ECO revision's top comes
-from one ECO round on that database, which leaves setup 332.9 ps short at
-0.952 ns (record "Cluster top timing ECO to 1.05 GHz, round 1"), and its
-whole sign-off has not run, so the table gives none of its figures.
+of the ECO revision's bank passes at 1.05 GHz. The base top misses setup,
+hold, transitions and IR drop, so the base is not signed off, and its views
+are those of the top's best routed database (run route-4). The ECO
+revision's top comes from one ECO round on that database, which leaves
+setup 394.2 ps short at 0.952 ns (record "Cluster top timing ECO to 1.05
+GHz, round 1 on run route-4"). Its whole sign-off has not run.
 
 The bank's figures come from the whole sign-off run on the database of run
 bank-14 (record "Bank sign-off, second pass"), which run bank-signoff-4
 repeated on the rebuilt bank-15, and the ECO's from the whole sign-off run
 of the ECO revision (run bank-eco-signoff-1, record "Bank rebuild, sign-off
-and ECO from scratch"). The top's come from run
-route-2 and the whole sign-off run on its final database (record "Cluster
-top, whole sign-off"), and flat timing is ``make flat-timing`` on the final
-netlists and parasitics of both runs. Slack is at the slow corner for setup
-and at the fast corner for hold unless a corner is named. A figure marked
-"estimate" rests on the SRAMs' typical-only Liberty, or at the top on a model
-of each way, as the notes below the table say.
+and ECO from scratch"). The top's come from the final stage of run route-4
+(record "Cluster top, detailed route and clock balance"), from ``signoff
+run --only`` of the checks named in each row on its final database and
+GDS, and from ``make flat-timing`` on the final netlists and parasitics of
+both levels. No whole ``signoff run`` of the top has been made on route-4.
+Slack is at the slow corner for setup and at the fast corner for hold
+unless a corner is named. A figure marked "estimate" rests on the SRAMs'
+typical-only Liberty, or at the top on a model of each way, as the notes
+below the table say.
 
 .. list-table::
    :header-rows: 1
@@ -519,78 +521,69 @@ of each way, as the notes below the table say.
        was FAIL only on three pending rows with no miss left under them
      - bank sign-off, bank-14
      - SIGNOFF PASS, 29 checks
-   * - Top setup slack, func, at sign-off
+   * - Top setup slack, func
      - 0 ps
-     - -298.0 ps, estimate (1, 3)
-     - top sign-off
-     - not yet run
-   * - Top setup slack, func, in the final stage
+     - -358.8 ps at sign-off (6,124 of 32,181 endpoints), -346.0 ps in the
+       final stage, -349.7 ps flat, estimate (1, 3)
+     - ``--only slack``, route-4
+     - -394.2 ps at sign-off (7,683 endpoints) and in the ECO round,
+       -397.9 ps flat, at 0.952 ns, estimate (1)
+   * - Top hold slack
      - 0 ps
-     - -284.9 ps, estimate (1, 3)
-     - route-2
-     - not yet run
-   * - Top setup slack, func, flat
-     - 0 ps
-     - -298.4 ps, estimate (1)
-     - ``make flat-timing``
-     - not yet run
-   * - Top hold slack at sign-off
-     - 0 ps
-     - -90.0 ps at SS, -85.1 ps at FF, estimate (1, 3)
-     - top sign-off
-     - not yet run
-   * - Top hold slack, flat
-     - 0 ps
-     - -90.8 ps, estimate (1)
-     - ``make flat-timing``
-     - not yet run
-   * - Top transitions
-     - 320 ps
-     - 3,600 pins over the limit at SS
-     - top sign-off
-     - not yet run
-   * - Top port registers from the mean clock arrival
-     - 50 ps
-     - 78.2 ps at SS
-     - top sign-off
-     - not yet run
-   * - Top clock slew at TT
-     - 60 ps
-     - 139.4 ps on 26 pins
-     - top sign-off
-     - not yet run
+     - -8.0 ps at sign-off in both modes (27 endpoints), -8.8 ps flat,
+       estimate (1, 3)
+     - ``--only slack``, route-4
+     - -8.0 ps at sign-off (27 endpoints), -8.8 ps flat, estimate (1)
+   * - Top transitions and capacitance
+     - 320 ps, Liberty's limits
+     - 2,174 pins over the transition limit at SS, the worst 658 ps at scan
+       enable pins in ``u_regs``, and one pin over its capacitance limit
+     - ``--only electrical``, route-4
+     - 2,152 pins over the transition limit at SS, one over its
+       capacitance limit
+   * - Top port registers from the mean clock arrival, clock slew
+     - 50 ps, 60 ps at TT
+     - 79.7 ps at SS (46 of 5,481 port registers over) and 58.1 ps at
+       TT, and a clock slew of 137.3 ps at TT on 192 of 14,353 pins
+     - ``--only clocks``, route-4
+     - not read
    * - Top static IR drop
      - 2.5%
-     - 23.9% on VDD, 12.4% on VSS, estimate (2, 3)
-     - top sign-off
-     - not yet run
+     - 17.5% on VDD and 13.1% on VSS, the worst points at the ways,
+       estimate (2, 3)
+     - ``--only ir``, route-4
+     - 17.9% on VDD and 13.5% on VSS, estimate (2, 3)
    * - Top DRC
      - no rule beyond a stock block's
-     - 688 M6.W.2 and 70 V7.M7.EN.1 markers in 687 of 3,434 windows
-     - top sign-off
-     - not yet run
-   * - Top LVS and routing
-     - pass, no router violation
-     - both pass, no overflow
-     - route-2, top sign-off
-     - not yet run
+     - no judged marker in the check's 687 of 3,434 windows
+     - ``--only drc``, route-4
+     - not run
+   * - Top routing
+     - no overflow, no router violation
+     - neither, and no antenna violation
+     - route-4
+     - no net routed again
    * - Top cells and SLVT
      - 25% SLVT
-     - 95,388 cells, 2,008 SLVT (2.1%)
-     - route-2
-     - not yet run
+     - 97,566 cells, 1,917 SLVT (2.0%)
+     - ``make figures``, route-4
+     - 3,917 SLVT (4.0%)
+   * - Top scan shift
+     - every chain
+     - all 106 chains shift on the final netlists
+     - ``make scan``, route-4
+     - all 106 chains shift
    * - Top verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL. Slack, clocks, electrical, IR drop, DRC and macros
-       failed, and mutants, size and crossings stood open.
-     - top sign-off
-     - not yet run
+     - not signed off. The last whole run, on route-2, ended SIGNOFF FAIL.
+     - top sign-off, route-2
+     - no whole run
    * - Instances touched by the ECO rounds
      - 3% of each level's
-     - none. The final stages swapped 12 bank cells and 2,008 top cells to
-       SLVT, which is no ECO round.
-     - bank-14, route-2
-     - not yet run
+     - none. The final stages swapped 12 bank cells and 1,921 top cells,
+       which is no ECO round.
+     - bank-15, route-4
+     - bank 10 (0.04%), top 2,000 (2.05%)
 
 Notes on the estimates:
 

@@ -70,5 +70,9 @@ The ECO top misses 952 ps by 394.2 ps and is not signed off at 1.05 GHz.
 At the fast corner eight functional endpoints miss setup by up to 62.0 ps,
 and hold misses by 7.8 ps, in both databases. The 3% budget
 leaves 927 instances for later rounds, far short of the 7,597 endpoints
-that fail. No ``signoff run`` of
-``signoff/cluster_eco.toml`` was made on this database.
+that fail. ``signoff run signoff/cluster_eco.toml --only
+slack,clocks,electrical,ir -j 2`` on this database reads setup -394.2 ps at
+SS on 7,683 endpoints, -180.9 ps at TT and -62.0 ps at FF, hold -8.0 ps on
+27 endpoints, 2,152 pins over the transition limit at SS, and IR drops of
+17.9% on VDD and 13.5% on VSS. No whole ``signoff run`` of that
+configuration was made.

@@ -153,6 +153,51 @@ netlists of both revisions without a mismatch::
 
     106 passed, 0 failed
 
+Sign-off checks
+===============
+
+``signoff run signoff/cluster.toml --only slack,clocks,electrical,ir -j 7``
+read the final database of this run with the configuration of commit
+``f4da86b``. It took 87 minutes, most of it in the clock check's audit of
+the functional mode at SS. Its lines, without the pending rows' text::
+
+    OPEN  slack        31 of 36 items passed, 1772 s
+            fail setup/func/SS: -0.35882 ns (at least 0), u_way0/dout_beat[337] to u_controller/mrsp_data[238]_reg/D; 6124 of 32181 endpoints miss, by 711.9 ns in all
+            fail setup/func/TT: -0.14178 ns (at least 0), u_way0/dout_beat[337] to u_controller/mrsp_data[238]_reg/D; 313 of 32181 endpoints miss, by 6.374 ns in all
+            fail setup/func/FF: -0.020655 ns (at least 0), u_way0/dout_beat[337] to u_controller/mrsp_data[238]_reg/D; 1 of 32181 endpoints miss, by 0.02065 ns in all
+            fail hold/func/FF: -0.008047 ns (at least 0), cluster_id[5] to memif_cluster_id[5]_reg/D; 27 of 32181 endpoints miss, by 0.0701 ns in all
+            fail hold/shift/FF: -0.008047 ns (at least 0), cluster_id[5] to memif_cluster_id[5]_reg/D; 27 of 46585 endpoints miss, by 0.0701 ns in all
+    OPEN  clocks       12 of 16 items passed, 4968 s
+            fail port_skew/func/SS/clk: 0.079707 ns (at most 0.05), u_controller/u_tracker.tag_q[143]_reg/CLK at 0.8763, mean 0.956; 46 of 5481 port registers over
+            fail slew/func/TT: 137.25 ps (at most 60), u_spine/east_stage[62]_reg/CLK; 192 of 14353 pins over
+    OPEN  ir           0 of 2 items passed, 5182 s
+            fail drop/VDD: 17.518 % (at most 2.5), 123 mV at u_way5 (630.18, 70.065)
+            fail drop/VSS: 13.146 % (at most 2.5), 92 mV at u_way3 (392.148, 70.072)
+    OPEN  electrical   1 of 13 items passed, 1772 s
+            fail slew/func/SS: 2174 pins over; worst u_regs/corrected_events[3]_reg/SE 0.6581 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst u_controller/_47777_/Y 27.63 fF (at most 23.04)
+
+================================ ================== ==================
+Check                            route-2            route-4
+================================ ================== ==================
+Setup, func, SS                  -298.0 ps (6,325)  -358.8 ps (6,124)
+Hold, FF                         -85.1 ps (2,183)   -8.0 ps (27)
+Port registers from the mean, SS 78.2 ps (492)      79.7 ps (46)
+Clock slew, TT                   139.4 ps (26)      137.3 ps (192)
+Pins over 320 ps, SS             3,600              2,174
+IR drop, VDD and VSS             23.9% and 12.4%    17.5% and 13.1%
+================================ ================== ==================
+
+Hold went from a class of its own to 27 input-port endpoints 8.0 ps short.
+Far fewer port registers stand off the mean, since the taps now agree, but
+the worst is a controller register that its own tree puts 80 ps early.
+More clock pins exceed the clock slew limit at TT, the worst at the clock
+pin of the spine stage register ``east_stage[62]_reg``, and the cause was
+not traced. The VDD drop fell by a
+quarter, and both nets' worst points now lie in the ways rather than on the
+spine's edge rails, which the smaller halo gave their via stacks. The same
+checks on the ECO round's database are in its record.
+
 DRC
 ===
 
@@ -175,7 +220,8 @@ windows, the same share as in route-2, and the other windows were not read.
 What failed or was not checked
 ==============================
 
-Setup misses by 346.0 ps, so the top is not signed off. The worst paths
+Setup misses by 346.0 ps in the flow and 358.8 ps at sign-off, so the top
+is not signed off. No whole ``signoff run`` was made on this database. The worst paths
 were not traced beyond the named paths in this record. The balance
 estimated each swap from the liberty ratio of a ``BUFx2`` and corrected it
 by timing again, and level 1 stopped 6.1 ps from the mean because no

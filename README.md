@@ -11,56 +11,84 @@ farthest enabled level and switches far ways off when they earn too few hits.
 The mesh link passes through the cluster with two register stages in each
 direction.
 
-![The routed cluster](runs/img/cluster_route2_final.png)
+![The routed cluster](runs/img/cluster_route4_final.png)
 
-The picture shows the cluster after detailed routing in run route-2, with
-north up and the clock and mesh pins on the west edge. The eight ways stand
-in two rows of four, with the spine between the rows, the controller column
-in the west and the memory interface column in the east. The link's M6
-wires cross the ways, and the M8 and M9 power straps cover the die. The
-record "Bank back end to GDS and views" shows one way on its own.
+The picture shows the cluster of release 1.0 after its final stage (run
+route-4), with north up and the clock and mesh pins on the west edge. The
+eight ways stand in two rows of four, with the spine between the rows, the
+controller column in the west and the memory interface column in the east.
+The link's M6 wires cross the ways, and the M8 and M9 power straps cover the
+die. The record "Bank back end to GDS and views" shows one way on its own.
+
+## Release 1.0
+
+Release 1.0 is the commit that the section "Release commit" below names.
+`make signoff` on a clean checkout of it rebuilds both levels and both
+revisions, runs the ECO rounds, the scan shift simulations, flat timing,
+the level figures and the ECO touch counts, and then `signoff` on all four
+configurations. `make handoff` then writes the views of each revision and
+level into `build/handoff`, and the integration guide in `doc/` tells chip
+integration how to use them.
+
+The release goes out from the best routed databases, and it is signed off
+only in part. The bank passes its whole sign-off at 1.0 GHz and, after its
+ECO, at 1.05 GHz. The top is not signed off at either speed: it misses setup
+by about 350 ps at 1.0 GHz and by about 395 ps at 1.05 GHz, on paths that
+run from a way or a spine stage across up to 600 um of the spine to the
+controller or a far way.
+
+| Level | Revision | Clock | State | Run and commit |
+|---|---|---|---|---|
+| `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 29 checks | bank-15 and its whole `signoff run` bank-signoff-4, flow of `b821d0d` |
+| `llc_bank` | ECO | 1.05 GHz | SIGNOFF PASS, 29 checks | bank-eco-2 and its whole `signoff run` bank-eco-signoff-1, `bcd8f9d` |
+| `llc_cluster` | base | 1.0 GHz | not signed off: setup, transitions and the open rows below | route-4, synthesis to global route on `8dd767b`, detailed route and final stage on `f4da86b` |
+| `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run` | cluster-eco-2 on `6e97c27` |
 
 ## Targets and results
 
-Each figure names the run that made it. The bank's figures come from run
-bank-14 on commit `41a3166` with the timing ECO of commit `6dc1afc` (run
-record "Bank sign-off, second pass"). The top's come from run route-2, which
-carried the RTL of commit `5498d4f` from its clock stage (run cts-5) to GDS
-with the flow of commit `f137018` and the stream-out fix after it (run
-record "Cluster top, first detailed route"), and those marked top sign-off
-from the whole `signoff run` on its final database (run record "Cluster
-top, whole sign-off"). Slack is at the slow corner
-(SS, 0.63 V, 100 C) and hold at the fast corner.
+Each figure names its run. Slack is at the slow corner (SS, 0.63 V, 100 C)
+and hold at the fast corner (FF) unless a corner is named. "Flow" figures
+come from a level's final stage, "flat" from `make flat-timing`, and
+"sign-off" from the `signoff` command.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Read-hit throughput | 2.0 cycles per line | 2.00 | bench run `workload` |
-| Read hit to first beat, level 0 | 11 cycles | 11 | bench run `latency` |
-| Read hit to first beat, level 3 | 15 cycles | 15 | bench run `latency` |
-| Promoting read hits | plan 2.0 cycles per line | 2.80 over eight sets, 2.68 over 64 sets (2.79 and 2.64 in the sign-off bench) | bench run `promotion`, commit `782c9ec` |
-| Bank cells | plan 22,000, limit 44,000 | 26,624 routed with scan, tree and hold buffers | run bank-14, `make figures` |
-| Top cells of its own | plan 53,000 (corrected from 17,000 at freeze), limit 106,000 | 60,195 with buffers after synthesis (sign-off counts 60,081 and allows 159,000); 52,725 routed, buffers and ties aside | synthesis of commit `89edcfe`; run route-2 |
-| Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan (2,838.8 um2 of synthesized cells and 13,390.4 um2 of macros over a core of 31,120.6 um2); 55.9% routed, with scan, tree, hold buffers and repair | run bank-14, floorplan report and `make figures` |
-| Bank setup and hold slack, 1.0 GHz | 0 ps | +12.7 ps setup, +1.5 ps hold, in both modes at both corners | bank sign-off, second pass; repeated by run bank-signoff-4 on the rebuilt bank-15 |
-| Bank DRC after detailed route | 0 | 0 router violations | run bank-14 |
-| Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506 | run bank-14 |
-| Cluster setup slack, 1.0 GHz | -50 ps placed (trial), 0 ps at sign-off | -24.1 ps placed with ideal clocks, -35.8 ps after the tree, -484.9 ps after global route, -284.9 ps extracted after the Vt ECO, -298.4 ps flat, -298.0 ps at sign-off; -418.0 ps after global route in route-4 | runs cluster-place-10, cts-5, route-2, `make flat-timing`, top sign-off; route-4 on `8dd767b` |
-| Cluster link | 0 ps | +197.9 ps eastbound and +233.2 ps westbound after global route, -68.2 ps and +108.7 ps extracted | runs route-1, route-2 |
-| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains of 36 and 565 to 567, way chains 507 and 508 at the ports; all 106 chains shift on the final netlists | run cluster-place-10, `make scan` on route-2 |
-| Cluster global-route overflow | 0 | 0 | run route-2 |
-| Cluster DRC after detailed route | 0 | 0 router violations | run route-2 |
-| Cluster hold slack | 0 ps | -91.6 ps extracted, -90.8 ps flat, -90.0 ps at sign-off (SS) and -85.1 ps (FF); -14.1 ps after global route in route-4 | run route-2, `make flat-timing`, top sign-off; route-4 |
-| Cluster DRC, kit deck | no rule beyond a stock block's | 688 M6.W.2 and 70 V7.M7.EN.1 markers in a fifth of the die | top sign-off |
-| Way clock pins | the top's mean register latency less the way's insertion delay | within 14.5 ps at SS and 21.7 ps at FF | run cts-5 |
-| SLVT share | 25% (15% planned at freeze) | 12 of 26,624 bank cells, 2,008 of 95,388 top cells (2.1%) | run bank-14, route-2, `make figures` |
-| Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | bank sign-off, second pass; top sign-off |
-| Mutants caught, all modules | 85% | 83% top (25 of 30), 93% bank (28 of 30) | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
-| Mutants caught, control logic | 70% | 85% top, 95% bank | same runs |
-| Clock 1.05 GHz after ECO | 0.952 ns | bank +5.3 ps with 10 Vt swaps (0.04% of instances), signed off by its whole `signoff run` (SIGNOFF PASS, 29 checks, run bank-eco-signoff-1); top -332.9 ps after 2,000 Vt swaps (2.10% of instances) on the base of route-2, and 18.2% of its instances lie on paths failing at 952 ps at global route of route-4 (18.0% in route-3) | runs bank-eco-1 and bank-eco-2, bank-eco-signoff-1 on `bcd8f9d`, cluster-eco-1 (`signoff --only timing` on `signoff/cluster_eco.toml`, stopped before the constraint audit), route-3, route-4 |
-| Static IR drop | 0.5% bank, 2.5% top | 0.31% bank (VDD), 23.9% top (VDD) and 12.4% (VSS) | bank sign-off, second pass; top sign-off |
+| Target | Limit | Base revision, 1.0 GHz | ECO revision, 1.05 GHz | Source |
+|---|---|---|---|---|
+| Read-hit throughput | 2.0 cycles per line | 2.00 | same RTL | bench run `workload` |
+| Read hit to first beat, level 0 and level 3 | 11 and 15 cycles | 11 and 15 | same RTL | bench run `latency` |
+| Promoting read hits | plan 2.0 cycles per line | 2.80 over eight sets, 2.68 over 64 sets (2.79 and 2.64 in the sign-off bench) | same RTL | bench run `promotion`, commit `782c9ec` |
+| Bank setup and hold slack | 0 ps | +12.7 ps setup, +1.5 ps hold, both modes and corners | +5.3 ps setup at 0.952 ns, +1.5 ps hold | sign-off runs bank-signoff-4 and bank-eco-signoff-1 |
+| Bank static IR drop | 0.5% | 0.31% | 0.33% | same runs |
+| Bank power, typical corner | none | 78.4 mW | 80.3 mW at 0.952 ns | same runs |
+| Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,624 cells, 12 SLVT | 22 SLVT after 10 swaps (0.04% of instances) | `make figures` on bank-15, `scripts/eco_touched` on bank-eco-2 |
+| Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan, 55.9% routed | unchanged | run bank-14, floorplan report and `make figures` |
+| Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506; all shift | all shift on the ECO netlist | run bank-14, `make scan` on bank-15 and bank-eco-2 |
+| Top setup slack | 0 ps | -346.0 ps flow, -349.7 ps flat, -358.8 ps sign-off (6,124 of 32,181 endpoints) | -394.2 ps flow and sign-off (7,683 endpoints), -397.9 ps flat, at 0.952 ns | runs route-4 and cluster-eco-2, `signoff --only slack` |
+| Top hold slack | 0 ps | -7.8 ps flow, -8.8 ps flat (func) and -8.0 ps (shift), -8.0 ps sign-off (27 endpoints, both modes) | -7.8 ps flow, -8.8 ps flat, -8.0 ps sign-off | same runs |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 2,174 pins over at SS (worst 658 ps at scan enable pins in `u_regs`), one pin over its capacitance limit | 2,152 pins over at SS, one over its capacitance limit | `signoff --only electrical` on route-4 and cluster-eco-2 |
+| Top clock taps at SS | balanced | 9.1 ps apart after the final stage's balance, 101.1 ps before | unchanged | run route-4 |
+| Top DRC, kit deck | no rule beyond a stock block's | no judged marker in the check's 687 windows | not run | `signoff --only drc` on route-4 |
+| Top routing | 0 overflow, 0 router violations | 0 and 0, no antenna violation | no net routed again | runs route-4 and cluster-eco-2 |
+| Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 97,566 cells with buffers, 1,917 SLVT (2.0%) | 3,917 SLVT (4.0%) after 2,000 swaps (2.05% of instances) | `make figures`, `scripts/eco_touched` |
+| Top static IR drop | 2.5% | 17.5% on VDD, 13.1% on VSS, the worst points at the ways | 17.9% on VDD, 13.5% on VSS | `signoff --only ir` on route-4 and cluster-eco-2 |
+| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 79.7 ps at SS (46 of 5,481 over), 58.1 ps at TT; clock slew 137.3 ps at TT on 192 of 14,353 pins | not read | `signoff --only clocks` on route-4 |
+| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlists | all 106 chains shift | run cluster-place-10, `make scan` on route-4 and cluster-eco-2 |
+| Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
+| Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
+| ECO touch budget | 3% of each level's instances | none | bank 0.04%, top 2.05% | `scripts/eco_touched` |
 
-The design is not signed off. Every open item stands in `signoff/pending`
-with its figure, and the section "Status" below says what is closed.
+Every open item stands in `signoff/pending` with its figure and cause.
+
+| Pending row | Best figure and what limits it |
+|---|---|
+| `top_backend` | Route-4 misses setup by 346.0 ps after extraction. Its longest paths cross up to 600 um of the spine in one cycle, from a way's read data (511 ps of the way's clock-to-output) or a stage register to the controller, on wires that the router puts on M2 and M3. Seven attempts are recorded. The spine placement study reached -288.9 ps at global route against route-4's -418.0 ps. |
+| `cluster:slack` | -358.8 ps setup at SS on 6,124 endpoints and -8.0 ps hold at FF on 27 endpoints at sign-off (route-4). |
+| `flat_timing` | -349.7 ps setup and -8.8 ps hold on route-4's netlists. |
+| `cluster:electrical` | 2,174 pins over the transition limit at SS and one over its capacitance limit at sign-off (route-4), the worst at the scan enable pins in `u_regs`. |
+| `cluster:clocks` | Port registers up to 79.7 ps from the mean at SS and a clock slew of 137.3 ps at TT (route-4). Four attempts are recorded. The last balanced the taps by Vt after extraction to within 9.1 ps, but single registers deep in the controller's tree still sit 80 ps early. |
+| `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-4), against 23.9% and 12.4% in route-2. The smaller halo gave the spine's edge rails their via stacks, and the worst points now lie at the ways. With each way's current spread along its straps, the grid above the ways still dropped 6.5% and 8.9% in the study of the record "Cluster top, IR drop". |
+| `eco_wide_paths` | The top's ECO round leaves -394.2 ps at 0.952 ns with 2.05% of its instances swapped, on a path that is already all SLVT. |
+| `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
+| `promote_throughput` | 2.80 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
 ## Status
 
@@ -71,9 +99,7 @@ the specification. The RTL of every unit is written at full size: eight ways
 of 12 macros each and the top, with `TRACKER_ENTRIES` at 8. The
 self-checking testbench passes all 12 runs at both levels, also from random
 macro contents, and the four-state check finds no unknown control output
-after reset. The register `ECC_INJECT` lets software and the bench store one
-or two flipped bits in a chosen word or tag entry, and the bench checks
-correction, error responses, poison and both ECC counters with it.
+after reset.
 
 The bank is carried to GDS and views. Its flow swaps every flip-flop for a
 scan flip-flop, stitches ten chains by location, builds the clock tree with
@@ -81,135 +107,38 @@ hold repair, routes on M1 to M5 without a router violation, fills, extracts,
 mends its last setup miss by a threshold-voltage ECO on the extracted
 database, streams out, and writes the abstract and one Liberty view per
 corner, each in a session of its own. Its whole `signoff run` passes every
-check: equivalence, the proof against the RTL, the gate-level runs from random
-and all-ones starts, LVS, DRC, routing, IR drop (0.31%), power (78.4 mW),
-slack, clocks, constraints, coverage and mutants (28 of 30). The run ended
-FAIL only because three rows of `signoff/pending` had no failure left under
-them, and those rows are now removed (run record "Bank sign-off, second pass").
-The bank's scan shift simulation passes all ten chains of its routed
-netlist.
+check at 1.0 GHz (record "Bank sign-off, second pass", repeated on the
+rebuilt bank-15 in run bank-signoff-4). The ECO revision swaps 10 cells to
+SLVT and passes its whole `signoff run` at 1.05 GHz (record "Bank rebuild,
+sign-off and ECO from scratch").
 
-The top swaps every flip-flop but the reset synchronizers' for a scan
-flip-flop and stitches 26 chains, and registers every way chain at both ends
-next to the scan pins. Its placement with timing repair meets the trial
-target with -23.9 ps (run cluster-place-8). Its floorplan, and not the ways'
-abstract, blocks M5 over the ways, since the global router halves M6 over a
-macro's own M5 obstruction. The link then routes straight and meets by more
-than 300 ps after global route (run record "Cluster top, link at global route").
+The top builds against the routed bank's views. Run route-4 carried it from
+synthesis to GDS. Its clock stage mends the register inputs that hold
+repair leaves (record "Cluster top, hold at the pins and the clock at
+global route"). Its detailed route ended without a violation, and its final
+stage fills, extracts, swaps the LVT cells of the failing paths to SLVT and
+then balances the clock taps by the threshold voltage of their own cells,
+which took the taps' spread at SS from 101.1 to 9.1 ps (record "Cluster
+top, detailed route and clock balance"). Hold is nearly met at -7.8 ps,
+against -91.6 ps in run route-2, and the via stacks of the power grid now
+pass DRC. Setup misses by 346.0 ps. The ECO round at 0.952 ns swaps 2,000
+cells and leaves -394.2 ps (record "Cluster top timing ECO to 1.05 GHz,
+round 1 on run route-4").
 
-The top builds against the routed bank's views, whose clock tree path
-(308.5 ps at SS) sets how early each way's clock pin must be. The clock
-stage delays the top's registers to about 830 ps so that every way, fed from
-its level's tap, lands within 15 ps of its target at SS (run cts-5). The top
-placed at -24.1 ps and finished its clock stage at -35.8 ps, but its global
-route missed by 484.9 ps, because the router puts the spine's long nets on
-M2 and M3 where placement estimated M4 to M7. Repair at global route, eight
-layer variants and long nets held to M4 and above each left that miss
-(run records "Cluster top, spine wires by layer" and "Cluster top, first detailed
-route"), so run route-2 routed the top in detail from its global route
-without repair. The detailed route ended without a violation, and the final
-stage filled, extracted, swapped 2,008 cells of the failing paths to SLVT
-and streamed the GDS with the ways' layout. The top misses setup by
-284.9 ps and hold by 91.6 ps at that stage. Flat timing of both levels reads
--298.4 ps of setup and -90.8 ps of hold. The scan shift simulation passes all
-106 chains on the final netlists. The top's first whole `signoff run`
-(record "Cluster top, whole sign-off") passed the bench, gate-level runs, coverage, equivalence, the proof against
-the RTL, structure, the grid, placement, power, LVS, parasitics, corners
-and the constraint checks. It failed slack, transitions, clock skew at the
-port registers, IR drop and DRC, whose two rules sit on the top's via
-stacks from M8 to M5, and the cell count, crossings and mutants stand open.
-The crossings are now listed, and `--only crossings` passes on the same
-database. A study of an ECO with new cells on the routed top (record
-"Cluster top, timing ECO on the routed top") mended transitions and hold
-at the estimate but left the worst setup slack where it was and found no
-legalization worth a detailed route. RTL freeze is declared below.
-
-Run route-3 repeats the top from the floorplan with the clock wires
-estimated at the routed trunk's RC, a feed buffer for each clock tap, clock
-leaves of 60 um at most, hold repaired with the kit's HB4xp67 cells at a 45
-ps margin, transitions repaired on M2 to M5 wires, and the via stacks
-limited for the DRC rules (record "Cluster top, clock estimate, hold and
-transitions"). At global route it reads -423.2 ps of setup and -55.5 ps of
-hold, against -484.9 ps and -71.6 ps in route-2, with half as many slew
-violators. Its detailed route stopped unfinished when its machine was
-replaced, so route-2 stays the top's reference in the table above.
-
-On the new machine the build folder started empty. Run bank-15 rebuilt the
-bank from the committed files with the figures of bank-14, its whole
-`signoff run` passes again with 29 checks (run bank-signoff-4), and the ECO
-round repeats its 10 swaps (run bank-eco-2, record "Bank rebuild, sign-off
-and ECO from scratch"). `make handoff-base-bank` and `make handoff-eco-bank`
-build the bank's views of both revisions. Run route-4 carried the top from
-synthesis to global route with hold mended at the register pins that
-repair leaves and the ways' grid halo reduced so that the spine's edge
-rails get their via stacks (record "Cluster top, hold at the pins and the
-clock at global route"). Hold at global route rose from -55.5 to -14.1 ps,
-and setup reads -418.0 ps. The record traces the top's clock latency of
-936.6 ps at SS to eight trunk stages from the west edge and the ways' own
-308.5 ps, and shows that at global route the taps' registers spread over
-85 ps, which makes up 176 and 208 ps of two of the three worst paths.
-
-The bank's whole `signoff run` was repeated under the corrected locked
-limits, which add an outline goal, and passes with 28 checks (record "Bank
-sign-off, second pass"). The 1.05 GHz revision has begun: the bank's first
-ECO round swaps 10 cells to SLVT on the routed bank and meets 0.952 ns with
-+5.3 ps (record "Bank timing ECO to 1.05 GHz, round 1", configuration
-`signoff/bank_eco.toml`), and the whole `signoff run` of that revision
-passes with 29 checks (run bank-eco-signoff-1, record "Bank rebuild,
-sign-off and ECO from scratch"). The bank is therefore signed off at both
-1.0 and 1.05 GHz. `make handoff` builds the hand-off views of both
-levels for the base revision, and the integration guide in `doc/` tells
-chip integration how to use them.
-
-Open items, each with its figure, are in `signoff/pending`:
-
-- The top misses setup at 1.0 GHz by 284.9 ps after extraction and 298.0
-  ps at sign-off, on the chains and the status return across the spine,
-  and hold by 90.0 ps, with 3,600 pins above the transition limit, most of
-  them in the spine (run route-2). Port registers sit up to 78.2 ps from the
-  mean clock arrival against 50 ps, because the routed taps came out 85 ps
-  apart where the clock stage had balanced them within 47 ps, and 26 clock
-  pins exceed the 60 ps clock slew. Run route-3 addresses the clock
-  estimate, the leaves, hold and transitions, and misses setup by 423.2 ps
-  at global route. Run route-4 mends hold at the pins and misses by 418.0
-  ps there, with its taps 85 ps apart. Balancing the taps on the global
-  route, or on a route of the clock alone, held only on that route: the
-  next route of all nets spread the taps over 85 to 92 ps again, so the
-  balance must follow the detailed route.
-- The top's static IR drop reads 23.9% on VDD and 12.4% on VSS against
-  2.5%. The worst points lie on the top's own rails at the two edges of the
-  spine, which have no via stack to M5 across any way. With each way's
-  current spread along its straps, the grid above the ways still drops 6.5%
-  on VDD and 8.9% on VSS. The record "Cluster top, IR drop" gives the grid
-  changes that bring VDD within the limit in a study, and what VSS still
-  needs.
-- The top's DRC finds M6.W.2 and V7.M7.EN.1 markers at the via stacks from
-  its M8 straps to the M5 straps (run route-2). The grid script now keeps
-  those stacks' M6 pads within the rule, and run route-3 carries that
-  change. Its DRC has not run yet.
-- Mutants: 25 of 30 at the top are caught, against 26 needed. None of the
-  five survivors changes a port in any traffic that the interface allows.
-  The last one, in the promotion table's done match for slot 5, needs a
-  search five cycles after the promotion's demoted line is ready, and the
-  bank can hold that line back for four at most. Three sets of tests aimed
-  at it, and a checker bound into the promotion table caught it in
-  simulation but is refused by sign-off's design check as the bench
-  reaching inside the design. The reasons are in the verification document.
-- Promoting read hits stream at 2.80 cycles per line over eight sets and 2.68
-  over 64 sets, against the plan's 2.0. Each promotion waits about 10 cycles
-  for its grant, so the eight tracker entries are each held about 20 cycles.
-- The top cannot reach 0.952 ns within the ECO's 3% budget: at global
-  route of run route-4, 20,587 cells (18.2% of its instances) lie on the
-  worst paths of its 8,821 endpoints that fail at 952 ps. The bank reaches
-  it with 10 swaps. The top's first ECO round swapped 2,000 cells (2.10%)
-  and left the worst path at -332.9 ps, since every cell on it is already
-  SLVT and the way's clock-to-output alone takes 508.5 ps of it (record
-  "Cluster top timing ECO to 1.05 GHz, round 1").
+The top's worst paths run across the spine in one cycle. The specification
+gives each chain one register stage between levels 1 and 2, and the untimed
+placer put those stage registers up to 350 um east of the middle channel.
+A study that fences them at the middle channel, with each level's decode,
+tap and merge cells in that level's column, took the top from -418.0 to
+-288.9 ps at global route (record "Cluster top, placement of the spine's
+chains"). That change is reviewed (design review, section "Review of the
+spine regions and the clock balance by threshold voltage") and waits on the
+branch `spine-flow` for run route-5. It is not in release 1.0.
 
 ## RTL freeze
 
 The RTL is frozen at commit `63d3203`, the last change to `rtl/`. Runs
-bank-14 and route-2 carry it to GDS at both levels. The top's remaining
+bank-15 and route-4 carry it to GDS at both levels. The top's remaining
 setup, hold, transition and DRC misses lie in its wiring, buffering, clock
 arrivals and power grid, and its IR drop in the grid. The read-hit latencies already equal their limits of 11
 and 15 cycles, so the spine cannot take another register stage.
@@ -219,12 +148,12 @@ of its own, corrected at freeze from the first synthesis and the routed
 netlist, and its 60,081 synthesized cells pass the size check.
 
 The measured areas from `make figures` on the final databases of runs
-bank-14 and route-2 are:
+bank-15 and route-4 are:
 
 | Level | Cell area (um2) | Macro area (um2) | Die (um) | Die area (um2) |
 |---|---|---|---|---|
 | `llc_bank` | 3,997.1 | 13,390.4 | 228.42 x 138.51 | 31,638.5 |
-| `llc_cluster` | 15,233.1 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
+| `llc_cluster` | 15,966.6 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
 
 ## Using the repository
 
@@ -245,7 +174,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 | `make scan` | The scan shift simulation of the bank's routed netlist, and of the top's final netlist with the bank's in every way |
 | `make figures` | Areas, utilization and SLVT share of each level's final database |
 | `make cluster-grt` | The cluster top with the ways as hardened partitions, through placement and a trial global route |
-| `make cluster` | The top's later stages: clock tree with repair, global route, detailed route, fill, extraction, the Vt ECO and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. With `THREADS=8`, synthesis to global route takes about 90 minutes (run route-4), and the detailed route takes about two hours on 12 threads. |
+| `make cluster` | The top's later stages: clock tree with repair, global route, detailed route, fill, extraction, the Vt ECO and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. With `THREADS=8`, synthesis to global route takes about 90 minutes, the detailed route 79 minutes and the final stage 14 minutes (run route-4). |
 | `scripts/power_sources` | Writes the top's supply feed points at its micro-bump sites, `signoff/cluster.power.toml`, from the floorplan's bump-site report. The file is committed, so run it again after a change to the top's floorplan or power grid. |
 | `make bank-eco` | The bank's speed-grade ECO round at 0.952 ns on its routed database, into `build/bank_eco`, with `scripts/eco_touched` to count what it changed |
 | `make handoff` | The hand-off views of both levels and both revisions into `build/handoff`, each with a manifest. It fails while a revision's databases are missing. `make handoff-base-bank` and `make handoff-eco-bank` build one bank revision's views alone. |
