@@ -41,7 +41,7 @@ controller or a far way.
 |---|---|---|---|---|
 | `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 29 checks | bank-15 and its whole `signoff run` bank-signoff-4, flow of `b821d0d` |
 | `llc_bank` | ECO | 1.05 GHz | SIGNOFF PASS, 29 checks | bank-eco-2 and its whole `signoff run` bank-eco-signoff-1, `bcd8f9d` |
-| `llc_cluster` | base | 1.0 GHz | not signed off: setup, transitions and the open rows below | route-4, synthesis to global route on `8dd767b`, detailed route and final stage on `f4da86b` |
+| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop | route-4, synthesis to global route on `8dd767b`, detailed route and final stage on `f4da86b` |
 | `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run` | cluster-eco-2 on `6e97c27` |
 
 ## Targets and results
@@ -132,8 +132,10 @@ A study that fences them at the middle channel, with each level's decode,
 tap and merge cells in that level's column, took the top from -418.0 to
 -288.9 ps at global route (record "Cluster top, placement of the spine's
 chains"). That change is reviewed (design review, section "Review of the
-spine regions and the clock balance by threshold voltage") and waits on the
-branch `spine-flow` for run route-5. It is not in release 1.0.
+spine regions and the clock balance by threshold voltage"). Run route-5
+carried it in the flow of the branch `spine-flow` to global route at
+-273.5 ps, with 280 slew violators against route-4's 1,123 (record
+"Cluster top, spine regions in the flow"). It is not in release 1.0.
 
 ## RTL freeze
 
