@@ -546,7 +546,8 @@ below the table say.
      - 79.7 ps at SS (46 of 5,481 port registers over) and 58.1 ps at
        TT, and a clock slew of 137.3 ps at TT on 192 of 14,353 pins
      - ``--only clocks``, route-4
-     - not read
+     - 79.7 ps at SS against 47.6 ps at 0.952 ns (58 over), and the
+       base's clock slew
    * - Top static IR drop
      - 2.5%
      - 17.5% on VDD and 13.1% on VSS, the worst points at the ways,

@@ -73,6 +73,8 @@ leaves 927 instances for later rounds, far short of the 7,597 endpoints
 that fail. ``signoff run signoff/cluster_eco.toml --only
 slack,clocks,electrical,ir -j 2`` on this database reads setup -394.2 ps at
 SS on 7,683 endpoints, -180.9 ps at TT and -62.0 ps at FF, hold -8.0 ps on
-27 endpoints, 2,152 pins over the transition limit at SS, and IR drops of
-17.9% on VDD and 13.5% on VSS. No whole ``signoff run`` of that
+27 endpoints, 2,152 pins over the transition limit at SS, IR drops of
+17.9% on VDD and 13.5% on VSS, port registers up to 79.7 ps from the mean
+at SS against 47.6 ps at the new period (58 of 5,481 over), and the base's
+clock slew of 137.3 ps at TT on 192 pins. No whole ``signoff run`` of that
 configuration was made.

@@ -70,7 +70,7 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Top routing | 0 overflow, 0 router violations | 0 and 0, no antenna violation | no net routed again | runs route-4 and cluster-eco-2 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 97,566 cells with buffers, 1,917 SLVT (2.0%) | 3,917 SLVT (4.0%) after 2,000 swaps (2.05% of instances) | `make figures`, `scripts/eco_touched` |
 | Top static IR drop | 2.5% | 17.5% on VDD, 13.1% on VSS, the worst points at the ways | 17.9% on VDD, 13.5% on VSS | `signoff --only ir` on route-4 and cluster-eco-2 |
-| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 79.7 ps at SS (46 of 5,481 over), 58.1 ps at TT; clock slew 137.3 ps at TT on 192 of 14,353 pins | not read | `signoff --only clocks` on route-4 |
+| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 79.7 ps at SS (46 of 5,481 over), 58.1 ps at TT; clock slew 137.3 ps at TT on 192 of 14,353 pins | 79.7 ps at SS against 47.6 ps (58 over); clock slew as in the base | `signoff --only clocks` on route-4 and cluster-eco-2 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlists | all 106 chains shift | run cluster-place-10, `make scan` on route-4 and cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
 | Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
