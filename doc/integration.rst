@@ -626,8 +626,8 @@ length from the bank's chain report and add two. The top's own chains are
 listed flip-flop by flip-flop in the cluster's chain report, which has no port
 stages.
 
-The lengths below are those of the bank's run bank-14 and the top's run
-cluster-place-10, whose chains run route-2 kept.
+The lengths below are those of the bank's runs bank-14 and bank-15 and of
+the top's run route-4, read from each level's chain report.
 
 =============================== ===================================================
 Chains                          Length at the ports
