@@ -626,11 +626,11 @@ their record checks compare against.
      - `cluster_spine_placement.rst <cluster_spine_placement.rst>`_
    * - route-5
      - cluster
-     - synthesis to global route with the spine regions at placement (branch ``spine-flow``)
+     - synthesis to global route with the spine regions at placement (branch ``spine-flow``), detailed route stopped in its tenth pass with 1,646 violations
      - -7.1 placed, -108.2 after the tree, -273.5 routed
      - -531,440 routed
      - -1.5 after the tree, -27.1 routed
      - 0
-     - not run
+     - 1,646 router violations, stopped
      - 16,700
      - `cluster_route5.rst <cluster_route5.rst>`_

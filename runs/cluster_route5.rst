@@ -84,10 +84,41 @@ ways' 288 data pins. At the speed grade's period the stage reads::
 The congestion picture shows the spine fuller in the middle, where the
 stage band now gathers both chains.
 
+Detailed route
+==============
+
+The detailed route started from this global route at 22:30 on the same 8
+threads and was stopped in its tenth pass, 91 minutes in, since it no
+longer converged within the session. Its violation counts after each pass,
+against run route-4's:
+
+===== ========== ==========
+Pass  route-4    route-5
+===== ========== ==========
+0     28,385     30,860
+1     7,145      10,878
+2     5,483      10,316
+3     609        3,912
+4     99         2,921
+5     28         2,375
+6     9          2,036
+7     7          1,915
+8     7          1,724
+9     0          1,646
+===== ========== ==========
+
+Route-4 was clean after its ninth pass. Route-5 kept about 1,650
+violations, losing only 5 to 10% a pass from the sixth on. The pass
+reports do not say where the violations lie, and no violation report was
+written, so the cause was not read. The spine's fullest slice rose from
+81.3 to 88.4% with the stage band, and that band, where both chains now
+end and restart in 30 um, is the first place to look.
+
 What failed or was not checked
 ==============================
 
 The top still misses 1.0 GHz by 273.5 ps at global route, and hold by 27.1
-ps. The spine regions are not in release 1.0. The detailed route of this
-run was started after its global route. The scan port paths in the
+ps. The spine regions are not in release 1.0. The detailed route was stopped
+with 1,646 violations, so the run has no final database, extraction or
+sign-off figure. The scan port paths in the
 functional mode were not studied.

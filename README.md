@@ -80,7 +80,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 | Pending row | Best figure and what limits it |
 |---|---|
-| `top_backend` | Route-4 misses setup by 346.0 ps after extraction. Its longest paths cross up to 600 um of the spine in one cycle, from a way's read data (511 ps of the way's clock-to-output) or a stage register to the controller, on wires that the router puts on M2 and M3. Seven attempts are recorded. The spine placement study reached -288.9 ps at global route against route-4's -418.0 ps. |
+| `top_backend` | Route-4 misses setup by 346.0 ps after extraction. Its longest paths cross up to 600 um of the spine in one cycle, from a way's read data (511 ps of the way's clock-to-output) or a stage register to the controller, on wires that the router puts on M2 and M3. Seven attempts are recorded. The spine regions reached -273.5 ps at global route against route-4's -418.0 ps (run route-5), but its detailed route did not converge. |
 | `cluster:slack` | -358.8 ps setup at SS on 6,124 endpoints and -8.0 ps hold at FF on 27 endpoints at sign-off (route-4). |
 | `flat_timing` | -349.7 ps setup and -8.8 ps hold on route-4's netlists. |
 | `cluster:electrical` | 2,174 pins over the transition limit at SS and one over its capacitance limit at sign-off (route-4), the worst at the scan enable pins in `u_regs`. |
@@ -135,7 +135,10 @@ chains"). That change is reviewed (design review, section "Review of the
 spine regions and the clock balance by threshold voltage"). Run route-5
 carried it in the flow of the branch `spine-flow` to global route at
 -273.5 ps, with 280 slew violators against route-4's 1,123 (record
-"Cluster top, spine regions in the flow"). It is not in release 1.0.
+"Cluster top, spine regions in the flow"). Its detailed route still had
+1,646 violations after ten passes, where route-4's was clean after nine,
+and was stopped. The spine's fullest slice rose from 81.3 to 88.4%, so the
+band's width and density come next. The change is not in release 1.0.
 
 ## RTL freeze
 
