@@ -22,7 +22,7 @@ die. The record "Bank back end to GDS and views" shows one way on its own.
 
 ## Release 1.0
 
-Release 1.0 is the commit that the section "Release commit" below names.
+Release 1.0 is commit `fd70f27`. The commit after it only names it here.
 `make signoff` on a clean checkout of it rebuilds both levels and both
 revisions, runs the ECO rounds, the scan shift simulations, flat timing,
 the level figures and the ECO touch counts, and then `signoff` on all four
