@@ -110,9 +110,10 @@ $(CLUSTER_DIR)/stamps/scan: $(CLUSTER_DIR)/2_floorplan.odb FORCE
 $(CLUSTER_DIR)/2_scan.odb: $(CLUSTER_DIR)/stamps/scan
 	$(call cluster_stage,2_scan,$(CLUSTER_OPENROAD) flow/common/scan.tcl)
 
-# Placement, with the top's scan chains stitched after global placement
+# Placement, with the spine's regions set first and the top's scan chains
+# stitched after global placement
 $(CLUSTER_DIR)/stamps/place: $(CLUSTER_DIR)/2_scan.odb FORCE
-	$(call cluster_stamp,$< $(CLUSTER_COMMON) flow/cluster/place.tcl flow/cluster/scan_chains.tcl)
+	$(call cluster_stamp,$< $(CLUSTER_COMMON) flow/cluster/place.tcl flow/cluster/spine_regions.tcl flow/cluster/scan_chains.tcl)
 
 $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_DIR)/stamps/place
 	$(call cluster_stage,3_place,$(CLUSTER_OPENROAD_GUI) flow/cluster/place.tcl)

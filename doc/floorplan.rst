@@ -294,6 +294,18 @@ tracks and M6 about 620, so the west end is about 80% full. Where global
 routing shows overflow there, let those wires use M6 over the banks' logic
 bands, which the link leaves free.
 
+The placement step splits the spine into five regions. A band 30 um wide
+at the middle channel, between levels 1 and 2, holds the stage registers of
+both chains and of the status return, with the gates that reset their
+data. The four columns west and east of it hold each level's decode, tap
+and merge cells, so that a chain runs one way from its source to its stage.
+The step finds these cells by structure. A stage register takes its data
+from the far side (ways 4 to 7 and ``memif``) and gives it to no far pin,
+or the other way round, and a decode or merge cell belongs to the level of
+the ways that its cone reaches. Without the regions, the untimed placer put
+stage registers up to 350 um east of the middle channel (record "Cluster
+top, placement of the spine's chains").
+
 Each way's last reset and enable flip-flops (``bank_rst_n`` and
 ``bank_way_en`` in the spine) stand in the spine next to the way's ``rst_n``
 and ``way_en`` pins. The placement step finds them as the flip-flops that

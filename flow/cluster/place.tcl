@@ -6,6 +6,7 @@ source flow/cluster/procs.tcl
 set_thread_count $threads
 
 read_cluster_design $build_dir/2_scan.odb
+source flow/cluster/spine_regions.tcl
 read_checked_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers $estimate_layers

@@ -160,21 +160,33 @@ proc report_regions {stage} {
 }
 
 # Write the routing demand across the spine in slices of 10 um: usage over
-# capacity of the west-east layers within the spine region's height
+# capacity of the west-east layers within the spine regions' height
 proc report_spine_congestion {stage} {
   global report_dir
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block getGCellGrid]
-  set box [lindex [[$block findRegion spine] getBoundaries] 0]
+  set spine_x0 {}
+  foreach region [$block getRegions] {
+    if {![string match spine* [$region getName]]} continue
+    foreach part [$region getBoundaries] {
+      if {$spine_x0 eq ""} {
+        lassign [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]] spine_x0 spine_y0 spine_x1 spine_y1
+      }
+      set spine_x0 [expr {min($spine_x0, [$part xMin])}]
+      set spine_y0 [expr {min($spine_y0, [$part yMin])}]
+      set spine_x1 [expr {max($spine_x1, [$part xMax])}]
+      set spine_y1 [expr {max($spine_y1, [$part yMax])}]
+    }
+  }
   set layers {M2 M4 M6}
   set slice [expr {10 * $dbu}]
   set grid_x [$grid getGridX]
   set grid_y [$grid getGridY]
   set rows {}
   for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
-    if {[lindex $grid_y $j] >= [$box yMin] && [lindex $grid_y [expr {$j + 1}]] <= [$box yMax]} {
+    if {[lindex $grid_y $j] >= $spine_y0 && [lindex $grid_y [expr {$j + 1}]] <= $spine_y1} {
       lappend rows $j
     }
   }
@@ -184,8 +196,8 @@ proc report_spine_congestion {stage} {
   set overflow 0.0
   for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
     set x [lindex $grid_x $i]
-    if {$x < [$box xMin] || $x >= [$box xMax]} continue
-    set bin [expr {($x - [$box xMin]) / $slice}]
+    if {$x < $spine_x0 || $x >= $spine_x1} continue
+    set bin [expr {($x - $spine_x0) / $slice}]
     foreach name $layers {
       set layer [$tech findLayer $name]
       foreach j $rows {
@@ -202,7 +214,7 @@ proc report_spine_congestion {stage} {
   puts $channel "# slice west edge (um), usage/capacity of M2, M4 and M6 across the spine, all three"
   set worst {0 0}
   dict for {bin layer_sums} $sums {
-    set west [expr {double([$box xMin] + $bin * $slice) / $dbu}]
+    set west [expr {double($spine_x0 + $bin * $slice) / $dbu}]
     set fields [format %8.1f $west]
     set usage 0.0
     set capacity 0.0

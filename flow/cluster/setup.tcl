@@ -59,6 +59,11 @@ set link_stage_width 6.48
 set regs_height 24.0
 set unit_region_type INCLUSIVE
 
+# Spine regions at placement: a band of this width at the middle channel
+# for the chains' stage registers, and a region for each level's column
+set spine_stage_width 30.0
+set spine_level_regions 1
+
 # Scan. Every flop becomes a scan flop apart from the reset synchronizers',
 # which keep their asynchronous resets. The ways' 80 chains come first on
 # the scan ports, each through an input and an output stage that stay off
