@@ -109,6 +109,19 @@ set_input_delay {*}$cfg_arrival -min 0 $cfg_scan_input
 set_output_delay {*}$cfg_arrival -max [expr {$other_budget * $cfg_period}] $cfg_scan_output
 set_output_delay {*}$cfg_arrival -min 0 $cfg_scan_output
 
+# Ways' scan pins in func mode. SDFHx1 checks setup on SI even while SE is
+# at 0, so the timer would time these paths although they carry no
+# functional data there. scripts/scan_exceptions proves that from the
+# netlists. Hold stays timed.
+if {$MODE eq "func"} {
+  # Drop setup into the ways' scan inputs, which reach only SI pins whose
+  # SE is held at 0
+  set_false_path -setup -through [get_pins {u_way*/scan_in[*]}]
+  # Drop setup out of the ways' scan outputs, whose stages drive only the
+  # scan_out ports, which the chip reads in shift alone
+  set_false_path -setup -through [get_pins {u_way*/scan_out[*]}]
+}
+
 # Register port on cfg_clk, north edge
 set register_budget 0.45
 set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
