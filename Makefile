@@ -10,7 +10,7 @@ export THREADS
 -include flow-cluster.mk
 -include flow-handoff.mk
 
-.PHONY: help ci bench model xcheck scan figures flat-timing signoff
+.PHONY: help ci bench model xcheck scan scan-exceptions figures flat-timing signoff
 
 help:
 	@echo "make ci         the checks that CI runs on every landing"
@@ -20,9 +20,10 @@ help:
 	@echo "make scan       scan shift simulation of the bank's and the top's stitched netlists"
 	@echo "make figures    areas, utilization and SLVT share of each level's final database"
 	@echo "make flat-timing  setup and hold of the routed cluster with the ways' own netlists, each corner and mode"
+	@echo "make scan-exceptions  proof of the func-mode exceptions on the ways' scan pins, on the final netlists"
 	@echo "make bank-eco   the bank's speed-grade ECO round at 0.952 ns on its routed database"
 	@echo "make handoff    hand-off views of both levels and both revisions, with manifests"
-	@echo "make signoff    both levels and both revisions to GDS, then the scan checks, level figures, flat timing, ECO touch counts and signoff of all four"
+	@echo "make signoff    both levels and both revisions to GDS, then the scan checks, level figures, flat timing, scan exception proof, ECO touch counts and signoff of all four"
 
 ci:
 	scripts/ci
@@ -46,6 +47,9 @@ figures:
 flat-timing:
 	scripts/flat_timing
 
+scan-exceptions:
+	scripts/scan_exceptions
+
 # Every step runs even when an earlier one fails, so that the sign-off of
 # both levels and both revisions shows what is missing, and the target
 # fails at the end. The 1.05 GHz revision is made by the ECO rounds on the
@@ -66,6 +70,9 @@ signoff: bank
 	  TOP_NETLIST=build/cluster_eco/final.v BANK_NETLIST=build/bank_eco/final.v \
 	  TOP_SPEF=build/cluster_eco/final_CORNER.spef BANK_SPEF=build/bank_eco/final_CORNER.spef \
 	  scripts/flat_timing || status=1; \
+	scripts/scan_exceptions || status=1; \
+	SCAN_EXCEPTIONS_OUT=build/scan_exceptions_eco TOP_NETLIST=build/cluster_eco/final.v \
+	  BANK_NETLIST=build/bank_eco/final.v scripts/scan_exceptions || status=1; \
 	scripts/eco_touched build/bank/final.odb build/bank_eco/final.odb || status=1; \
 	scripts/eco_touched build/cluster/final.odb build/cluster_eco/final.odb || status=1; \
 	signoff run signoff/bank.toml --out build/signoff/bank -j $(THREADS) || status=1; \
