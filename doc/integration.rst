@@ -626,6 +626,19 @@ length from the bank's chain report and add two. The top's own chains are
 listed flip-flop by flip-flop in the cluster's chain report, which has no port
 stages.
 
+In the functional mode the cluster's constraints check no setup on a path
+through a way's ``scan_in`` or ``scan_out`` pin, and hold is checked as
+usual. Such a path carries no functional data there. A way's ``scan_in``
+reaches only scan inputs of flip-flops whose scan enable is held at 0, and
+an output stage drives only its ``scan_out`` port, which you read in shift
+alone. The kit's scan flip-flop checks setup on its scan input even while
+scan enable is 0, so without these exceptions the timer would require the
+path of about 900 um from way 7 to its output stage to settle within one
+1 ns cycle. If your
+chip timing reads the cluster's netlist, keep both exceptions in its
+functional mode. The section "Scan exception proof" of the verification
+document describes the script that proves these conditions on the netlists.
+
 The lengths below are those of the bank's runs bank-14 and bank-15 and of
 the top's run route-4, read from each level's chain report.
 

@@ -656,3 +656,61 @@ counts. It fails when a database is missing or a level's SLVT share is above
 the limit of 25%, and notes a share above the plan's 15%. It was seen to fail
 on a copy of the bank's placed database with a third of its LVT cells swapped
 to SLVT (33.3%), and on a missing cluster database.
+
+Scan exception proof
+====================
+
+In ``func`` the cluster's constraints drop the setup check of every path
+through the ways' ``scan_in`` and ``scan_out`` pins. ``scripts/scan_exceptions``
+(``make scan-exceptions``) proves from the final netlists that these paths
+carry no functional data. It reads each level in OpenSTA with the kit's
+typical Liberty, holds ``scan_en`` and ``test_mode`` at 0 as ``func`` does,
+and follows every path through the cells' arcs. Set ``BANK_NETLIST`` and
+``TOP_NETLIST`` to read other netlists.
+
+============== ========================= =========================================================
+Check          Design read               What must hold
+============== ========================= =========================================================
+bank           the bank alone            Every endpoint that a ``scan_in`` port reaches is the
+                                         ``SI`` pin of a register whose ``SE`` is at 0. None is
+                                         a ``D`` pin or an output port.
+way_outputs    the top, with the bank's  Every endpoint that a way's ``scan_out`` pin reaches is
+               netlist in every way      the ``D`` or ``SI`` pin of a register of the top.
+output_stages  the same                  Every endpoint that those registers reach is a
+                                         ``scan_out`` port.
+input_stages   the same                  The registers that drive the ways' ``scan_in`` pins reach
+                                         no endpoint in the top and enter the ways at ``scan_in``
+                                         pins only. Every endpoint that they reach inside a way
+                                         is an ``SI`` pin whose ``SE`` is at 0.
+============== ========================= =========================================================
+
+The script fails on any fault, on a check whose count is zero, on a cell that
+does not link, and on a session that stops with an error or prints no result.
+A trace stops where the case analysis holds a pin, and the gate input where it
+stops counts as a fault. This errs on the safe side, and neither level's
+netlist has one.
+
+The script passed with the same counts on the final netlists of runs bank-15
+and route-4 and on those of the ECO revision, runs bank-eco-2 and
+cluster-eco-2.
+
+============== ====================================================================
+Check          Result
+============== ====================================================================
+bank           10 ports reach 10 endpoints, all held scan inputs
+way_outputs    80 way pins reach 160 endpoints, the ``D`` and ``SI`` pins of 80 registers
+output_stages  80 registers reach 80 ``scan_out`` ports
+input_stages   80 registers drive the 80 way pins and reach 80 held scan inputs
+============== ====================================================================
+
+``tests/scan_exceptions/run``, which CI runs, gives the script a good pair of
+small netlists from ``tests/cases/scan_exceptions`` and eight bad inputs. They
+are a scan input that reaches a data pin, a scan enable taken from data, an
+output stage that feeds the top's logic, an input stage that drives a way's
+data input, a way output without a stage, a top without ways, a cell that the
+kit does not hold, and a missing netlist. The test fails unless the good pair
+passes and each bad input fails on its own check.
+
+No timing run has read the constraints with these exceptions yet, so their
+effect on the setup figures of the flow, flat timing and sign-off is not
+measured.

@@ -170,7 +170,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off of the RTL, bench and mutants at both levels, the bank through placement, early constraint checks, the floorplan check and the four-state check. This is the test command. |
+| `make ci` | The landing checks: sign-off of the RTL, bench and mutants at both levels, the bank through placement, early constraint checks, the floorplan check, the four-state check and the scan exception test. This is the test command. |
 | `make bench` | Every testbench run on the RTL, with figures |
 | `make model` | The Murphi models of the protocol, outside CI |
 | `make xcheck` | The four-state simulation of the control outputs after reset |
@@ -184,8 +184,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 | `make bank-eco` | The bank's speed-grade ECO round at 0.952 ns on its routed database, into `build/bank_eco`, with `scripts/eco_touched` to count what it changed |
 | `make handoff` | The hand-off views of both levels and both revisions into `build/handoff`, each with a manifest. It fails while a revision's databases are missing. `make handoff-base-bank` and `make handoff-eco-bank` build one bank revision's views alone. |
 | `make flat-timing` | Setup and hold of the routed top with the ways' own netlists and parasitics, each corner and mode |
+| `make scan-exceptions` | The proof on the final netlists that the paths through the ways' scan pins, whose setup the functional constraints drop, carry no functional data |
 | `make cluster-eco` | The top's speed-grade ECO round at 0.952 ns on its routed database with the ECO ways' views, into `build/cluster_eco`. It reads `build/cluster` and `build/bank_eco`, so `make cluster bank-eco` comes first. |
-| `make signoff` | Both levels and both revisions from a clean checkout, then the scan checks, level figures, flat timing, the ECO touch counts and `signoff` on all four configurations (`bank`, `cluster`, `bank_eco`, `cluster_eco`). It fails while the top misses timing. |
+| `make signoff` | Both levels and both revisions from a clean checkout, then the scan checks, level figures, flat timing, the scan exception proof, the ECO touch counts and `signoff` on all four configurations (`bank`, `cluster`, `bank_eco`, `cluster_eco`). It fails while the top misses timing. |
 
 Each flow stage saves its database under `build/` and reruns only when the
 content of its inputs changes. Make `build/` a link to a folder with room, for
@@ -197,7 +198,7 @@ example under `/var/cache`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with `llc_pkg.sv` first |
 | `tb/`, `model/` | The self-checking cluster testbench and its reference model |
-| `tests/` | The four-state check (`tests/xcheck`), the scan shift simulation (`tests/scan`) and test inputs |
+| `tests/` | The four-state check (`tests/xcheck`), the scan shift simulation (`tests/scan`), the scan exception test (`tests/scan_exceptions`) and test inputs (`tests/cases`) |
 | `murphi/` | Protocol models of the messages and of the issue pipeline |
 | `sdc/` | Constraints of both levels, with modes `func` and `shift` |
 | `flow/` | The flow library and each level's setup, floorplan, pins and power scripts, and in `flow/studies/` the scripts of the recorded studies |
