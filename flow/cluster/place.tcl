@@ -18,6 +18,7 @@ set_flow_dont_use
 # each at this size, and the regions already hold each unit where its data
 # flows.
 global_placement -density $place_density
+spread_spine_edges $spine_spread_depth $spine_spread_factor
 
 # Place the link repeaters in the channels and each way's own reset and
 # enable flops at its pins

@@ -63,6 +63,10 @@ set unit_region_type INCLUSIVE
 # for the chains' stage registers, and a region for each level's column
 set spine_stage_width 30.0
 set spine_level_regions 1
+# Spread the cells within this many um of an edge between two spine
+# regions to this many times their distance from it, after global placement
+set spine_spread_depth 10.0
+set spine_spread_factor 3.0
 
 # Scan. Every flop becomes a scan flop apart from the reset synchronizers',
 # which keep their asynchronous resets. The ways' 80 chains come first on

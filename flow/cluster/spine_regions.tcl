@@ -330,3 +330,77 @@ foreach line $others {
 }
 close $channel
 report_regions spine_placement
+
+# Spread the spine's cells away from the edges that its regions share. Each
+# level's chain cells are drawn to the neighbouring level and pile up against
+# the fence, up to 490 cells in 2 um at the edge between levels 0 and 1 in
+# run route-5, where the detailed route then kept its violations. Give the
+# cells within depth um of a shared edge even distances from it over factor
+# times that depth, in their order, and leave the overlaps to legalization.
+proc spread_spine_edges {depth factor} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spans {}
+  foreach region [$block getRegions] {
+    if {[string match spine* [$region getName]]} {
+      foreach box [$region getBoundaries] {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set shared {}
+  foreach a $spans {
+    foreach b $spans {
+      if {[lindex $a 1] == [lindex $b 0]} {
+        lappend shared [lindex $a 1]
+      }
+    }
+  }
+  set reach [expr {round($depth * $dbu)}]
+
+  # Collect the cells near each side of each shared edge
+  set sides [dict create]
+  foreach group [$block getGroups] {
+    if {![string match spine* [$group getName]]} continue
+    set boxes [[$group getRegion] getBoundaries]
+    foreach inst [$group getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      foreach box $boxes {
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        if {$x < $x0 || $x >= $x1} continue
+        if {$x0 in $shared && $x - $x0 < $reach} {
+          dict lappend sides "$x0 $x1 east" [list [expr {$x - $x0}] [$inst getName] $inst $width]
+        } elseif {$x1 in $shared && $x1 - $x - $width < $reach} {
+          dict lappend sides "$x0 $x1 west" [list [expr {$x1 - $x - $width}] [$inst getName] $inst $width]
+        }
+        break
+      }
+    }
+  }
+
+  # Give them even distances from the edge in their order
+  set moved 0
+  dict for {side cells} $sides {
+    lassign $side x0 x1 direction
+    set cells [lsort -integer -index 0 [lsort -index 1 $cells]]
+    set count [llength $cells]
+    set rank 0
+    foreach cell $cells {
+      lassign $cell distance name inst width
+      set spread [expr {round(($rank + 0.5) / $count * $factor * $reach)}]
+      lassign [$inst getLocation] x y
+      if {$direction eq "east"} {
+        set new_x [expr {min($x1 - $width, $x0 + $spread)}]
+      } else {
+        set new_x [expr {max($x0, $x1 - $width - $spread)}]
+      }
+      $inst setLocation $new_x $y
+      incr moved
+      incr rank
+    }
+  }
+  puts "Spread $moved spine cells within $depth um of [llength [lsort -unique $shared]] shared region edges"
+}
