@@ -13,35 +13,12 @@ set balance_ratio {R 0.27 SL -0.16}
 set balance_report $report_dir/clock_balance.rpt
 set balance_swaps {}
 
-# Return the tap above a clock pin, through buffers and clock gates
-proc balance_tap_of {term} {
-  for {set depth 0} {$depth < 60} {incr depth} {
-    if {[set net [$term getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {^clock_tap_(\w+)$} [$inst getName] match tap]} {
-      return $tap
-    }
-    set term ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
-        set term $candidate
-      }
-    }
-    if {$term eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Return each tap's mean register latency at a corner, in ps, without the
 # ways' clock pins
 proc balance_tap_means {corner} {
   set found {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set tap [balance_tap_of [sta::sta_to_db_pin $pin]]
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
     if {$tap ne ""} {
       dict lappend found $tap [dict get $corners $corner]
     }

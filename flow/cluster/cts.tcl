@@ -179,30 +179,6 @@ read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Return the tap that clocks a clock pin, through the tree's buffers and
-# clock gates
-proc tap_of {term} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[set net [$term getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {^clock_tap_(\w+)$} [$inst getName] match tap]} {
-      return $tap
-    }
-    set term ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
-        set term $candidate
-      }
-    }
-    if {$term eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Return each tap's mean register latency at the slow corner, in ps
 proc tap_latencies {} {
   set found {}

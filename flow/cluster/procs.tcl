@@ -490,3 +490,26 @@ proc tie_buffers {names} {
     remove_buffers {*}$names
   }
 }
+
+# Return the tap above a clock pin, through buffers and clock gates
+proc tap_of {term} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    if {[set net [$term getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clock_tap_(\w+)$} [$inst getName] match tap]} {
+      return $tap
+    }
+    set term ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set term $candidate
+      }
+    }
+    if {$term eq ""} {
+      return ""
+    }
+  }
+  return ""
+}

@@ -20,29 +20,6 @@ set block [ord::get_db_block]
 file mkdir $report_dir
 set channel [open $report_dir/clock_first.txt w]
 
-# Return the tap above a clock pin, through buffers and clock gates
-proc tap_of {term} {
-  for {set depth 0} {$depth < 60} {incr depth} {
-    if {[set net [$term getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {^clock_tap_(\w+)$} [$inst getName] match tap]} {
-      return $tap
-    }
-    set term ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
-        set term $candidate
-      }
-    }
-    if {$term eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Write each tap's mean register latency at both corners
 proc report_taps {label} {
   global channel

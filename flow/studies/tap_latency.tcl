@@ -13,29 +13,6 @@ set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Return the tap above a clock pin, through buffers and clock gates
-proc tap_of {term} {
-  for {set depth 0} {$depth < 60} {incr depth} {
-    if {[set net [$term getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {^clock_tap_(\w+)$} [$inst getName] match tap]} {
-      return $tap
-    }
-    set term ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
-        set term $candidate
-      }
-    }
-    if {$term eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Write pin, tap and arrival at each corner, in seconds
 set channel [open $::env(OUT) w]
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {

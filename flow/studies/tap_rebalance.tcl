@@ -23,29 +23,6 @@ set out $report_dir/tap_rebalance.txt
 file mkdir $report_dir
 set channel [open $out w]
 
-# Return the tap above a clock pin, through buffers and clock gates
-proc tap_of {term} {
-  for {set depth 0} {$depth < 60} {incr depth} {
-    if {[set net [$term getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[regexp {^clock_tap_(\w+)$} [$inst getName] match tap]} {
-      return $tap
-    }
-    set term ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
-        set term $candidate
-      }
-    }
-    if {$term eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Return each tap's mean register latency at a corner, in ps
 proc tap_means {corner} {
   set found {}
