@@ -306,6 +306,13 @@ the ways that its cone reaches. Without the regions, the untimed placer put
 stage registers up to 350 um east of the middle channel (record "Cluster
 top, placement of the spine's chains").
 
+A level's chain cells are drawn toward the next level and pile up against
+the edge of their column. After global placement the step therefore spreads
+the cells within 10 um of an edge between two spine regions evenly over
+30 um, keeping their order, and legalization settles them. Without it, run
+route-5 put up to 490 cells in 2 um at the edge between levels 0 and 1, and
+its detailed route did not converge.
+
 Each way's last reset and enable flip-flops (``bank_rst_n`` and
 ``bank_way_en`` in the spine) stand in the spine next to the way's ``rst_n``
 and ``way_en`` pins. The placement step finds them as the flip-flops that
