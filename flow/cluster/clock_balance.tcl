@@ -92,12 +92,13 @@ proc balance_stage_delay {inst} {
 
 # Swap a cell to another flavour and record it against its original master
 proc balance_swap {inst flavour} {
-  global balance_swaps balance_original
+  global balance_swaps balance_original balance_round_swaps
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $balance_original $name]} {
     dict set balance_original $name $master
   }
+  lappend balance_round_swaps [list $name $master]
   regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$flavour" twin
   replace_cell [get_cells $name] $twin
 }
@@ -111,11 +112,36 @@ proc balance_flavour {inst} {
 set balance_original {}
 set balance_channel [open $balance_report w]
 puts $balance_channel "# Clock taps of clk balanced by the Vt of their own cells, register means in ps"
+set balance_round_swaps {}
+set balance_setup ""
 for {set round 0} {$round <= $balance_rounds} {incr round} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+  # Undo the last round where it cost setup, and stop. A tap that arrives
+  # late is useful skew for the paths that end under it, and in run route-6
+  # the first round took the worst path, into level 3, from -223.6 to
+  # -259.5 ps with hold unchanged.
+  if {$balance_setup ne "" && $setup < $balance_setup - $balance_tolerance} {
+    foreach item [lreverse $balance_round_swaps] {
+      lassign $item name master
+      replace_cell [get_cells $name] $master
+    }
+    set line [format "Balance round %d: setup %.1f ps against %.1f ps before the last round, whose %d swaps are undone" \
+      $round $setup $balance_setup [llength $balance_round_swaps]]
+    puts $line
+    puts $balance_channel $line
+    set line [format "Balance round %d: setup %.1f ps, hold %.1f ps after the undo" $round \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $line
+    puts $balance_channel $line
+    break
+  }
+  set balance_setup $setup
+  set balance_round_swaps {}
   set means [balance_tap_means ss]
   set target [mean_clock_arrival clk ss]
-  set line [format "Balance round %d: register mean %.1f ps at ss, setup %.1f ps, hold %.1f ps" $round $target \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set line [format "Balance round %d: register mean %.1f ps at ss, setup %.1f ps, hold %.1f ps" $round $target $setup $hold]
   puts $line
   puts $balance_channel $line
   dict for {tap mean} $means {
