@@ -634,3 +634,23 @@ their record checks compare against.
      - 1,646 router violations, stopped
      - 16,700
      - `cluster_route5.rst <cluster_route5.rst>`_
+   * - route-6
+     - cluster
+     - synthesis to GDS with the spine regions spread at their edges, the scan exceptions and the clock balance's setup guard; sign-off of slack, clocks, electrical, IR and DRC
+     - +1.2 placed, -100.8 after the tree, -257.6 routed, -223.6 final and sign-off
+     - -532,995 routed, -216,548 final
+     - -2.4 after the tree, -24.1 routed, -7.8 final, -7.9 sign-off
+     - 0
+     - 0 router violations, no judged DRC marker
+     - 16,674
+     - `cluster_route6.rst <cluster_route6.rst>`_
+   * - cluster-eco-3
+     - cluster
+     - ECO round 1 at 952 ps on route-6's final database, 2,000 Vt swaps
+     - -271.6 base and ECO (at 952 ps)
+     - -475,369 base, -410,073 ECO
+     - -7.8 at FF
+     - 0
+     - not run
+     - 16,674
+     - `cluster_route6.rst <cluster_route6.rst>`_

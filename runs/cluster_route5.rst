@@ -114,6 +114,11 @@ written, so the cause was not read. The spine's fullest slice rose from
 81.3 to 88.4% with the stage band, and that band, where both chains now
 end and restart in 30 um, is the first place to look.
 
+A later run of the first five passes from this global route, with the
+violation report written, put every violation at the edges between the
+level columns, where the placer had piled the chain cells against the
+fences (record "Cluster top, spine regions spread at their edges").
+
 What failed or was not checked
 ==============================
 

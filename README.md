@@ -11,10 +11,10 @@ farthest enabled level and switches far ways off when they earn too few hits.
 The mesh link passes through the cluster with two register stages in each
 direction.
 
-![The routed cluster](runs/img/cluster_route4_final.png)
+![The routed cluster](runs/img/cluster_route6_final.png)
 
-The picture shows the cluster of release 1.0 after its final stage (run
-route-4), with north up and the clock and mesh pins on the west edge. The
+The picture shows the cluster after the final stage of run route-6, with
+north up and the clock and mesh pins on the west edge. The
 eight ways stand in two rows of four, with the spine between the rows, the
 controller column in the west and the memory interface column in the east.
 The link's M6 wires cross the ways, and the M8 and M9 power straps cover the
@@ -36,6 +36,15 @@ ECO, at 1.05 GHz. The top is not signed off at either speed: it misses setup
 by about 350 ps at 1.0 GHz and by about 395 ps at 1.05 GHz, on paths that
 run from a way or a spine stage across up to 600 um of the spine to the
 controller or a far way.
+
+Main has moved on since release 1.0. Its flow fences the spine's stage
+registers and level cells and spreads them at the regions' edges, its
+functional constraints drop setup through the ways' scan pins, and its
+final stage keeps the clock balance only where it does not cost setup. Run
+route-6 built the top with these changes, on commit `3277048`, and its
+figures stand in the table below. Main also builds a new power grid,
+designed in the record "Cluster top, power grid for the IR limit", which no
+run has built yet.
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
@@ -62,16 +71,16 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,624 cells, 12 SLVT | 22 SLVT after 10 swaps (0.04% of instances) | `make figures` on bank-15, `scripts/eco_touched` on bank-eco-2 |
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan, 55.9% routed | unchanged | run bank-14, floorplan report and `make figures` |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506; all shift | all shift on the ECO netlist | run bank-14, `make scan` on bank-15 and bank-eco-2 |
-| Top setup slack | 0 ps | -346.0 ps flow, -349.7 ps flat, -358.8 ps sign-off (6,124 of 32,181 endpoints) | -394.2 ps flow and sign-off (7,683 endpoints), -397.9 ps flat, at 0.952 ns | runs route-4 and cluster-eco-2, `signoff --only slack` |
-| Top hold slack | 0 ps | -7.8 ps flow, -8.8 ps flat (func) and -8.0 ps (shift), -8.0 ps sign-off (27 endpoints, both modes) | -7.8 ps flow, -8.8 ps flat, -8.0 ps sign-off | same runs |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 2,174 pins over at SS (worst 658 ps at scan enable pins in `u_regs`), one pin over its capacitance limit | 2,152 pins over at SS, one over its capacitance limit | `signoff --only electrical` on route-4 and cluster-eco-2 |
-| Top clock taps at SS | balanced | 9.1 ps apart after the final stage's balance, 101.1 ps before | unchanged | run route-4 |
-| Top DRC, kit deck | no rule beyond a stock block's | no judged marker in the check's 687 windows | not run | `signoff --only drc` on route-4 |
-| Top routing | 0 overflow, 0 router violations | 0 and 0, no antenna violation | no net routed again | runs route-4 and cluster-eco-2 |
-| Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 97,566 cells with buffers, 1,917 SLVT (2.0%) | 3,917 SLVT (4.0%) after 2,000 swaps (2.05% of instances) | `make figures`, `scripts/eco_touched` |
-| Top static IR drop | 2.5% | 17.5% on VDD, 13.1% on VSS, the worst points at the ways | 17.9% on VDD, 13.5% on VSS | `signoff --only ir` on route-4 and cluster-eco-2 |
-| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 79.7 ps at SS (46 of 5,481 over), 58.1 ps at TT; clock slew 137.3 ps at TT on 192 of 14,353 pins | 79.7 ps at SS against 47.6 ps (58 over); clock slew as in the base | `signoff --only clocks` on route-4 and cluster-eco-2 |
-| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlists | all 106 chains shift | run cluster-place-10, `make scan` on route-4 and cluster-eco-2 |
+| Top setup slack | 0 ps | -223.6 ps flow, flat and sign-off (5,410 of 31,941 endpoints) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
+| Top hold slack | 0 ps | -7.8 ps flow, -17.3 ps flat (func) and -7.9 ps (shift), -7.9 ps sign-off at FF (15 endpoints) and -2.6 ps at TT (1 endpoint) | -7.8 ps flow | same runs |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 858 pins over at SS (worst 560 ps at link repeater inputs), none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
+| Top clock taps at SS | balanced | level taps 0 and 3 55 ps after the registers' mean, the others within 26 ps, since the balance cost setup and was undone | unchanged | run route-6 |
+| Top DRC, kit deck | no rule beyond a stock block's | no judged marker | not run | `signoff --only drc` on route-6 |
+| Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, no antenna violation | no net routed again | runs route-6 and cluster-eco-3 |
+| Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 99,108 cells with buffers, 2,965 SLVT (3.0%) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) | `make figures`, `scripts/eco_touched` on route-6 and cluster-eco-3 |
+| Top static IR drop | 2.5% | 17.5% on VDD, 13.1% on VSS, the worst points at the ways | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` on route-6 and cluster-eco-2 |
+| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 64.2 ps at SS (251 of 5,479 over), within the limit at TT; clock slew 122.5 ps at TT on 57 of 14,353 pins | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-6 and cluster-eco-2 |
+| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlist; the scan exception proof passes | all 106 chains shift on route-4's ECO | run cluster-place-10, `make scan` and `make scan-exceptions` on route-6, cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
 | Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
 | ECO touch budget | 3% of each level's instances | none | bank 0.04%, top 2.05% | `scripts/eco_touched` |
@@ -80,13 +89,13 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 | Pending row | Best figure and what limits it |
 |---|---|
-| `top_backend` | Route-4 misses setup by 346.0 ps after extraction. Its longest paths cross up to 600 um of the spine in one cycle, from a way's read data (511 ps of the way's clock-to-output) or a stage register to the controller, on wires that the router puts on M2 and M3. Seven attempts are recorded. The spine regions reached -273.5 ps at global route against route-4's -418.0 ps (run route-5), but its detailed route did not converge. |
-| `cluster:slack` | -358.8 ps setup at SS on 6,124 endpoints and -8.0 ps hold at FF on 27 endpoints at sign-off (route-4). |
-| `flat_timing` | -349.7 ps setup and -8.8 ps hold on route-4's netlists. |
-| `cluster:electrical` | 2,174 pins over the transition limit at SS and one over its capacitance limit at sign-off (route-4), the worst at the scan enable pins in `u_regs`. |
-| `cluster:clocks` | Port registers up to 79.7 ps from the mean at SS and a clock slew of 137.3 ps at TT (route-4). Four attempts are recorded. The last balanced the taps by Vt after extraction to within 9.1 ps, but single registers deep in the controller's tree still sit 80 ps early. |
-| `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-4), against 23.9% and 12.4% in route-2. The smaller halo gave the spine's edge rails their via stacks, and the worst points now lie at the ways. With each way's current spread along its straps, the grid above the ways still dropped 6.5% and 8.9% in the study of the record "Cluster top, IR drop". |
-| `eco_wide_paths` | The top's ECO round leaves -394.2 ps at 0.952 ns with 2.05% of its instances swapped, on a path that is already all SLVT. |
+| `top_backend` | Route-6 misses setup by 223.6 ps after extraction, against 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. Eight attempts are recorded. |
+| `cluster:slack` | -223.6 ps setup at SS on 5,410 endpoints, -7.9 ps hold at FF on 15 endpoints and -2.6 ps at TT on one at sign-off (route-6). |
+| `flat_timing` | -223.6 ps setup and -17.3 ps hold (func, FF) on route-6's netlists, where sign-off reads -7.9 ps hold. |
+| `cluster:electrical` | 858 pins over the transition limit at SS at sign-off (route-6), the worst at link repeater inputs, and none over its capacitance limit. |
+| `cluster:clocks` | Port registers up to 64.2 ps from the mean at SS (251 over) and a clock slew of 122.5 ps at TT on 57 pins (route-6). Four attempts are recorded. Route-4's balance of the taps by Vt left 46 port registers over, and route-6 undid it since it cost setup. |
+| `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-6, the grid of route-4). A study designs a grid that reads 1.19% and 1.56% at the ways with their current spread and 6.34% and 6.19% with each way lumped as the check does (record "Cluster top, power grid for the IR limit"). Main builds that grid, and no run has routed or signed it yet. |
+| `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. |
 | `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
 | `promote_throughput` | 2.80 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
@@ -112,38 +121,39 @@ rebuilt bank-15 in run bank-signoff-4). The ECO revision swaps 10 cells to
 SLVT and passes its whole `signoff run` at 1.05 GHz (record "Bank rebuild,
 sign-off and ECO from scratch").
 
-The top builds against the routed bank's views. Run route-4 carried it from
+The top builds against the routed bank's views. Run route-6 carried it from
 synthesis to GDS. Its clock stage mends the register inputs that hold
 repair leaves (record "Cluster top, hold at the pins and the clock at
 global route"). Its detailed route ended without a violation, and its final
-stage fills, extracts, swaps the LVT cells of the failing paths to SLVT and
-then balances the clock taps by the threshold voltage of their own cells,
-which took the taps' spread at SS from 101.1 to 9.1 ps (record "Cluster
-top, detailed route and clock balance"). Hold is nearly met at -7.8 ps,
-against -91.6 ps in run route-2, and the via stacks of the power grid now
-pass DRC. Setup misses by 346.0 ps. The ECO round at 0.952 ns swaps 2,000
-cells and leaves -394.2 ps (record "Cluster top timing ECO to 1.05 GHz,
-round 1 on run route-4").
+stage fills, extracts and swaps the LVT cells of the failing paths to SLVT.
+It then balances the clock taps by the threshold voltage of their own cells
+and keeps a round only where it does not cost setup. In route-4 that
+balance took the taps' spread at SS from 101.1 to 9.1 ps and gained 17 ps
+(record "Cluster top, detailed route and clock balance"), and in route-6
+its first round cost 36 ps and was undone. Hold is nearly met at -7.9 ps at
+sign-off, and no DRC marker is judged. The ECO round at 0.952 ns swaps 2,000
+cells of route-6 and leaves -271.6 ps.
 
-The top's worst paths run across the spine in one cycle. The specification
+The top's worst paths ran across the spine in one cycle. The specification
 gives each chain one register stage between levels 1 and 2, and the untimed
 placer put those stage registers up to 350 um east of the middle channel.
-A study that fences them at the middle channel, with each level's decode,
-tap and merge cells in that level's column, took the top from -418.0 to
--288.9 ps at global route (record "Cluster top, placement of the spine's
-chains"). That change is reviewed (design review, section "Review of the
-spine regions and the clock balance by threshold voltage"). Run route-5
-carried it in the flow of the branch `spine-flow` to global route at
--273.5 ps, with 280 slew violators against route-4's 1,123 (record
-"Cluster top, spine regions in the flow"). Its detailed route still had
-1,646 violations after ten passes, where route-4's was clean after nine,
-and was stopped. The spine's fullest slice rose from 81.3 to 88.4%, so the
-band's width and density come next. The change is not in release 1.0.
+The placement step now fences them at the middle channel, with each level's
+decode, tap and merge cells in that level's column (design review, section
+"Review of the spine regions and the clock balance by threshold voltage").
+The first run with those regions, route-5, did not finish its detailed
+route, because the placer piled each level's chain cells against the edges
+of its column. The step now spreads the cells within 10 um of each edge over
+30 um. Run route-6 then routed without a violation and misses setup by
+223.6 ps at sign-off, against 358.8 ps for route-4 (record "Cluster top,
+spine regions spread at their edges"). Its worst paths carry the clock
+domain's synchronous reset from its synchronizer at the west edge to the
+last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and
+the next ones miss by about 145 ps.
 
 ## RTL freeze
 
 The RTL is frozen at commit `63d3203`, the last change to `rtl/`. Runs
-bank-15 and route-4 carry it to GDS at both levels. The top's remaining
+bank-15 and route-6 carry it to GDS at both levels. The top's remaining
 setup, hold, transition and DRC misses lie in its wiring, buffering, clock
 arrivals and power grid, and its IR drop in the grid. The read-hit latencies already equal their limits of 11
 and 15 cycles, so the spine cannot take another register stage.
@@ -153,12 +163,12 @@ of its own, corrected at freeze from the first synthesis and the routed
 netlist, and its 60,081 synthesized cells pass the size check.
 
 The measured areas from `make figures` on the final databases of runs
-bank-15 and route-4 are:
+bank-15 and route-6 are:
 
 | Level | Cell area (um2) | Macro area (um2) | Die (um) | Die area (um2) |
 |---|---|---|---|---|
 | `llc_bank` | 3,997.1 | 13,390.4 | 228.42 x 138.51 | 31,638.5 |
-| `llc_cluster` | 15,966.6 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
+| `llc_cluster` | 16,227.6 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
 
 ## Using the repository
 
@@ -179,7 +189,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 | `make scan` | The scan shift simulation of the bank's routed netlist, and of the top's final netlist with the bank's in every way |
 | `make figures` | Areas, utilization and SLVT share of each level's final database |
 | `make cluster-grt` | The cluster top with the ways as hardened partitions, through placement and a trial global route |
-| `make cluster` | The top's later stages: clock tree with repair, global route, detailed route, fill, extraction, the Vt ECO and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. With `THREADS=8`, synthesis to global route takes about 90 minutes, the detailed route 79 minutes and the final stage 14 minutes (run route-4). |
+| `make cluster` | The top's later stages: clock tree with repair, global route, detailed route, fill, extraction, the Vt ECO and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. Synthesis to global route takes about 56 minutes on 5 threads, the detailed route 52 minutes and the final stage 11 minutes on 8 threads (run route-6). |
 | `scripts/power_sources` | Writes the top's supply feed points at its micro-bump sites, `signoff/cluster.power.toml`, from the floorplan's bump-site report. The file is committed, so run it again after a change to the top's floorplan or power grid. |
 | `make bank-eco` | The bank's speed-grade ECO round at 0.952 ns on its routed database, into `build/bank_eco`, with `scripts/eco_touched` to count what it changed |
 | `make handoff` | The hand-off views of both levels and both revisions into `build/handoff`, each with a manifest. It fails while a revision's databases are missing. `make handoff-base-bank` and `make handoff-eco-bank` build one bank revision's views alone. |
