@@ -508,7 +508,10 @@ cells and tree buffers to RVT to slow the tap or to SLVT to speed it,
 nearest level first, until each tap's registers lie within a few ps of the
 registers' mean at SS. A Vt twin has the same footprint and pins, so no
 cell or wire moves. The ways' buffers and their delay cells keep their
-flavour.
+flavour. A round whose swaps leave worse setup than before is undone, and
+the balance stops there, since a late tap can be useful skew for the paths
+that end under it. In run route-6 the first round pulled the level 0 and 3
+taps in by 55 ps and cost 36 ps of setup, so those taps stay late.
 
 The ways' clock pins are taken off ``clk`` before the tree is built, so the
 tree builder never sees them. Each pin then gets a ``BUFx8`` beside it, fed
