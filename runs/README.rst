@@ -644,6 +644,16 @@ their record checks compare against.
      - 0 router violations, no judged DRC marker
      - 16,674
      - `cluster_route6.rst <cluster_route6.rst>`_
+   * - ir-grid-study
+     - cluster
+     - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, stands on branch ``grid2``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - `cluster_ir_grid.rst <cluster_ir_grid.rst>`_
    * - cluster-eco-3
      - cluster
      - ECO round 1 at 952 ps on route-6's final database, 2,000 Vt swaps

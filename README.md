@@ -42,9 +42,9 @@ registers and level cells and spreads them at the regions' edges, its
 functional constraints drop setup through the ways' scan pins, and its
 final stage keeps the clock balance only where it does not cost setup. Run
 route-6 built the top with these changes, on commit `3277048`, and its
-figures stand in the table below. Main also builds a new power grid,
-designed in the record "Cluster top, power grid for the IR limit", which no
-run has built yet.
+figures stand in the table below. A new power grid, designed in the record
+"Cluster top, power grid for the IR limit", waits on the branch `grid2` for
+the changes that its review asks for.
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
@@ -94,7 +94,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | `flat_timing` | -223.6 ps setup and -17.3 ps hold (func, FF) on route-6's netlists, where sign-off reads -7.9 ps hold. |
 | `cluster:electrical` | 858 pins over the transition limit at SS at sign-off (route-6), the worst at link repeater inputs, and none over its capacitance limit. |
 | `cluster:clocks` | Port registers up to 64.2 ps from the mean at SS (251 over) and a clock slew of 122.5 ps at TT on 57 pins (route-6). Four attempts are recorded. Route-4's balance of the taps by Vt left 46 port registers over, and route-6 undid it since it cost setup. |
-| `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-6, the grid of route-4). A study designs a grid that reads 1.19% and 1.56% at the ways with their current spread and 6.34% and 6.19% with each way lumped as the check does (record "Cluster top, power grid for the IR limit"). Main builds that grid, and no run has routed or signed it yet. |
+| `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-6, the grid of route-4). A study designs a grid that reads 1.19% and 1.56% at the ways with their current spread and 6.34% and 6.19% with each way lumped as the check does (record "Cluster top, power grid for the IR limit"). That grid waits on the branch `grid2` for the changes that its review asks for, and no run has built it. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. |
 | `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
 | `promote_throughput` | 2.80 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
