@@ -557,3 +557,186 @@ placement and clock stage answer S-1, S-5 and S-6.
      - Closed by run route-4's DRC, which found no judged marker in its 687
        windows.
      - The ``drc`` check.
+
+Review of the spread at the spine's region edges, the setup guard of the clock balance and the power grid for the IR limit
+==========================================================================================================================
+
+A third review of the changed plan, read against the requirements alone,
+weighed three changes. The first spreads the spine's cells that gather at an
+edge between two spine regions over 30 um after global placement. The
+second undoes a round of the clock balance by threshold voltage whose swaps
+leave worse setup, and stops the balance there. The third is the grid of the
+record "Cluster top, power grid for the IR limit", with eight rows of via
+stacks over each bank row and two over the spine, a group of five M9 straps
+under each bump column and a bump lattice of 24 um. The review read the
+plan's text, not the runs or the scripts. The cases S-7 to S-10 concern the
+spread, V-9 to V-12 the guard and F-11 to F-14 the grid.
+
+The spread can stay once the plan states its edges and windows. The guard
+must also weigh hold and the link before it stays. The two rows over the
+spine do not meet the condition of F-3, and the new rows leave the link too
+little room over the macro band. F-7, F-9 and F-10 apply to the new rows as
+they did to run C, and V-2 and V-5 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 14 7 25 16
+
+   * - Case
+     - Failing case
+     - Requirement
+     - Severity
+     - Fix
+     - Covered by
+   * - S-7
+     - The spread acts only at an edge between two spine regions. Level 0's
+       westbound chain cells are drawn toward the controller as level 1's
+       are drawn toward level 0, but the edge of level 0's column at the
+       controller column is no such edge, nor is that of level 3's column
+       at ``memif``. The west end is also the spine's fullest point, with
+       about 1,180 wires against 1,450 tracks of M4 and M6.
+     - DRC at sign-off of the base
+     - Medium
+     - Open. The step spreads at these two edges too, or its report shows
+       that no pile forms there.
+     - Cell counts at each edge after placement, and the top's detailed
+       route.
+   * - S-8
+     - The plan does not say on which side of an edge the 30 um lie. If
+       each group spreads inside its own region, the groups at the band's
+       west and east edges are each spread over the whole 30 um band and
+       laid over each other in opposite orders. If a group spreads across
+       the edge, its cells leave their region, and a legalizer that holds
+       region members to their region puts them back at the edge.
+     - DRC at sign-off of the base
+     - Medium
+     - Needs a change. The plan states that a group spreads inside its own
+       region, away from the edge, over at most half of the band's width
+       inside the band, and that legalization keeps the regions.
+     - The step's count of moved cells at each edge, and
+       ``check_placement``.
+   * - S-9
+     - Nothing that CI runs would have caught route-5's 490 cells in 2 um.
+       The floorplan check holds no figure for the cell density at the
+       region edges, and the fault showed only in the detailed route, which
+       runs outside CI.
+     - CI holds the placed design to the floorplan targets
+     - Low
+     - Open. The placement step reports the largest cell count in a 2 um
+       strip at each region edge, and the floorplan check holds it to a
+       limit and is seen once to fail on a placement without the spread.
+     - ``scripts/check_floorplan`` in CI.
+   * - S-10
+     - The spread moves a chain cell up to 30 um away from the next level.
+       A chain cell lies on the line between its source and its sink, so
+       the wire that it gains on one side it loses on the other, and the
+       chain's length across the edge does not change.
+     - Wide paths at 0.952 ns with at most 3% of a level touched by ECO
+     - Low
+     - Accepted. The timing of the chains at both periods shows any cost.
+     - The ``slack`` check, and the top's timing at 0.952 ns.
+   * - V-9
+     - The guard weighs setup alone. A round that makes a capture tap later
+       improves setup on the paths that end under that tap, takes that
+       skew from their hold at FF, and is kept. Hold at the final stage
+       already stood at -7.8 ps (V-2), and the plan names no hold repair
+       after the balance, which would add cells to a routed design.
+     - Hold at FF with 10 ps uncertainty, in both modes
+     - High
+     - Needs a change. A round stays only when setup at SS and hold at FF,
+       in ``func`` and ``shift``, are both no worse, and the balance report
+       gives both for each round.
+     - ``reports/clock_balance.rpt`` and the ``slack`` check at FF.
+   * - V-10
+     - "Worse setup" names no measure. WNS and TNS can move in opposite
+       directions, and the plan does not say at which period, corner and
+       mode a round is judged. The clock tree is frozen for the ECO, so a
+       round judged at 1.0 ns alone sets the skew that the 0.952 ns
+       revision must close with.
+     - Setup at 1.0 GHz, and at 1.05 GHz with the clock tree frozen
+     - Medium
+     - Needs a change. The plan names the measure, for example WNS and TNS
+       of ``clk`` in ``func`` at SS, at 1.0 and at 0.952 ns.
+     - ``reports/clock_balance.rpt``.
+   * - V-11
+     - Once the first round is undone, every tap keeps the spread that the
+       route left, about 100 ps in route-4 by the plan's figure. The
+       controller and ``memif`` taps carry the link's two stages at
+       opposite ends of the trunk, which the clock plan requires to be
+       balanced end to end. The link crosses about 950 um in one cycle,
+       and its 576 paths can take no ECO change (R2-4). The guard weighs
+       the worst path, so a skew that costs the link slack but leaves the
+       worst path alone passes.
+     - Pass-through in exactly two stages, at most 3% of a level touched by
+       ECO
+     - High
+     - Needs a change. The column taps are balanced whatever the rounds
+       do, or the guard judges each tap's swaps on their own. The report
+       gives the column taps' skew and the link's slack at 0.952 ns after
+       the balance.
+     - ``link_eastbound`` and ``link_westbound`` at 0.952 ns, and
+       ``reports/clock_balance.rpt``.
+   * - V-12
+     - Keeping the level 0 and 3 taps late, by the 55 ps that the undone
+       round took off, moves the registers' mean, from which the port
+       budgets count (C-4), by a share of 55 ps that the plan does not
+       state. The port registers in the columns move against the mean by
+       that share, and every input and output budget moves with them.
+     - I/O budgets as shares of the period, skew at port registers
+     - Medium
+     - Open. The balance report gives the registers' mean and each port
+       group's skew against it before and after the guard.
+     - The port budget and skew checks of the sign-off.
+   * - F-11
+     - The two rows over the spine take between 4 um (their stacks) and
+       6 um (the pins' keep-out) of M6 each, which is 125 to 185 of the
+       spine's 620 M6 tracks. If they run the spine's length like the rows
+       over the banks, the west end's 1,180 wires meet 1,265 to 1,325
+       tracks of M4 and M6, 89% to 93% full against 81% in the plan. F-3
+       held rows over the spine back until a design keeps them off it, and
+       this grid does not.
+     - Top signals on M1 to M7, M8 and M9 for power, DRC at sign-off
+     - High
+     - Needs a change, or a route that shows room. The plan gives the
+       rows' heights in the spine, and the top's global route with this
+       grid shows no M6 overflow at the spine's west end and region edges.
+       One row on the centre line halves the loss and gives the spine's
+       straps the drop of a 40 um span fed at both ends, four times that
+       of two rows at its quarter points.
+     - Spine congestion report of the top's global route.
+   * - F-12
+     - Rows 17.3 um apart put five rows in the link's band of about 89 um
+       over the macro band. At the link's step of four tracks the band then
+       holds about 230 pins, not 288. The band must grow to about 110 um
+       and reach about 24 um over the bank's 54 um logic band, which the
+       plan's section "Spine and link" leaves to the spine's overflow.
+     - Pass-through of 288 bits in each direction
+     - Medium
+     - Needs a change. The plan states the link band's height with the new
+       rows and the M6 that stays free over each logic band for the spine.
+     - Global route of the top, with the link paths and the spine
+       congestion report.
+   * - F-13
+     - The plan gives a drop only for the bank's straps, 2.9 mV (0.5%) over
+       17.3 um. It no longer shares the rest of the cluster's 2.5% among
+       M8, M9, the stacks and the bump pads, and states no figure for the
+       grid as a whole. The failing case of F-1, 2.73% on VSS at the ways,
+       stands until a run builds this grid.
+     - Static IR drop within 3% per rail, shared between the levels
+     - High
+     - Open. The first top run with this grid shows at most 2.5% on both
+       nets at the ways and in the spine, and 3% with the bank's share,
+       with the strap, M8, M9 and stack drops listed apart (F-2).
+     - The cluster's ``ir`` check and the IR study of that run.
+   * - F-14
+     - The 24 um lattice does not divide the die. With each net within
+       36 um of every edge, the first column stands 10 to 12 um from the
+       west edge, so the columns of two clusters that abut in a mesh row
+       meet 22 um apart, not 24 um. Each net keeps 46 um across the
+       boundary, within the 50 um of DR-12. The plan does not give the
+       first site's offset from the corner.
+     - The chip carries 128 clusters
+     - Low
+     - Open with F-5. The plan states the offset, and the integration guide
+       gives the step at the boundary for the chip's bump map.
+     - Integration guide, power section.
