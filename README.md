@@ -89,7 +89,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 | Pending row | Best figure and what limits it |
 |---|---|
-| `top_backend` | Route-6 misses setup by 223.6 ps after extraction, against 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. Eight attempts are recorded. |
+| `top_backend` | Route-6 misses setup by 223.6 ps after extraction, against 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
 | `cluster:slack` | -223.6 ps setup at SS on 5,410 endpoints, -7.9 ps hold at FF on 15 endpoints and -2.6 ps at TT on one at sign-off (route-6). |
 | `flat_timing` | -223.6 ps setup and -17.3 ps hold (func, FF) on route-6's netlists, where sign-off reads -7.9 ps hold. |
 | `cluster:electrical` | 858 pins over the transition limit at SS at sign-off (route-6), the worst at link repeater inputs, and none over its capacitance limit. |
