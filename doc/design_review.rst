@@ -614,7 +614,10 @@ they did to run C, and V-2 and V-5 stay open.
      - Medium
      - Needs a change. The plan states that a group spreads inside its own
        region, away from the edge, over at most half of the band's width
-       inside the band, and that legalization keeps the regions.
+       inside the band, and that legalization keeps the regions. Partly
+       done: the plan now states that a group spreads inside its own
+       region and that no cell leaves it, but in the stage band both groups
+       still spread over the whole band, so the case stays open.
      - The step's count of moved cells at each edge, and
        ``check_placement``.
    * - S-9
@@ -647,7 +650,10 @@ they did to run C, and V-2 and V-5 stay open.
      - High
      - Needs a change. A round stays only when setup at SS and hold at FF,
        in ``func`` and ``shift``, are both no worse, and the balance report
-       gives both for each round.
+       gives both for each round. Partly done: a round is now also undone
+       when it costs worst hold in ``func`` over both corners, and the
+       report gives both, but ``shift`` is not weighed, so the case stays
+       open.
      - ``reports/clock_balance.rpt`` and the ``slack`` check at FF.
    * - V-10
      - "Worse setup" names no measure. WNS and TNS can move in opposite
@@ -658,7 +664,10 @@ they did to run C, and V-2 and V-5 stay open.
      - Setup at 1.0 GHz, and at 1.05 GHz with the clock tree frozen
      - Medium
      - Needs a change. The plan names the measure, for example WNS and TNS
-       of ``clk`` in ``func`` at SS, at 1.0 and at 0.952 ns.
+       of ``clk`` in ``func`` at SS, at 1.0 and at 0.952 ns. Partly done:
+       the plan now names worst setup and worst hold in ``func`` over the
+       slow and fast corners at the flow's period, with a tolerance of
+       4 ps, but TNS and 0.952 ns are not weighed, so the case stays open.
      - ``reports/clock_balance.rpt``.
    * - V-11
      - Once the first round is undone, every tap keeps the spread that the

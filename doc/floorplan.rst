@@ -308,8 +308,12 @@ top, placement of the spine's chains").
 
 A level's chain cells are drawn toward the next level and pile up against
 the edge of their column. After global placement the step therefore spreads
-the cells within 10 um of an edge between two spine regions evenly over
-30 um, keeping their order, and legalization settles them. Without it, run
+the cells within 10 um of an edge between two spine regions evenly over the
+30 um next to that edge inside their own region, keeping their order, and
+legalization settles them. No cell leaves its region. In the stage band,
+which is 30 um wide, the cells near each edge spread over the whole band.
+The edges of levels 0 and 3 at the controller and ``memif`` columns are not
+spread. Without it, run
 route-5 put up to 490 cells in 2 um at the edge between levels 0 and 1, and
 its detailed route did not converge.
 
@@ -508,9 +512,10 @@ cells and tree buffers to RVT to slow the tap or to SLVT to speed it,
 nearest level first, until each tap's registers lie within a few ps of the
 registers' mean at SS. A Vt twin has the same footprint and pins, so no
 cell or wire moves. The ways' buffers and their delay cells keep their
-flavour. A round whose swaps leave worse setup than before is undone, and
-the balance stops there, since a late tap can be useful skew for the paths
-that end under it. In run route-6 the first round pulled the level 0 and 3
+flavour. A round whose swaps leave the worst setup or the worst hold of
+the functional mode, over the slow and fast corners, more than 4 ps worse
+than before is undone, and the balance stops there, since a late tap can be
+useful skew for the paths that end under it. In run route-6 the first round pulled the level 0 and 3
 taps in by 55 ps and cost 36 ps of setup, so those taps stay late.
 
 The ways' clock pins are taken off ``clk`` before the tree is built, so the

@@ -118,17 +118,19 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-  # Undo the last round where it cost setup, and stop. A tap that arrives
-  # late is useful skew for the paths that end under it, and in run route-6
-  # the first round took the worst path, into level 3, from -223.6 to
-  # -259.5 ps with hold unchanged.
-  if {$balance_setup ne "" && $setup < $balance_setup - $balance_tolerance} {
+  # Undo the last round where it cost worst setup or worst hold over both
+  # corners in the functional mode by more than the tolerance, and stop. A tap that arrives late is useful
+  # skew for the paths that end under it, and in run route-6 the first round
+  # took the worst path, into level 3, from -223.6 to -259.5 ps with hold
+  # unchanged.
+  if {$balance_setup ne "" && ($setup < $balance_setup - $balance_tolerance ||
+      $hold < min(0.0, $balance_hold) - $balance_tolerance)} {
     foreach item [lreverse $balance_round_swaps] {
       lassign $item name master
       replace_cell [get_cells $name] $master
     }
-    set line [format "Balance round %d: setup %.1f ps against %.1f ps before the last round, whose %d swaps are undone" \
-      $round $setup $balance_setup [llength $balance_round_swaps]]
+    set line [format "Balance round %d: setup %.1f ps and hold %.1f ps against %.1f ps and %.1f ps before the last round, whose %d swaps are undone" \
+      $round $setup $hold $balance_setup $balance_hold [llength $balance_round_swaps]]
     puts $line
     puts $balance_channel $line
     set line [format "Balance round %d: setup %.1f ps, hold %.1f ps after the undo" $round \
@@ -138,6 +140,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
     break
   }
   set balance_setup $setup
+  set balance_hold $hold
   set balance_round_swaps {}
   set means [balance_tap_means ss]
   set target [mean_clock_arrival clk ss]
