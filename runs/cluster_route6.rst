@@ -57,6 +57,9 @@ Changes
   -223.6 to -259.5 ps with hold unchanged (-7.8 ps). That path ends at
   level 3, whose late tap had given it useful skew. The final stage ran
   first without the guard and again with it, on the same routed database.
+  A third run of the final stage, after the guard learned to weigh worst
+  hold as well (commit ``b6dbdd4``), gave the same figures and swaps, and
+  the sign-off figures below come from the second.
 
 Stage times
 ===========
