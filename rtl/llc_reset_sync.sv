@@ -27,4 +27,9 @@ module llc_reset_sync (
     .QN(sync_rst_n)
   );
 
+  // Check that no clock edge takes the output low. The output falls only
+  // through the asynchronous set, which the functional constraints rely on
+  // when they drop setup of a clocked fall.
+  no_clocked_fall: assert property (@(posedge clk) !(first_qn && sync_rst_n));
+
 endmodule

@@ -122,6 +122,23 @@ if {$MODE eq "func"} {
   set_false_path -setup -through [get_pins {u_way*/scan_out[*]}]
 }
 
+# Synchronous reset release in func. The synchronizer sits at the west edge,
+# and its output reaches the last way flops about 830 um east in one cycle.
+if {$MODE eq "func"} {
+  set reset_sync_output [get_pins u_clk_reset_sync.u_second/QN]
+  set way_control_inputs [get_pins {u_spine/bank_rst_n[*]_reg/D u_spine/bank_way_en[*]_reg/D}]
+  # Drop setup of a fall through the synchronizer's clock. Its output falls
+  # only through its asynchronous set, as the assertion no_clocked_fall in
+  # llc_reset_sync checks at every clock edge.
+  set_false_path -setup -fall_through $reset_sync_output
+  # Give the release two cycles to reach the ways' reset and enable flops in
+  # the spine. In the first cycle after it they load their reset values, as
+  # the assertion release_keeps_way_flops in llc_cluster checks.
+  set_multicycle_path 2 -setup -rise_through $reset_sync_output -to $way_control_inputs
+  # Keep the hold check of that release at the launch edge
+  set_multicycle_path 1 -hold -rise_through $reset_sync_output -to $way_control_inputs
+}
+
 # Register port on cfg_clk, north edge
 set register_budget 0.45
 set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]

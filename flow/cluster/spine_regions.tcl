@@ -313,6 +313,20 @@ foreach inst $spine_insts {
   set name [expr {[dict exists $cell_group $inst] ? [dict get $cell_group $inst] : "spine"}]
   [dict get $groups $name] addInst $inst
 }
+
+# Move the ways' reset release flop from the controller to the stage band.
+# It drives only the ways' reset flops along the spine, and from the
+# controller's edge it reached ways 6 and 7 about 830 um away in one cycle
+# (run route-6).
+set release_flop [$block findInst way_reset_release_reg]
+if {$release_flop eq "NULL"} {
+  error "no way_reset_release_reg to move to the stage band"
+}
+if {[$release_flop getGroup] ne "NULL"} {
+  [$release_flop getGroup] removeInst $release_flop
+}
+[dict get $groups spine_stage] addInst $release_flop
+puts "Moved way_reset_release_reg to the stage band"
 foreach region [$block getRegions] {
   if {[string match spine* [$region getName]]} {
     puts "Region [$region getName]: [lmap box [$region getBoundaries] {format %.1f-%.1f [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]}]"
