@@ -321,7 +321,11 @@ Each way's last reset and enable flip-flops (``bank_rst_n`` and
 ``bank_way_en`` in the spine) stand in the spine next to the way's ``rst_n``
 and ``way_en`` pins. The placement step finds them as the flip-flops that
 drive one of these pins and nothing else, and moves them there with their
-output cell and their D-input gate.
+output cell and their D-input gate. The flip-flop that releases their resets
+(``way_reset_release``) drives only these eight gates, so it stands in the
+stage band at the middle channel, at most about 450 um from any way. At the
+controller's edge it reached ways 6 and 7 about 830 um away in one cycle
+(run route-6).
 
 Repair buffers that the placer leaves over a bank belong to spine nets, so
 they move to the spine's edge at the same x. Only link cells move into a

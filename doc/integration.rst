@@ -639,6 +639,14 @@ chip timing reads the cluster's netlist, keep both exceptions in its
 functional mode. The section "Scan exception proof" of the verification
 document describes the script that proves these conditions on the netlists.
 
+The functional mode also relaxes the clock domain's reset release. It
+checks no setup on a fall of the synchronizer's output through its clock,
+since that output falls only through its asynchronous set. It gives the
+release two cycles to reach the ways' reset and enable flops in the spine,
+which load their reset values in the first cycle after it. Keep both in
+your chip timing if it reads the cluster's netlist. The section "Reset
+exceptions" of the verification document gives the assertions behind them.
+
 The lengths below are those of the bank's runs bank-14 and bank-15 and of
 the top's run route-4, read from each level's chain report.
 

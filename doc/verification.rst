@@ -711,6 +711,45 @@ data input, a way output without a stage, a top without ways, a cell that the
 kit does not hold, and a missing netlist. The test fails unless the good pair
 passes and each bad input fails on its own check.
 
-No timing run has read the constraints with these exceptions yet, so their
-effect on the setup figures of the flow, flat timing and sign-off is not
-measured.
+Run route-6 was the first whose flow, flat timing and sign-off read the
+constraints with these exceptions.
+
+Reset exceptions
+================
+
+The clock domain's synchronous reset leaves its synchronizer at the west
+edge and reaches the ways' reset and enable flops in the spine up to about
+830 um east. In ``func`` the cluster's constraints treat two of its
+transitions specially, and each rests on an assertion in the RTL that every
+bench run checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Exception
+     - Why it holds
+     - Assertion
+   * - No setup on a fall of ``u_clk_reset_sync.u_second/QN`` through the
+       clock
+     - The output falls only through the flop's asynchronous set. Its data
+       input is high only while the first stage is held in reset by the
+       same input, which sets the second stage at once.
+     - ``no_clocked_fall`` in ``llc_reset_sync``: at no clock edge are the
+       first stage's output and the synchronizer's output both high.
+   * - Two cycles of setup for a rise of that output into the ``D`` pins of
+       ``u_spine/bank_rst_n[*]_reg`` and ``u_spine/bank_way_en[*]_reg``
+     - In the first cycle after the release these flops load the values
+       that they load in reset. The enables come from the controller's
+       registers, which reset to all ones, and the release flop is still
+       low.
+     - ``release_keeps_way_flops`` in ``llc_cluster``: where the
+       synchronizer's output rises, ``way_en`` is all ones, the release
+       flop is low and the ways' reset flops are all low.
+
+The first assertion holds for all three synchronizers of the design. Hold
+is checked as usual on both. Both assertions were seen to fail in the
+``reset_clk`` run on a bad input: a synchronizer whose second stage ignores
+the reset input, and a way enable register that resets with way 6 off. The
+assertions change no logic, and the top's synthesis in run route-7 wrote the
+same netlist as in run route-6.
