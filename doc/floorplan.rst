@@ -512,11 +512,41 @@ cells and tree buffers to RVT to slow the tap or to SLVT to speed it,
 nearest level first, until each tap's registers lie within a few ps of the
 registers' mean at SS. A Vt twin has the same footprint and pins, so no
 cell or wire moves. The ways' buffers and their delay cells keep their
-flavour. A round whose swaps leave the worst setup or the worst hold of
-the functional mode, over the slow and fast corners, more than 4 ps worse
-than before is undone, and the balance stops there, since a late tap can be
-useful skew for the paths that end under it. In run route-6 the first round pulled the level 0 and 3
-taps in by 55 ps and cost 36 ps of setup, so those taps stay late.
+flavour.
+
+After every round the balance times the design again, over the slow and fast
+corners, and undoes the round where any figure below is worse than before by
+more than its tolerance. Hold is judged from zero where it was met.
+
+================================= ================== =======================
+Figure                            Mode and period    Tolerance
+================================= ================== =======================
+Worst setup                       ``func``, 1.0 ns   4 ps
+TNS                               ``func``, 1.0 ns   1% of the figure before
+Worst setup                       ``func``, 0.952 ns 4 ps
+TNS                               ``func``, 0.952 ns 1% of the figure before
+Link, worse of the two directions ``func``, 0.952 ns 4 ps
+Worst hold                        ``func``           4 ps
+Worst hold                        ``shift``          4 ps
+================================= ================== =======================
+
+The ECO's period counts because the tree is frozen for the ECO. The final
+stage reads the constraints again for each mode and period, so the port
+delays count from the registers' mean after the swaps, as in sign-off. Shift
+keeps the functional exceptions loaded, which drop setup only or keep hold at
+the launch edge, so its hold is timed as in a session of its own.
+
+An undone round leaves the level taps as they were from then on, because a
+late tap can be useful skew for the paths that end under it. In run route-6
+the first round pulled the level 0 and 3 taps in by 55 ps and cost 36 ps of
+setup on the reset path to way 6, which the constraints now give two cycles.
+The controller and ``memif`` taps carry the link's two stages at opposite
+ends of the trunk, and the link takes no ECO change, so their swaps are
+judged again on their own and stay if they cost nothing. The balance report
+(``reports/clock_balance.rpt``) gives the figures before the swaps, after
+each round and after the guard, with the registers' mean at SS and FF, each
+tap and the two column taps against each other, and each port group's worst
+register and count of registers more than 5% of the period from the mean.
 
 The ways' clock pins are taken off ``clk`` before the tree is built, so the
 tree builder never sees them. Each pin then gets a ``BUFx8`` beside it, fed

@@ -13,21 +13,195 @@ set balance_ratio {R 0.27 SL -0.16}
 set balance_report $report_dir/clock_balance.rpt
 set balance_swaps {}
 
-# Return each tap's mean register latency at a corner, in ps, without the
-# ways' clock pins
-proc balance_tap_means {corner} {
+# Weigh TNS as well as worst slack, at the flow's period and at the
+# speed-grade ECO's, because the clock tree is frozen for the ECO. A round
+# may lose this share of TNS before it counts as worse.
+set balance_tns_tolerance 0.01
+set balance_eco_period 952
+
+# Judge the column taps' swaps on their own when a round is undone. They
+# carry the link's two stages at opposite ends, and the link takes no ECO
+# change.
+set balance_column_taps {controller memif}
+
+# Count the port registers further than this share of the period from the
+# mean, the sign-off's limit
+set balance_port_share 0.05
+
+# Find the registers on each port group's paths, with the groups of the
+# constraints. Scan enable and test mode are left out, since they reach
+# every scan flop.
+set balance_port_registers {}
+set scan_inputs [get_ports [concat {cluster_id[*]} $clk_scan_inputs]]
+foreach {group inputs outputs} [list mesh $mesh_inputs $mesh_outputs memory $memory_inputs $memory_outputs \
+    link $link_inputs $link_outputs other $scan_inputs $other_outputs] {
+  set names {}
+  foreach inst [concat [all_fanout -from $inputs -flat -endpoints_only -only_cells] \
+      [all_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+    dict set names [get_full_name $inst] 1
+  }
+  dict set balance_port_registers $group [dict keys $names]
+}
+
+# Return the registers' mean latency, each tap's mean latency without the
+# ways' clock pins, and each port group's worst offset from the mean with
+# its count over the limit, at both corners, in ps
+proc balance_arrivals {} {
+  global balance_port_registers balance_port_share
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set by_name {}
   set found {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict for {pin corners} $latencies {
     set tap [tap_of [sta::sta_to_db_pin $pin]]
-    if {$tap ne ""} {
-      dict lappend found $tap [dict get $corners $corner]
+    dict for {corner time} $corners {
+      dict set by_name [get_full_name [$pin instance]] $corner [expr {1e12 * $time}]
+      dict lappend found [list all $corner] [expr {1e12 * $time}]
+      if {$tap ne ""} {
+        dict lappend found [list $tap $corner] [expr {1e12 * $time}]
+      }
     }
   }
-  set means {}
-  dict for {tap values} $found {
-    dict set means $tap [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+  set arrivals {}
+  dict for {key values} $found {
+    lassign $key tap corner
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$tap eq "all"} {
+      dict set arrivals mean $corner $mean
+    } else {
+      dict set arrivals taps $tap $corner $mean
+    }
   }
-  return $means
+
+  # Measure each port group against the mean
+  set limit [expr {$balance_port_share * $::CLK_PERIOD}]
+  dict for {group names} $balance_port_registers {
+    foreach corner [dict keys [dict get $arrivals mean]] {
+      set mean [dict get $arrivals mean $corner]
+      set worst 0.0
+      set over 0
+      set count 0
+      foreach name $names {
+        if {![dict exists $by_name $name]} continue
+        set offset [expr {[dict get $by_name $name $corner] - $mean}]
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+        }
+        if {abs($offset) > $limit} {
+          incr over
+        }
+        incr count
+      }
+      dict set arrivals ports $group $corner [list $worst $over $count]
+    }
+  }
+  return $arrivals
+}
+
+# Time the design in each mode and period that the guard weighs, and
+# return the figures with the clock arrivals. Every mode reads the
+# constraints again, so that the port delays count from the mean as the
+# swaps left it.
+proc balance_measure {} {
+  global sdc_file balance_eco_period scan_enable_port
+  set figures [balance_arrivals]
+  set mode $::MODE
+  set period $::CLK_PERIOD
+
+  # Time hold in shift with the scan enable free. The functional mode's
+  # exceptions stay, but they drop setup only or keep hold at the launch
+  # edge, so shift's hold is timed as in a session of its own.
+  set ::MODE shift
+  read_checked_sdc $sdc_file
+  unset_case_analysis [get_ports $scan_enable_port]
+  dict set figures shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+  # Time setup and the link at the ECO's period
+  set ::MODE $mode
+  set ::CLK_PERIOD $balance_eco_period
+  read_checked_sdc $sdc_file
+  read_checked_sdc flow/eco/cluster_eco.sdc
+  dict set figures eco_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  dict set figures eco_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  foreach {name from to} {
+    link_eastbound u_link/eb_stage_west* u_link/eb_out*
+    link_westbound u_link/wb_stage_east* u_link/wb_out*
+  } {
+    set starts [get_cells -quiet $from]
+    set ends [get_cells -quiet $to]
+    if {[llength $starts] == 0 || [llength $ends] == 0} {
+      error "clock balance: no $name registers"
+    }
+    set paths [find_timing_paths -from $starts -to $ends -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "clock balance: no $name path to time"
+    }
+    dict set figures $name [sta::time_sta_ui [[lindex $paths 0] slack]]
+  }
+  dict set figures link [expr {min([dict get $figures link_eastbound], [dict get $figures link_westbound])}]
+
+  # Time the flow's mode and period last, which it keeps
+  set ::CLK_PERIOD $period
+  read_checked_sdc $sdc_file
+  dict set figures setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  dict set figures tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  dict set figures hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  return $figures
+}
+
+# Return what a round cost against the figures before it, beyond the
+# tolerances. Hold may fall to the tolerance below zero.
+proc balance_costs {before after} {
+  global balance_tolerance balance_tns_tolerance
+  set costs {}
+  foreach key {setup eco_setup link} {
+    if {[dict get $after $key] < [dict get $before $key] - $balance_tolerance} {
+      lappend costs $key
+    }
+  }
+  foreach key {hold shift_hold} {
+    if {[dict get $after $key] < min(0.0, [dict get $before $key]) - $balance_tolerance} {
+      lappend costs $key
+    }
+  }
+  foreach key {tns eco_tns} {
+    if {[dict get $after $key] < [dict get $before $key] - $balance_tns_tolerance * abs([dict get $before $key])} {
+      lappend costs $key
+    }
+  }
+  return $costs
+}
+
+# Write a set of figures to the log and the report
+proc balance_print {label figures} {
+  global balance_channel balance_eco_period
+  set lines {}
+  lappend lines [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps at %d ps" $label \
+    [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] $::CLK_PERIOD]
+  lappend lines [format "%s: setup %.1f ps, TNS %.1f ps, link eastbound %.1f ps and westbound %.1f ps at %d ps" $label \
+    [dict get $figures eco_setup] [dict get $figures eco_tns] [dict get $figures link_eastbound] \
+    [dict get $figures link_westbound] $balance_eco_period]
+  lappend lines [format "%s: hold %.1f ps in shift" $label [dict get $figures shift_hold]]
+  lappend lines [format "%s: register mean %.1f ps at ss and %.1f ps at ff" $label \
+    [dict get $figures mean ss] [dict get $figures mean ff]]
+  dict for {tap corners} [dict get $figures taps] {
+    lappend lines [format "%s: tap %-10s %7.1f ps, %+6.1f ps from the mean at ss, %+6.1f ps at ff" $label $tap \
+      [dict get $corners ss] [expr {[dict get $corners ss] - [dict get $figures mean ss]}] \
+      [expr {[dict get $corners ff] - [dict get $figures mean ff]}]]
+  }
+  lappend lines [format "%s: column taps, controller against memif, %+6.1f ps at ss and %+6.1f ps at ff" $label \
+    [expr {[dict get $figures taps controller ss] - [dict get $figures taps memif ss]}] \
+    [expr {[dict get $figures taps controller ff] - [dict get $figures taps memif ff]}]]
+  dict for {group corners} [dict get $figures ports] {
+    lassign [dict get $corners ss] worst over count
+    lassign [dict get $corners ff] worst_fast over_fast
+    lappend lines [format "%s: port group %-7s %4d registers, worst %+6.1f ps and %d over at ss, %+6.1f ps and %d over at ff" \
+      $label $group $count $worst $over $worst_fast $over_fast]
+  }
+  foreach line $lines {
+    puts $line
+    puts $balance_channel $line
+  }
+  flush $balance_channel
 }
 
 # Return a tap's own clock cells, nearest first: its chain of delay cells,
@@ -90,17 +264,34 @@ proc balance_stage_delay {inst} {
   return [expr {1e12 * ($after - $before)}]
 }
 
-# Swap a cell to another flavour and record it against its original master
-proc balance_swap {inst flavour} {
-  global balance_swaps balance_original balance_round_swaps
+# Swap a tap's cell to another flavour and record it against its original
+# master
+proc balance_swap {tap inst flavour} {
+  global balance_original balance_round_swaps
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {![dict exists $balance_original $name]} {
     dict set balance_original $name $master
   }
-  lappend balance_round_swaps [list $name $master]
+  dict lappend balance_round_swaps $tap [list $name $master]
   regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$flavour" twin
   replace_cell [get_cells $name] $twin
+}
+
+# Undo the last round's swaps of the given taps, and return their count
+proc balance_undo {taps} {
+  global balance_round_swaps
+  set count 0
+  foreach tap $taps {
+    if {![dict exists $balance_round_swaps $tap]} continue
+    foreach item [lreverse [dict get $balance_round_swaps $tap]] {
+      lassign $item name master
+      replace_cell [get_cells $name] $master
+      incr count
+    }
+    dict unset balance_round_swaps $tap
+  }
+  return $count
 }
 
 # Return a cell's flavour
@@ -111,54 +302,19 @@ proc balance_flavour {inst} {
 
 set balance_original {}
 set balance_channel [open $balance_report w]
-puts $balance_channel "# Clock taps of clk balanced by the Vt of their own cells, register means in ps"
-set balance_round_swaps {}
-set balance_setup ""
-for {set round 0} {$round <= $balance_rounds} {incr round} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-
-  # Undo the last round where it cost worst setup or worst hold over both
-  # corners in the functional mode by more than the tolerance, and stop. A tap that arrives late is useful
-  # skew for the paths that end under it, and in run route-6 the first round
-  # took the worst path, into level 3, from -223.6 to -259.5 ps with hold
-  # unchanged.
-  if {$balance_setup ne "" && ($setup < $balance_setup - $balance_tolerance ||
-      $hold < min(0.0, $balance_hold) - $balance_tolerance)} {
-    foreach item [lreverse $balance_round_swaps] {
-      lassign $item name master
-      replace_cell [get_cells $name] $master
-    }
-    set line [format "Balance round %d: setup %.1f ps and hold %.1f ps against %.1f ps and %.1f ps before the last round, whose %d swaps are undone" \
-      $round $setup $hold $balance_setup $balance_hold [llength $balance_round_swaps]]
-    puts $line
-    puts $balance_channel $line
-    set line [format "Balance round %d: setup %.1f ps, hold %.1f ps after the undo" $round \
-      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    puts $line
-    puts $balance_channel $line
-    break
-  }
-  set balance_setup $setup
-  set balance_hold $hold
-  set balance_round_swaps {}
-  set means [balance_tap_means ss]
-  set target [mean_clock_arrival clk ss]
-  set line [format "Balance round %d: register mean %.1f ps at ss, setup %.1f ps, hold %.1f ps" $round $target $setup $hold]
-  puts $line
-  puts $balance_channel $line
-  dict for {tap mean} $means {
-    set line [format "Balance round %d: tap %-10s %7.1f ps, %+6.1f ps from the mean" $round $tap $mean [expr {$mean - $target}]]
-    puts $line
-    puts $balance_channel $line
-  }
-  flush $balance_channel
-  if {$round == $balance_rounds} break
+puts $balance_channel "# Clock taps of clk balanced by the Vt of their own cells, latencies in ps"
+set before [balance_measure]
+balance_print "Balance round 0, before the swaps" $before
+set balance_fixed {}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set target [dict get $before mean ss]
 
   # Swap whole levels of each tap's cells, nearest first, while the
   # estimated change stays within the tap's distance from the mean
-  dict for {tap mean} $means {
-    set need [expr {$target - $mean}]
+  set balance_round_swaps {}
+  dict for {tap corners} [dict get $before taps] {
+    if {$tap in $balance_fixed} continue
+    set need [expr {$target - [dict get $corners ss]}]
     if {abs($need) < $balance_tolerance} continue
     set moved 0.0
     set swapped 0
@@ -189,14 +345,73 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
       set change [expr {$change / [llength $level]}]
       if {abs($change) > abs($remaining) + $balance_tolerance} continue
       foreach item $changes {
-        balance_swap {*}$item
+        balance_swap $tap {*}$item
         incr swapped
       }
       set moved [expr {$moved + $change}]
     }
-    puts $balance_channel [format "Balance round %d: tap %-10s %3d cells swapped, %+6.1f ps estimated" $round $tap $swapped $moved]
+    set line [format "Balance round %d: tap %-10s %3d cells swapped, %+6.1f ps estimated" $round $tap $swapped $moved]
+    puts $line
+    puts $balance_channel $line
+  }
+  if {[dict size $balance_round_swaps] == 0} break
+  set after [balance_measure]
+  balance_print "Balance round $round, after its swaps" $after
+  set costs [balance_costs $before $after]
+  if {[llength $costs] == 0} {
+    set before $after
+    continue
+  }
+
+  # Undo the level taps' swaps of a round that costs any figure, and keep
+  # those taps as they are from then on. A tap that arrives late is useful
+  # skew for the paths that end under it, and in run route-6 the first
+  # round took the worst path, into level 3, from -223.6 to -259.5 ps.
+  set levels {}
+  foreach tap [dict keys $balance_round_swaps] {
+    if {$tap ni $balance_column_taps} {
+      lappend levels $tap
+    }
+  }
+  set count [balance_undo $levels]
+  lappend balance_fixed {*}$levels
+  set line [format "Balance round %d: costs %s, so its %d swaps of the level taps are undone" $round [join $costs {, }] $count]
+  puts $line
+  puts $balance_channel $line
+
+  # Judge the column taps' swaps on their own, and undo them too where
+  # they cost any figure
+  if {$count > 0 && [dict size $balance_round_swaps] > 0} {
+    set after [balance_measure]
+    balance_print "Balance round $round, with the column taps' swaps alone" $after
+    set costs [balance_costs $before $after]
+    if {[llength $costs] == 0} {
+      set before $after
+      continue
+    }
+  }
+  if {[dict size $balance_round_swaps] > 0} {
+    set count [balance_undo $balance_column_taps]
+    lappend balance_fixed {*}$balance_column_taps
+    set line [format "Balance round %d: the column taps alone cost %s, so their %d swaps are undone" $round [join $costs {, }] $count]
+    puts $line
+    puts $balance_channel $line
+  }
+
+  # Check that the undo leaves the figures of the round before, with the
+  # port delays counted from the mean again
+  read_checked_sdc $sdc_file
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set line [format "Balance round %d: setup %.1f ps and hold %.1f ps after the undo, against %.1f ps and %.1f ps before the round" \
+    $round $setup $hold [dict get $before setup] [dict get $before hold]]
+  puts $line
+  puts $balance_channel $line
+  if {abs($setup - [dict get $before setup]) > 0.05 || abs($hold - [dict get $before hold]) > 0.05} {
+    error "clock balance: the undo of round $round does not restore its timing"
   }
 }
+balance_print "Balance result" $before
 
 # List each swapped cell once, with its master before and after
 dict for {name original} $balance_original {
