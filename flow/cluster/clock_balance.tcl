@@ -35,9 +35,12 @@ set balance_port_registers {}
 set scan_inputs [get_ports [concat {cluster_id[*]} $clk_scan_inputs]]
 foreach {group inputs outputs} [list mesh $mesh_inputs $mesh_outputs memory $memory_inputs $memory_outputs \
     link $link_inputs $link_outputs other $scan_inputs $other_outputs] {
+  # Call the timer's search directly, since this OpenROAD has no
+  # all_fanout or all_fanin. The flags are flat, ends only, no level limit,
+  # and neither disabled arcs nor constants crossed.
   set names {}
-  foreach inst [concat [all_fanout -from $inputs -flat -endpoints_only -only_cells] \
-      [all_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+  foreach inst [concat [sta::find_fanout_insts [sta::get_port_pins_error inputs $inputs] 1 1 0 0 0 0] \
+      [sta::find_fanin_insts [sta::get_port_pins_error outputs $outputs] 1 1 0 0 0 0]] {
     dict set names [get_full_name $inst] 1
   }
   dict set balance_port_registers $group [dict keys $names]
