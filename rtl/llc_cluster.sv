@@ -435,7 +435,7 @@ module llc_cluster
   // Check that the spine's way reset and enable flops load their reset
   // values in the first cycle after the reset release. The functional
   // constraints give the release two cycles to reach them.
-  release_keeps_way_flops: assert property (@(posedge clk) $rose(clk_rst_n) |->
-    way_en == '1 && !way_reset_release && way_rst_n == '0);
+  release_keeps_way_flops: assert property (@(posedge clk) !$rose(clk_rst_n) ||
+    (way_en == '1 && !way_reset_release && way_rst_n == '0));
 
 endmodule
