@@ -98,7 +98,7 @@ $(CLUSTER_DIR)/bank_views/llc_bank_%.lib: $(CLUSTER_DIR)/stamps/views
 # Floorplan, ways, regions, pins and power grid
 $(CLUSTER_DIR)/stamps/floorplan: $(CLUSTER_DIR)/1_synth.v $(CLUSTER_VIEW_DEPS) FORCE
 	$(call cluster_stamp,$(CLUSTER_DIR)/1_synth.v $(CLUSTER_VIEW_FILES) $(CLUSTER_COMMON) \
-	  flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/power.tcl flow/cluster/regions.tcl)
+	  flow/cluster/floorplan.tcl flow/cluster/power_rows.tcl flow/cluster/pins.tcl flow/cluster/power.tcl flow/cluster/regions.tcl)
 
 $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_DIR)/stamps/floorplan
 	$(call cluster_stage,2_floorplan,$(CLUSTER_OPENROAD) flow/cluster/floorplan.tcl)

@@ -115,22 +115,7 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $bank_halo -halo_width_y $bank_halo
 
-# Find the rows of power via stacks: pairs of VDD and VSS straps on M8 at the
-# middle of equal spans along each bank row, at most m8_strap_pitch apart
-set span_count [expr {int(ceil($bank_height / $m8_strap_pitch - 1e-9))}]
-set span [expr {$bank_height / $span_count}]
-set pair_height [expr {2 * $m8_strap_width + $m8_strap_spacing}]
-set power_row_centres {}
-set power_rows {}
-foreach row_y [list $core_y0 $north_y] {
-  for {set index 0} {$index < $span_count} {incr index} {
-    set centre [expr {$row_y + ($index + 0.5) * $span}]
-    lappend power_row_centres $centre
-    lappend power_rows [list [expr {$centre - $pair_height / 2 - $stack_clearance}] \
-      [expr {$centre + $pair_height / 2 + $stack_clearance}]]
-  }
-}
-
+source flow/cluster/power_rows.tcl
 source flow/cluster/pins.tcl
 source flow/cluster/power.tcl
 

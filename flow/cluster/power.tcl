@@ -13,16 +13,25 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
   -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] -offset [expr {$m5_strap_pitch / 4}]
 
-# Add one pair of VDD and VSS straps on M8 at each row of via stacks
+# Add the M8 straps of each row of via stacks, VDD and VSS in turn
 foreach centre $power_row_centres {
   add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
-    -pitch [expr {2 * ($m8_strap_width + $m8_strap_spacing)}] -number_of_straps 1 \
-    -offset [expr {$centre - $core_y0 - $m8_strap_width - $m8_strap_spacing / 2}]
+    -pitch [expr {2 * ($m8_strap_width + $m8_strap_spacing)}] -number_of_straps $m8_pairs \
+    -offset [expr {$centre - $core_y0 - $m8_row_height / 2 + $m8_strap_width / 2}]
 }
 
-# Add the M9 straps, VDD and VSS half a pitch apart
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
-  -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset [expr {$m9_strap_pitch / 4}]
+# Add the M9 straps in a group of each net under every column of bumps, the
+# nets half a pitch apart. Each group is one stripe command, because pdngen
+# drops a strap of one command that stands within a few microns of
+# another's.
+set m9_step [expr {$m9_strap_width + $m9_strap_spacing}]
+set m9_group_width [expr {($m9_group_straps - 1) * $m9_step}]
+foreach net {VSS VDD} first [list $m9_group_offset [expr {$m9_group_offset + $bump_pitch / 2}]] {
+  for {set centre $first} {$centre + ($m9_group_width + $m9_strap_width) / 2 <= $core_x1 - $core_x0} {set centre [expr {$centre + $bump_pitch}]} {
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_strap_width -spacing $m9_strap_spacing \
+      -pitch $m9_step -number_of_straps $m9_group_straps -offset [expr {$centre - $m9_group_width / 2}]
+  }
+}
 
 # Join the layers. Stacks above M6 need a cut pitch, because pdngen's
 # default via arrays there break the cut spacing rules. Stacks from M5 to M8
@@ -31,19 +40,20 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
 # strap they were 1.5 um tall and broke M6.W.2.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join every bank M5 strap, which is a bank supply pin, to the M8 pairs
+# Join every bank M5 strap, which is a bank supply pin, to the M8 rows
 define_pdn_grid -name ways -voltage_domains CORE -macro -cells $bank_master \
   -halo [list $bank_grid_halo $bank_grid_halo $bank_grid_halo $bank_grid_halo]
-add_pdn_connect -grid ways -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+add_pdn_connect -grid ways -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut_rows
 
 pdngen
 
-# Write the bump sites, each net's on its own M9 straps at bump_pitch
+# Write the bump sites. A pad lands on every M9 strap of its group, and each
+# strap under it is listed, so that the sign-off feeds the whole group.
 set channel [open $report_dir/bump_sites.txt w]
-puts $channel "# net layer x y (um), pads of $bump_pad_size um at a pitch of $bump_pitch um for each net"
+puts $channel "# net layer x y (um), pads of $bump_pad_size um at a pitch of $bump_pitch um for each net, one line for each M9 strap under a pad"
 foreach net {VDD VSS} {
   set strap_x {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -52,9 +62,21 @@ foreach net {VDD VSS} {
       lappend strap_x [expr {double([$wire xMin] + [$wire xMax]) / 2 / $dbu}]
     }
   }
-  set first_y [expr {$net eq "VDD" ? $bump_pitch / 4 : 3 * $bump_pitch / 4}]
-  foreach x [lsort -real -unique $strap_x] {
-    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+  set strap_x [lsort -real -unique $strap_x]
+  set group_sizes {}
+  set previous {}
+  foreach x $strap_x {
+    if {$previous eq "" || $x - $previous > $m9_step + 0.01} {
+      lappend group_sizes 0
+    }
+    lset group_sizes end [expr {[lindex $group_sizes end] + 1}]
+    set previous $x
+  }
+  if {[lsort -unique $group_sizes] ne $m9_group_straps} {
+    error "$net M9 groups hold $group_sizes straps, not $m9_group_straps each"
+  }
+  for {set y [dict get $bump_first_y $net]} {$y + $bump_pad_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    foreach x $strap_x {
       puts $channel [format "%s M9 %.3f %.3f" $net $x $y]
     }
   }

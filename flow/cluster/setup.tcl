@@ -87,14 +87,31 @@ set link_track_step 4
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_pitch 4.32
-set m8_strap_width 1.6
-set m8_strap_spacing 0.8
-set m8_strap_pitch 35.0
+
+# Rows of via stacks from M8 to the M5 straps, each a VDD and a VSS strap
+# on M8. Eight rows over a bank row join each bank strap every 17.3 um and
+# leave the link 351 of the bank row's 539 fourth M6 tracks. Wide M8 needs
+# 1.0 um of space (M8.S.8), which the earlier 0.8 um broke.
+set bank_power_rows 8
+set spine_power_rows 2
+set m8_strap_width 2.0
+set m8_strap_spacing 1.0
+set m8_pairs 1
+set stack_cut_rows 6
 set stack_clearance 0.5
-set m9_strap_width 1.6
-set m9_strap_pitch 50.0
-set bump_pitch 50.0
+
+# Bumps on a lattice of 24 um, VSS and VDD in turn from the south-west
+# corner, centred on the die so that each net comes within 36 um of every
+# edge. Each net's pads are 48 um apart and land on a group of M9 straps of
+# that net. The first VSS column stands 11.36 um from the west edge, and
+# pdngen counts its offset from the core's edge.
+set bump_pitch 48.0
 set bump_pad_size 16.0
+set bump_first_y {VDD 11.8 VSS 35.8}
+set m9_group_offset 10.28
+set m9_strap_width 2.0
+set m9_strap_spacing 1.0
+set m9_group_straps 5
 
 # Give the ways' grid a halo one row smaller than the rows' cut, so that the
 # core's M5 straps reach the first rail beyond each way. With the full

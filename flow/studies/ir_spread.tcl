@@ -226,7 +226,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 $source_pin setPlacementStatus FIRM
-puts "ir_study: $pad_count bump pads of $pad_size um on $net_name"
+puts "ir_study: $pad_count bump sites under pads of $pad_size um on $net_name"
 
 # Add voltage probes, zero-power cells whose one pin is a small square on
 # a layer of the grid
