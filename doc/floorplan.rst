@@ -416,13 +416,28 @@ wide on a 4.32 um pitch for each net, which by the same formula drop about
 the grid's drop over the ways.
 
 The cluster joins every bank M5 strap by via stacks at most 40 um apart along
-its length. Put the M8 straps of each net 35 um apart over the bank rows, so
-that a strap's stacks sit 17.5, 52.5, 87.5 and 122.5 um from its end. The
-first and last stacks stand half a span from the strap's ends, because an end
-fed from one side drops four times as much as a span of the same length fed at
-both ends. With 35 um
-spans the strap drop is about 0.5%, which leaves about 2% of the cluster's
-share for M9, M8 and the stacks.
+its length. Put eight rows of stacks over each bank row, 17.3 um apart, with
+the first and last half a step from the row's edges, because an end fed from
+one side drops four times as much as a span of the same length fed at both
+ends. Two more rows stand over the spine. Each row is one VDD and one VSS
+strap on M8, 2.0 um wide and 1.0 um apart, and each stack has six rows of
+cuts. Over the bank's straps of 0.12 um the formula above gives about
+2.9 mV (0.5%) for a span of 17.3 um.
+
+The link's pins keep clear of each row's M8 straps and 0.5 um on either side.
+A bank row offers 539 M6 tracks at the link's step of four, and the rows leave
+351 of them for the 288 pins of its direction.
+
+Each column of bumps lands on a group of five M9 straps of its net, 2.0 um
+wide and 3 um apart, so that the group lies under the 16 um pad. A single M9
+strap carries the column's whole current between the bump rows and the M8
+rows, and with one strap of 1.6 um that drop was larger than the drop along
+the bank's straps (record "Cluster top, power grid for the IR limit").
+
+The bumps stand on a lattice of 24 um, with VSS and VDD in turn from the
+south-west corner. The lattice fits 14 rows and 42 columns on the die, so
+each net has 7 rows and 21 columns, its pads are 48 um apart, and it comes
+within 36 um of every edge.
 
 The top's own M5 straps stop at the edge of the ways' macro grid. Give that
 grid a halo one row (0.27 um) smaller than the rows' cut around a way, so
