@@ -634,3 +634,13 @@ their record checks compare against.
      - 1,646 router violations, stopped
      - 16,700
      - `cluster_route5.rst <cluster_route5.rst>`_
+   * - ir-grid-study
+     - cluster
+     - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - `cluster_ir_grid.rst <cluster_ir_grid.rst>`_
