@@ -45,7 +45,15 @@ the stacks, M8 and M9. Three features of the grid cause it.
 Rows closer together take current off each M8 strap and shorten the bank's
 straps between stacks. A group of M9 straps under each pad carries the
 column's current on several straps at once. A lattice centred on the die
-brings both nets near every edge.
+brings both nets near every edge. It moves VSS to 12 um from the north edge
+and 35 um from the east edge, and VDD to 36 um from the north edge.
+
+The rows do not follow the bump rows. With a group of M9 straps under every
+pad, a pad reaches the rows through its group, and rows at equal steps
+across each bank row keep the ends of the bank's straps short and keep every
+row off the straps' middle line. Stacks with more cuts at fewer points and
+wider M8 over the spine, channels and columns alone were not tried, because
+the closer rows and the M9 groups already met the limit.
 
 Candidates
 ==========
@@ -219,6 +227,9 @@ What failed or was not checked
   spine's wires still fit.
 - The integration guide's bump table still gives route-4's sites, because
   the release's views come from route-4.
+- The design review's case F-3 kept rows of stacks off the spine because of
+  the spine's M6. Grid K has two rows there, each with stacks 0.444 um tall
+  on every top M5 strap, and this change has not been reviewed.
 - The spread model spreads the bank's logic power evenly over its logic
   area, and the top's cells draw the power of route-4's sign-off report.
   Current density was not judged.
