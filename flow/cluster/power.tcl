@@ -13,7 +13,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
   -spacing [expr {$m5_strap_pitch / 2 - $m5_strap_width}] -offset [expr {$m5_strap_pitch / 4}]
 
-# Add the M8 straps of each row of via stacks, VDD and VSS in turn
+# Add the M8 straps of each row of via stacks, VDD and VSS in turn. Pdngen's
+# offset places a strap's centre, not its edge, so the rows built with the
+# edge stood 0.8 um below the bands that the pins keep clear.
 foreach centre $power_row_centres {
   add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
     -pitch [expr {2 * ($m8_strap_width + $m8_strap_spacing)}] -number_of_straps $m8_pairs \
