@@ -154,7 +154,9 @@ Grid K is now the flow's grid. ``flow/cluster/power_rows.tcl`` places its
 rows, ``flow/cluster/setup.tcl`` holds its settings, and
 ``flow/cluster/power.tcl`` builds it and writes the bump sites, one line for
 each M9 strap under a pad. In the table, k runs from 0 to 20 and j from 0
-to 6 for grid K.
+to 6 for grid K. Pdngen's offset places a strap's centre, so route-4's rows,
+which the script offset by their lower edge, stood 0.8 um below the bands
+that the pins keep clear. Grid K's rows stand on their planned centres.
 
 =============================== ============================ ============================
 Item                            Route-4                      Grid K
