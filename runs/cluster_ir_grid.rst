@@ -3,10 +3,13 @@ Cluster top, power grid for the IR limit
 =========================================
 
 The sign-off ``ir`` check on the final database of run route-4 read these
-lines, against 2.5% for each net::
+lines in its two logs, against 2.5% for each net, with the worst points at
+``u_way5`` on VDD and ``u_way3`` on VSS::
 
-    Percentage drop  : 17.52 %      (VDD, at u_way5)
-    Percentage drop  : 13.15 %      (VSS, at u_way3)
+    Net              : VDD
+    Percentage drop  : 17.52 %
+    Net              : VSS
+    Percentage drop  : 13.15 %
 
 The record "Cluster top, IR drop" showed that the check draws each way's
 whole current on the middle line of its M5 straps, and that the grid missed
