@@ -212,6 +212,40 @@ ways once the flow builds this grid, with the spread model inside the
 limit. Once a run builds the grid and the check confirms its lumped figure,
 the pending row of ``cluster:ir`` can give the check's model as the cause.
 
+Running the study
+=================
+
+Run both studies from the repository's root. ``ir_regrid.tcl`` reads the
+database from ``GRID_ODB``, writes ``grid.odb`` and ``bump_sites.txt`` to
+``GRID_OUT`` and takes a grid's changes to ``flow/cluster/setup.tcl`` from
+``GRID_SET``, a Tcl list of names and values. ``ir_spread.tcl`` reads
+``IR_NET``, ``IR_MODEL`` (``spread`` or ``lumped``), ``IR_ODB``,
+``IR_SITES``, ``IR_POWER`` (the sign-off's ``power/instances.tsv``),
+``IR_MACROS`` (each macro of the bank's final database as its master and
+lower-left corner in um), ``IR_WAY_MW`` (78.38), ``IR_SEGMENTS`` (32),
+``IR_OUT`` and ``FLOW_HOME``. Each analysis took about 3 minutes on one
+thread.
+
+The grids were built while the settings changed, so each was rebuilt again
+with the committed scripts and these values of ``GRID_SET``. Every rebuild
+gave the same bump sites, stack pads and track counts as the grid analysed.
+
+===== ==========================================================================
+Grid  ``GRID_SET``
+===== ==========================================================================
+E     ``m8_strap_spacing 0.8 bank_power_rows 6 m9_group_straps 1
+      m9_strap_width 1.6 bump_pitch 50.0 m9_group_offset 12.5
+      bump_first_y {VDD 12.5 VSS 37.5}``
+F     ``m8_strap_spacing 0.8 bank_power_rows 6 m9_group_straps 3
+      m9_strap_spacing 4.0 bump_pitch 50.0 m9_group_offset 12.5
+      bump_first_y {VDD 12.5 VSS 37.5}``
+G     ``m8_strap_spacing 0.8 bank_power_rows 6``
+H     ``m8_strap_spacing 0.8 bank_power_rows 6 m8_pairs 2``
+I     ``m8_strap_spacing 0.8``
+J     ``m8_strap_spacing 0.8 spine_power_rows 0``
+K     none
+===== ==========================================================================
+
 What failed or was not checked
 ==============================
 
