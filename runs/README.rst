@@ -646,7 +646,7 @@ their record checks compare against.
      - `cluster_route6.rst <cluster_route6.rst>`_
    * - ir-grid-study
      - cluster
-     - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, stands on branch ``grid2``
+     - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun
      - not timed
      - not timed
      - not timed

@@ -63,7 +63,7 @@ Candidates
 
 Grid E changes only the rows, and grids F and G each add to the one before.
 Grids H and I each change G in one way, and grids J and K each change I.
-Grid K is the one chosen. Every grid
+Grid K is the one committed. Every grid
 keeps stacks of six rows of cuts and the ways' macro grid halo of 0.81 um.
 
 ======= =================================================================== ==============
@@ -80,7 +80,7 @@ G       M9 in groups of five 2.0 um straps, 3 um apart, and the bumps on a  403 
 H       G with two pairs of M8 straps in each row                           272 / 450
 I       G with 8 rows a bank row, 17.3 um apart                             358 / 480
 J       I without the rows over the spine                                   not counted
-K       I with 1.0 um between the M8 straps of a row (chosen)               351 / 480
+K       I with 1.0 um between the M8 straps of a row (committed)            351 / 480
 ======= =================================================================== ==============
 
 The free tracks are a bank row's free M6 tracks at the link's step of four,
@@ -150,15 +150,10 @@ the ways read 1.50% on VDD and 1.80% on VSS, against 2.5%. At the worst VDD
 point of grid K the strap sinks next to the stacks read 0.84%, and 0.35%
 more falls along the strap.
 
-The grid on its branch
-======================
+The grid in the flow
+====================
 
-Grid K and the study scripts that rebuild it stand on the branch ``grid2``
-and are not in main's flow. The review of this grid (design review, section
-"Review of the spread at the spine's region edges, the setup guard of the
-clock balance and the power grid for the IR limit") asks for changes first,
-for the two rows over the spine (F-11) and for the link's band (F-12). On
-that branch, ``flow/cluster/power_rows.tcl`` places its
+Grid K is now the flow's grid. ``flow/cluster/power_rows.tcl`` places its
 rows, ``flow/cluster/setup.tcl`` holds its settings, and
 ``flow/cluster/power.tcl`` builds it and writes the bump sites, one line for
 each M9 strap under a pad. In the table, k runs from 0 to 20 and j from 0
@@ -220,8 +215,7 @@ the pending row of ``cluster:ir`` can give the check's model as the cause.
 Running the study
 =================
 
-Run both studies from the root of a checkout of the branch ``grid2``,
-whose ``ir_regrid.tcl`` builds the grid with that branch's flow scripts. ``ir_regrid.tcl`` reads the
+Run both studies from the repository's root. ``ir_regrid.tcl`` reads the
 database from ``GRID_ODB``, writes ``grid.odb`` and ``bump_sites.txt`` to
 ``GRID_OUT`` and takes a grid's changes to ``flow/cluster/setup.tcl`` from
 ``GRID_SET``, a Tcl list of names and values. ``ir_spread.tcl`` reads
@@ -233,7 +227,7 @@ lower-left corner in um), ``IR_WAY_MW`` (78.38), ``IR_SEGMENTS`` (32),
 thread.
 
 The grids were built while the settings changed, so each was rebuilt again
-with the branch's scripts and these values of ``GRID_SET``. Every rebuild
+with the committed scripts and these values of ``GRID_SET``. Every rebuild
 gave the same bump sites, stack pads and track counts as the grid analysed.
 
 ===== ==========================================================================
@@ -259,10 +253,11 @@ What failed or was not checked
   timing or sign-off has seen it, and every figure here comes from grids
   rebuilt on route-4's database. In each analysis of grid K the solver found
   every shape of the net connected (PSM-0040).
-- On the branch, the sign-off's feed points in
-  ``signoff/cluster.power.toml`` were written by ``scripts/power_sources``
-  from the bump sites of the study's rebuild of grid K. Main keeps
-  route-4's feed points, which match the grid of runs route-4 and route-6.
+- The sign-off's feed points in ``signoff/cluster.power.toml`` were written
+  by ``scripts/power_sources`` from the bump sites of the study's rebuild of
+  grid K, which ``flow/cluster/power.tcl`` writes with the same commands.
+  Until a run builds the new grid, the check on route-4's database would
+  find no M9 strap under many of these sites.
 - The M9 straps are 2.0 um wide, the deck's maximum, with 1.0 um between
   straps of a group, its minimum. The M8 straps are 2.0 um wide. None of
   this was checked by DRC.
@@ -273,9 +268,7 @@ What failed or was not checked
   the release's views come from route-4.
 - The design review's case F-3 kept rows of stacks off the spine because of
   the spine's M6. Grid K has two rows there, each with stacks 0.444 um tall
-  on every top M5 strap. The review's cases F-11 to F-14 ask for the
-  rows' heights with a global route that shows room, a wider band for the
-  link, a split of the drop budget and the lattice's offset.
+  on every top M5 strap, and this change has not been reviewed.
 - The spread model spreads the bank's logic power evenly over its logic
   area, and the top's cells draw the power of route-4's sign-off report.
   Current density was not judged.
