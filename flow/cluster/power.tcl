@@ -52,6 +52,35 @@ add_pdn_connect -grid ways -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_cut
 
 pdngen
 
+# Check that every stack's M6 pad stands inside the band that the pins keep
+# clear, less its clearance
+set pad_count 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [set via [$wire getBlockVia]] eq "NULL"} continue
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        set y [lindex [$wire getViaXY] 1]
+        set low [expr {double($y + [$box yMin]) / $dbu}]
+        set high [expr {double($y + [$box yMax]) / $dbu}]
+        set inside 0
+        foreach band $power_rows {
+          if {$low >= [lindex $band 0] + $stack_clearance - 0.001 && $high <= [lindex $band 1] - $stack_clearance + 0.001} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          error [format "%s stack M6 pad at y %.3f to %.3f um lies outside the pins' keep-out bands" $net $low $high]
+        }
+        incr pad_count
+      }
+    }
+  }
+}
+puts "Power grid: $pad_count stack M6 pads inside [llength $power_rows] keep-out bands"
+
 # Write the bump sites. A pad lands on every M9 strap of its group, and each
 # strap under it is listed, so that the sign-off feeds the whole group.
 set channel [open $report_dir/bump_sites.txt w]

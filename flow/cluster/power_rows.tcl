@@ -11,10 +11,13 @@ foreach {low high count} [list $core_y0 $spine_low $bank_power_rows $spine_low $
   }
 }
 
-# Keep the link's pins off each row's M8 straps and a clearance around them
+# Keep the pins off the stacks' M6 pads, one band on each M8 strap's centre
 set m8_row_height [expr {2 * $m8_pairs * $m8_strap_width + (2 * $m8_pairs - 1) * $m8_strap_spacing}]
 set power_rows {}
 foreach centre $power_row_centres {
-  lappend power_rows [list [expr {$centre - $m8_row_height / 2 - $stack_clearance}] \
-    [expr {$centre + $m8_row_height / 2 + $stack_clearance}]]
+  for {set strap 0} {$strap < 2 * $m8_pairs} {incr strap} {
+    set strap_y [expr {$centre - $m8_row_height / 2 + $m8_strap_width / 2 + $strap * ($m8_strap_width + $m8_strap_spacing)}]
+    lappend power_rows [list [expr {$strap_y - $stack_pad_height / 2 - $stack_clearance}] \
+      [expr {$strap_y + $stack_pad_height / 2 + $stack_clearance}]]
+  }
 }

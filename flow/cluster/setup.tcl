@@ -98,16 +98,22 @@ set m5_strap_width 0.12
 set m5_strap_pitch 4.32
 
 # Rows of via stacks from M8 to the M5 straps, each a VDD and a VSS strap
-# on M8. Eight rows over a bank row join each bank strap every 17.3 um and
-# leave the link 351 of the bank row's 539 fourth M6 tracks. Wide M8 needs
-# 1.0 um of space (M8.S.8), which the earlier 0.8 um broke.
+# on M8. Eight rows over a bank row join each bank strap every 17.3 um. One
+# row stands on the spine's centre line, where route-4's row stood, to keep
+# the spine's M6 for its wires. Wide M8 needs 1.0 um of space (M8.S.8).
 set bank_power_rows 8
-set spine_power_rows 2
+set spine_power_rows 1
 set m8_strap_width 2.0
 set m8_strap_spacing 1.0
 set m8_pairs 1
 set stack_cut_rows 6
-set stack_clearance 0.5
+
+# Keep signal pins this far from the M6 pad of each stack. A stack of six
+# cut rows has an M6 pad 0.444 um tall, centred on its M8 strap. Only the
+# pads block M6, so the link also takes the tracks between and beside a
+# row's two straps.
+set stack_pad_height 0.444
+set stack_clearance 0.25
 
 # Bumps on a lattice of 24 um, VSS and VDD in turn from the south-west
 # corner, centred on the die so that each net comes within 36 um of every

@@ -88,8 +88,8 @@ foreach pad [lsort -real -index 0 $pads] {
 }
 puts "regrid: M6 pads of the stacks in [llength $bands] bands, [lmap band $bands {format %.3f-%.3f {*}$band}]"
 
-# Count the link's free M6 tracks in each bank row as pins.tcl does, with
-# whole M8 rows kept clear and with 0.25 um around the stacks' pads only
+# Count the link's free M6 tracks in each bank row, with 0.25 um around the
+# measured pads and with the bands that pins.tcl keeps clear
 proc free_tracks {low high step blocked} {
   set offset 0.016
   set pitch 0.064
@@ -109,11 +109,10 @@ proc free_tracks {low high step blocked} {
   return $count
 }
 set pad_blocked [lmap band $bands {list [expr {[lindex $band 0] - 0.25}] [expr {[lindex $band 1] + 0.25}]}]
-set row_blocked [lmap centre $power_row_centres {list [expr {$centre - $m8_row_height / 2 - $stack_clearance}] [expr {$centre + $m8_row_height / 2 + $stack_clearance}]}]
 foreach {name low high} [list north $north_y [expr {$core_y1 - 0.5}] south [expr {$core_y0 + 0.5}] $spine_low] {
-  puts [format "regrid: %s bank row, %d M6 tracks at step %d, %d free beside the stack pads, %d free beside whole M8 rows" $name \
+  puts [format "regrid: %s bank row, %d M6 tracks at step %d, %d free beside the measured pads, %d free beside the pins' bands" $name \
     [free_tracks $low $high $link_track_step {}] $link_track_step \
-    [free_tracks $low $high $link_track_step $pad_blocked] [free_tracks $low $high $link_track_step $row_blocked]]
+    [free_tracks $low $high $link_track_step $pad_blocked] [free_tracks $low $high $link_track_step $power_rows]]
 }
 
 write_db $report_dir/grid.odb
