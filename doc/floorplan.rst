@@ -330,8 +330,9 @@ channel and back.
 
 The cluster routes the link on M6 and M7 over the partition rows, eastbound
 over the north row and westbound over the south row. Each direction takes a
-band of about 89 um over the macro band of its row, away from the spine, with
-its 288 pins on every fourth M6 track clear of the rows of power via stacks.
+band of about 83 um over the macro band of its row, away from the spine, with
+its 288 pins on every fourth M6 track clear of the M6 pads of the power via
+stacks (section "Power plan").
 M7 carries the short vertical runs in the columns and channels.
 
 The first link stage of each direction sits in the column at its input edge
@@ -442,14 +443,35 @@ The cluster joins every bank M5 strap by via stacks at most 40 um apart along
 its length. Put eight rows of stacks over each bank row, 17.3 um apart, with
 the first and last half a step from the row's edges, because an end fed from
 one side drops four times as much as a span of the same length fed at both
-ends. Two more rows stand over the spine. Each row is one VDD and one VSS
-strap on M8, 2.0 um wide and 1.0 um apart, and each stack has six rows of
-cuts. Over the bank's straps of 0.12 um the formula above gives about
-2.9 mV (0.5%) for a span of 17.3 um.
+ends. One more row stands on the spine's centre line and feeds the top's M5
+straps there. Each row is a VSS and a VDD strap on M8, VSS below, 2.0 um wide
+and 1.0 um apart, and each stack has six rows of cuts. Over the bank's straps
+of 0.12 um the formula above gives about 2.9 mV (0.5%) for a span of 17.3 um.
 
-The link's pins keep clear of each row's M8 straps and 0.5 um on either side.
-A bank row offers 539 M6 tracks at the link's step of four, and the rows leave
-351 of them for the 288 pins of its direction.
+A row blocks M6 only at its stacks. The M6 pad of a stack is 0.444 um tall and
+centred on its M8 strap, and every signal pin keeps 0.25 um from it, so a row
+takes two bands of 0.944 um from the pins and about 14 tracks from a long M6
+wire. The spine's row therefore costs about 14 to 30 of the spine's 882 M6
+tracks, where a row kept whole would cost about 94. A second row over the
+spine would double this and bring no gain over the ways, so the spine has only
+the one on its centre line.
+
+The link's pins take every fourth M6 track outside these bands, counted from
+0.5 um inside the core's outer edge toward the spine. A bank row offers 539
+such tracks, and the bands leave 480, of which the link's 288 use the outer
+ones. The table gives the link's bands as the floorplan placed them.
+
+=============== ====================== ========= ============================
+Bank row        Link band (um)         Height    Macro band (um)
+=============== ====================== ========= ============================
+north           250.832 to 333.776     82.9 um   250.02 to 334.53
+south           1.616 to 84.304        82.7 um   1.08 to 85.59
+=============== ====================== ========= ============================
+
+Each link band lies within the macro band of its row, so the whole logic band
+of 54 um stays free of the link. Three rows of stacks stand over each logic
+band, and they leave 756 of its 844 M6 tracks to the spine's wires that
+overflow there (section "Spine and link").
 
 Each column of bumps lands on a group of five M9 straps of its net, 2.0 um
 wide and 3 um apart, so that the group lies under the 16 um pad. A single M9
@@ -460,7 +482,44 @@ the bank's straps (record "Cluster top, power grid for the IR limit").
 The bumps stand on a lattice of 24 um, with VSS and VDD in turn from the
 south-west corner. The lattice fits 14 rows and 42 columns on the die, so
 each net has 7 rows and 21 columns, its pads are 48 um apart, and it comes
-within 36 um of every edge.
+within 36 um of every edge. The first pad of each net stands at these
+offsets from the die's south-west corner, and the pattern is the same
+turned by 180 degrees about the die's centre.
+
+===== =============================== ========== ==========
+Net   First pad centre (um)           Columns    Rows
+===== =============================== ========== ==========
+VDD   x 35.36, y 11.80                21         7
+VSS   x 11.36, y 35.80                21         7
+===== =============================== ========== ==========
+
+Two clusters that abut in a mesh row therefore have their nearest columns
+22.72 um apart across the boundary rather than 24 um, and each net's columns
+stay 46.72 um apart there.
+
+The cluster's 2.5% is shared along the path from a bump to the worst point
+of a bank strap as the table shows. The measured figures come from the IR
+study of record "Cluster top, power grid for the IR limit" (section "Grid L
+at global route") on run route-6's database, at the ways' worst VDD and VSS
+points with their current spread along the straps. The study feeds each pad
+over its whole area at the supply voltage, so the pad and bump themselves
+drop nothing in it, and their share is kept for them.
+
+=========================================== ======= ============ ============
+Part of the path                            Budget  VDD measured VSS measured
+=========================================== ======= ============ ============
+Bump and pad                                0.40%   not modelled not modelled
+M9 group, from the pad to the M8 row        0.60%   0.00%        0.54%
+M8 row, from the M9 group to the stack      0.50%   0.33%        0.30%
+Stack from M8 to the bank's M5 strap        0.40%   0.30%        0.21%
+Bank's M5 strap, from the stack onward      0.60%   0.56%        0.51%
+Total                                       2.50%   1.19%        1.56%
+=========================================== ======= ============ ============
+
+The worst VDD point lies under a row of VDD pads, so its M9 share is
+nearly nil. The worst VSS point lies 19 um from the centre of the nearest VSS pad row,
+and its M9 share is the largest of its path. The bank's own 0.5% comes on
+top of these figures.
 
 The top's own M5 straps stop at the edge of the ways' macro grid. Give that
 grid a halo one row (0.27 um) smaller than the rows' cut around a way, so

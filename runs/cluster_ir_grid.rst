@@ -25,8 +25,8 @@ it again with the flow's own settings, row placement and
 ``GRID_SET``. ``flow/studies/ir_spread.tcl`` then analyses each net twice,
 with each way's current spread along its straps and with each way lumped as
 the check does. On route-4's own grid the lumped session reads 17.51% on
-VDD and 13.03% on VSS, within 0.12 points of the check. The flow has not
-run the new grid yet, and the check was not run on it.
+VDD and 13.03% on VSS, within 0.12 points of the check. Run grid3 took
+grid L, the changed grid, through the flow to global route. The check was not run on it.
 
 Where the drop sat
 ==================
@@ -63,7 +63,7 @@ Candidates
 
 Grid E changes only the rows, and grids F and G each add to the one before.
 Grids H and I each change G in one way, and grids J and K each change I.
-Grid K is the one committed. Every grid
+Grid L changes K as the design review asks and is the flow's grid. Every grid
 keeps stacks of six rows of cuts and the ways' macro grid halo of 0.81 um.
 
 ======= =================================================================== ==============
@@ -80,12 +80,15 @@ G       M9 in groups of five 2.0 um straps, 3 um apart, and the bumps on a  403 
 H       G with two pairs of M8 straps in each row                           272 / 450
 I       G with 8 rows a bank row, 17.3 um apart                             358 / 480
 J       I without the rows over the spine                                   not counted
-K       I with 1.0 um between the M8 straps of a row (committed)            351 / 480
+K       I with 1.0 um between the M8 straps of a row                        351 / 480
+L       K with one row on the spine's centre line and the pins clear of    480 / 480
+        the stacks' M6 pads only (in the flow)
 ======= =================================================================== ==============
 
 The free tracks are a bank row's free M6 tracks at the link's step of four,
 first beside whole M8 rows and then beside the stacks' pads only, as the
-section on the link's tracks explains.
+section on the link's tracks explains. Grid L's pins keep clear of the pads
+only, so both of its figures count the same tracks.
 
 Grid F was meant to have five straps a group. Pdngen dropped every second
 strap when each strap of the group came from its own stripe command, so
@@ -153,50 +156,162 @@ more falls along the strap.
 The grid in the flow
 ====================
 
-Grid K is now the flow's grid. ``flow/cluster/power_rows.tcl`` places its
-rows, ``flow/cluster/setup.tcl`` holds its settings, and
-``flow/cluster/power.tcl`` builds it and writes the bump sites, one line for
-each M9 strap under a pad. In the table, k runs from 0 to 20 and j from 0
-to 6 for grid K. Pdngen's offset places a strap's centre, so route-4's rows,
-which the script offset by their lower edge, stood 0.8 um below the bands
-that the pins keep clear. Grid K's rows stand on their planned centres.
+Grid K went into the flow as grid L, with the two changes that the design
+review asks for in section "Review of the spread at the spine's region
+edges, the setup guard of the clock balance and the power grid for the IR
+limit". Case F-11 found that the two rows over the spine cost 125 to 185 of
+the spine's M6 tracks, and grid L keeps one row on the spine's centre line,
+where route-4's row stood. Case F-12 found that the link's band could not
+hold its 288 pins, and in grid L the pins keep clear of the stacks' M6 pads
+only, not of whole M8 rows. ``flow/cluster/power_rows.tcl`` places the rows
+and the pins' bands, ``flow/cluster/setup.tcl`` holds the settings, and
+``flow/cluster/power.tcl`` builds the grid, fails when a stack's M6 pad
+stands outside the pins' bands, and writes the bump sites, one line for each
+M9 strap under a pad. The check was seen to fail in a scratch rebuild with
+``GRID_SET`` of ``stack_pad_height 0.2 stack_clearance 0.0``::
 
-=============================== ============================ ============================
-Item                            Route-4                      Grid K
-=============================== ============================ ============================
-Rows of stacks over a bank row  4, 34.6 um apart             8, 17.3 um apart
-Rows of stacks over the spine   one, at y 165.8 to 169.8 um  2, 28.2 um apart
-M8 straps of a row              VDD and VSS, 1.6 um wide,    VDD and VSS, 2.0 um wide,
-                                0.8 um apart                 1.0 um apart
-Stacks from M5 to M8            six rows of cuts             six rows of cuts
-M9 straps of each net           one of 1.6 um every 50 um    five of 2.0 um, 3 um apart,
-                                                             every 48 um
-Pads of 16 um                   140 VDD, 120 VSS             147 VDD, 147 VSS
-VDD pad centres (um)            x 38.58 + 50k, y 12.5 + 50j  x 35.36 + 48k, y 11.8 + 48j
-VSS pad centres (um)            x 13.58 + 50k, y 37.5 + 50j  x 11.36 + 48k, y 35.8 + 48j
-=============================== ============================ ============================
+    Error: ir_regrid.tcl, 62 VDD stack M6 pad at y 132.222 to 132.644 um lies outside the pins' keep-out bands
+
+In the table, k runs from 0 to 20 and j from 0 to 6 for grids K and L.
+Pdngen's offset places a strap's centre, so route-4's rows, which the
+script offset by their lower edge, stood 0.8 um below the bands that the
+pins keep clear. The rows of grids K and L stand on their planned centres.
+
+=============================== ============================ ============================ ============================
+Item                            Route-4                      Grid K                       Grid L
+=============================== ============================ ============================ ============================
+Rows of stacks over a bank row  4, 34.6 um apart             8, 17.3 um apart             8, 17.3 um apart
+Rows of stacks over the spine   one, at y 165.8 to 169.8 um  2, 28.2 um apart             one, at y 165.3 to 170.3 um
+M8 straps of a row              VDD and VSS, 1.6 um wide,    VDD and VSS, 2.0 um wide,    VDD and VSS, 2.0 um wide,
+                                0.8 um apart                 1.0 um apart                 1.0 um apart
+Stacks from M5 to M8            six rows of cuts             six rows of cuts             six rows of cuts
+M9 straps of each net           one of 1.6 um every 50 um    five of 2.0 um, 3 um apart,  five of 2.0 um, 3 um apart,
+                                                             every 48 um                  every 48 um
+Pads of 16 um                   140 VDD, 120 VSS             147 VDD, 147 VSS             147 VDD, 147 VSS
+VDD pad centres (um)            x 38.58 + 50k, y 12.5 + 50j  x 35.36 + 48k, y 11.8 + 48j  x 35.36 + 48k, y 11.8 + 48j
+VSS pad centres (um)            x 13.58 + 50k, y 37.5 + 50j  x 11.36 + 48k, y 35.8 + 48j  x 11.36 + 48k, y 35.8 + 48j
+Pins keep clear of              each row's M8 straps,        each row's M8 straps,        each stack's M6 pad,
+                                and 0.5 um                   and 0.5 um                   and 0.25 um
+=============================== ============================ ============================ ============================
+
+Grid L has the same M9 straps and bump sites as grid K. The rebuild on
+route-6's database wrote the same ``bump_sites.txt``, and
+``scripts/power_sources`` writes the same feed points from it as
+``signoff/cluster.power.toml`` holds, so that generated file is unchanged.
 
 The link's tracks
 =================
 
 The free tracks above are counted as ``flow/cluster/pins.tcl`` picks the
 link's slots, on every fourth M6 track from the bank row's edge at the spine
-to 0.5 um inside the core's outer edge. The first figure keeps clear of each
-row's M8 straps and 0.5 um on either side, as the pins do. The second keeps
-clear only of the stacks' M6 pads, which are 0.444 um tall and centred on
-each M8 strap, and 0.25 um on either side. The study measures the pads in
-the rebuilt grid. The pins follow the first count, which leaves 351 tracks
-on grid K for 288 pins. Route-4's counts were made outside the study, by
-the same selection on its rows as the floorplan placed them.
+to 0.5 um inside the core's outer edge. For route-4 and grids E to K the
+first figure keeps clear of each row's M8 straps and 0.5 um on either side,
+as the pins then did. The second keeps clear only of the stacks' M6 pads,
+which are 0.444 um tall and centred on each M8 strap, and 0.25 um on either
+side. The study measures the pads in the rebuilt grid. Route-4's counts
+were made outside the study, by the same selection on its rows as the
+floorplan placed them.
 
-``flow/cluster/pins.tcl``, run in a scratch session on route-4's database
-with grid K's rows, places all 2,660 pins and reports this::
+Grid K's pins followed the first count, which left 351 tracks for 288 pins.
+``flow/cluster/pins.tcl``, run then in a scratch session on route-4's
+database with grid K's rows, placed all 2,660 pins and reported this::
 
     Link: eastbound 218.320 to 333.776 um, westbound 1.616 to 117.072 um
 
-Route-4 had the link at 245.456 to 333.776 um and 1.616 to 85.072 um. The
-bands now reach about 30 um into the banks' logic bands, where the spine's
-wires may also use M6.
+Those bands reached about 30 um into the banks' logic bands. Grid L's pins
+follow the second count. The study's rebuild on route-6's database reads
+these lines, the last figure counted with the pins' own bands::
+
+    regrid: north bank row, 539 M6 tracks at step 4, 480 free beside the measured pads, 480 free beside the pins' bands
+    regrid: south bank row, 539 M6 tracks at step 4, 481 free beside the measured pads, 481 free beside the pins' bands
+
+The floorplan stage of run grid3 placed all 2,660 pins and reported this::
+
+    Link: eastbound 250.832 to 333.776 um, westbound 1.616 to 84.304 um
+
+Each band is about 83 um high and lies inside the macro band of its row
+(250.02 to 334.53 um in the north row, 1.08 to 85.59 um in the south row).
+Route-4 had the link at 245.456 to 333.776 um and 1.616 to 85.072 um. Over
+each 54 um logic band, three rows of stacks leave 756 of 844 M6 tracks
+outside the pins' bands for the spine's wires.
+
+Grid L at global route
+======================
+
+Grid K and grid L were each rebuilt by ``ir_regrid.tcl`` on run route-6's
+final database and analysed by ``ir_spread.tcl`` on both nets, spread and
+lumped, with route-6's sign-off power report (``IR_POWER``). Grid K needs
+``GRID_SET`` of ``spine_power_rows 2`` with the committed scripts, and
+grid L none. The free tracks are a bank row's free M6 tracks at the link's
+step of four, counted as each grid's pins keep clear. Drop is in percent of
+0.7 V, and the way figures exclude the bank's own drop.
+
+===== ===== ============ ============ ========= ========== ======================
+Grid  Net   Ways, spread Ways, lumped Top cells Edge rails Free M6 tracks a row
+===== ===== ============ ============ ========= ========== ======================
+K     VDD   1.19         6.34         1.28      0.93       351 of 539
+K     VSS   1.56         6.19         1.78      0.88
+L     VDD   1.19         6.34         1.54      1.47       480 north, 481 south
+L     VSS   1.56         6.19         1.78      1.64
+===== ===== ============ ============ ========= ========== ======================
+
+Removing the spine's second row changes nothing at the ways. It raises the
+spine's edge rails, now fed from one row about 26 um away, to 1.47% on VDD
+(``u_controller/wire5961`` at x 145.1, y 141.2 um is the worst top cell at
+1.54%) and 1.64% on VSS. Both stay within 2.5%. Two more spread sessions
+on grid L with zero-power probes (``IR_PROBES``) measured the split that the
+plan's power section gives::
+
+    VDD  M9 893.36 63.178 0.000%, M8 there 0.001%, M8 879.072 63.178 0.332%, M5 there 0.627%, worst sink 1.189%
+    VSS  M9 833.36 25.551 0.538%, M8 850.992 25.551 0.835%, M5 there 1.047%, worst sink 1.560%
+
+Run grid3 built the top from synthesis to global route with grid L and
+route-7's flow on 4 threads (``make build/grid3/6_grt.odb
+CLUSTER_DIR=build/grid3 THREADS=4`` with the main build's bank database,
+SPEF and GDS). Its floorplan stage reported these lines::
+
+    Link: eastbound 250.832 to 333.776 um, westbound 1.616 to 84.304 um
+    Power grid: 15650 stack M6 pads inside 34 keep-out bands
+
+The global route reads these lines::
+
+    Global route overflow: 0
+    M6             9170840       1993189           21.73%             0 /  0 /  0
+    route_global spine: fullest 10 um slice at x 259.1 um uses 89.5% of its M2, M4 and M6 capacity; overflow in the spine 0
+    route_global wns   -266.8 ps  tns  -457763.7 ps  hold    -3.0 ps  instances 114431  cell area 16676.4 um2  utilization  80.5%
+
+====================================== ======================= =======================
+Figure                                 Route-6                 Grid3
+====================================== ======================= =======================
+Overflow, all layers                   0                       0
+M6 resource and usage                  9,200,229, 21.71%       9,170,840, 21.73%
+Spine, fullest 10 um slice             89.4% at x 259.1 um     89.5% at x 259.1 um
+Spine M6, west end slice at x 39.1 um  4,387 of 15,228         4,183 of 15,228
+Spine M6, slice at x 269.1 um          11,946 of 14,382        12,034 of 14,382
+Spine M6, slice at x 509.1 um          5,714 of 14,382         5,991 of 14,382
+Spine M6, slice at x 749.1 um          11,480 of 14,382        11,735 of 14,382
+Worst setup, placed                    +1.2 ps                 -16.8 ps
+Worst setup and hold after the tree    -100.8 ps, -2.4 ps      -73.7 ps, -0.7 ps
+Worst setup at global route            -257.6 ps               -266.8 ps
+Total negative slack at global route   -532,995 ps             -457,764 ps
+Worst hold at global route             -24.1 ps                -3.0 ps
+Link, eastbound and westbound          248.4 ps, 238.7 ps      231.4 ps, 238.8 ps
+Max slew violations listed             255                     398
+====================================== ======================= =======================
+
+No layer overflows, and the spine shows no M6 overflow at its west end or at
+the edges between its regions. Its M6 use in each slice stays within about
+2 points of route-6's. The spine report counts gcell capacity without the
+stacks' pads, so its M6 capacity is the same in both runs.
+
+.. image:: img/cluster_grid3_grt_congestion.png
+
+The timing figures do not measure the grid alone, because run grid3 also
+carries route-7's changes to the reset synchronizer, and no run of route-7's
+flow went to global route with grid K or route-4's grid. The overall worst
+setup path was not identified, since the stage reports only each path
+group's worst. The worst group is ``west_chain_far`` at -170.2 ps (route-6
+-152.6 ps). The rise in slew violations was not examined.
 
 The check's model
 =================
@@ -227,8 +342,11 @@ lower-left corner in um), ``IR_WAY_MW`` (78.38), ``IR_SEGMENTS`` (32),
 thread.
 
 The grids were built while the settings changed, so each was rebuilt again
-with the committed scripts and these values of ``GRID_SET``. Every rebuild
+with the scripts of grid K and these values of ``GRID_SET``. Every rebuild
 gave the same bump sites, stack pads and track counts as the grid analysed.
+The committed scripts build grid L, so add ``spine_power_rows 2`` to each
+value below that does not set it to rebuild grids E to K. Their pins' bands are then grid L's,
+which changes none of the IR figures.
 
 ===== ==========================================================================
 Grid  ``GRID_SET``
@@ -243,13 +361,16 @@ G     ``m8_strap_spacing 0.8 bank_power_rows 6``
 H     ``m8_strap_spacing 0.8 bank_power_rows 6 m8_pairs 2``
 I     ``m8_strap_spacing 0.8``
 J     ``m8_strap_spacing 0.8 spine_power_rows 0``
-K     none
+K     none (``spine_power_rows 2`` with the committed scripts)
+L     none
 ===== ==========================================================================
 
 What failed or was not checked
 ==============================
 
-- The flow has not run the new grid. No floorplan, placement, route, DRC,
+- Run grid3 went to global route only. No detailed route, DRC, sign-off
+  timing or ``ir`` check has seen grid L. Before that run, the flow had not
+  run the new grid. No floorplan, placement, route, DRC,
   timing or sign-off has seen it, and every figure here comes from grids
   rebuilt on route-4's database. In each analysis of grid K the solver found
   every shape of the net connected (PSM-0040).
