@@ -664,3 +664,13 @@ their record checks compare against.
      - not run
      - 16,674
      - `cluster_route6.rst <cluster_route6.rst>`_
+   * - grid3
+     - cluster
+     - synthesis to global route with grid L (one row of stacks on the spine's centre line, pins clear of the stacks' M6 pads) and route-7's flow
+     - -16.8 placed, -73.7 after the tree, -266.8 routed
+     - -457,764 routed
+     - -0.7 after the tree, -3.0 routed
+     - 0
+     - not run
+     - 16,676
+     - `cluster_ir_grid.rst <cluster_ir_grid.rst>`_

@@ -81,8 +81,8 @@ H       G with two pairs of M8 straps in each row                           272 
 I       G with 8 rows a bank row, 17.3 um apart                             358 / 480
 J       I without the rows over the spine                                   not counted
 K       I with 1.0 um between the M8 straps of a row                        351 / 480
-L       K with one row on the spine's centre line and the pins clear of    480 / 480
-        the stacks' M6 pads only (in the flow)
+L       K with one row on the spine's centre line and the pins clear    480 / 480
+        of the stacks' M6 pads only (in the flow)
 ======= =================================================================== ==============
 
 The free tracks are a bank row's free M6 tracks at the link's step of four,
