@@ -571,8 +571,9 @@ stacks over each bank row and two over the spine, a group of five M9 straps
 under each bump column and a bump lattice of 24 um. The review read the
 plan's text, not the runs or the scripts. The cases S-7 to S-10 concern the
 spread, V-9 to V-12 the guard and F-11 to F-14 the grid. The spread and
-the guard are in the flow that run route-6 used. The grid waits on the
-branch ``grid2`` for the changes that these cases ask for.
+the guard are in the flow that run route-6 used. The grid is in the flow
+as grid L, with the changes that F-11 and F-12 ask for, and run grid3 took
+it to global route (record "Cluster top, power grid for the IR limit").
 
 The spread can stay once the plan states its edges and windows. The guard
 must also weigh hold and the link before it stays. The two rows over the
