@@ -152,8 +152,10 @@ the next ones miss by about 145 ps.
 
 ## RTL freeze
 
-The RTL is frozen at commit `63d3203`, the last change to `rtl/`. Runs
-bank-15 and route-6 carry it to GDS at both levels. The top's remaining
+The RTL's logic is frozen at commit `63d3203`. Commits `8318908` and `7e8e7d1`
+added two assertions for the top's reset exceptions and nothing else. The
+top's synthesis wrote the same netlist from both as from the frozen RTL. Runs
+bank-15 and route-7 carry it to GDS at both levels. The top's remaining
 setup, hold, transition and DRC misses lie in its wiring, buffering, clock
 arrivals and power grid, and its IR drop in the grid. The read-hit latencies already equal their limits of 11
 and 15 cycles, so the spine cannot take another register stage.
