@@ -644,6 +644,16 @@ their record checks compare against.
      - 0 router violations, no judged DRC marker
      - 16,674
      - `cluster_route6.rst <cluster_route6.rst>`_
+   * - route-7
+     - cluster
+     - synthesis to GDS with the reset exceptions and the clock balance guard over both modes, TNS, 0.952 ns and the link; sign-off of slack and electrical
+     - -12.9 placed, -107.8 after the tree, -278.1 routed, -145.7 final, -151.2 sign-off
+     - -482,927 routed, -158,075 final
+     - -28.2 after the tree, -9.3 routed, -48.7 final and sign-off
+     - 0
+     - 0 router violations, DRC not read
+     - 16,240
+     - `cluster_route7.rst <cluster_route7.rst>`_
    * - ir-grid-study
      - cluster
      - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun

@@ -41,10 +41,12 @@ Main has moved on since release 1.0. Its flow fences the spine's stage
 registers and level cells and spreads them at the regions' edges, its
 functional constraints drop setup through the ways' scan pins, and its
 final stage keeps the clock balance only where it does not cost setup. Run
-route-6 built the top with these changes, on commit `3277048`, and its
-figures stand in the table below. A new power grid, designed in the record
-"Cluster top, power grid for the IR limit", waits on the branch `grid2` for
-the changes that its review asks for.
+route-6 built the top with these changes, on commit `3277048`. Run route-7
+added the reset exceptions and a clock balance guard that weighs both modes,
+TNS, the 0.952 ns period and the link, and its figures stand in the table
+below where it names them. The flow now builds the power grid L of the
+record "Cluster top, power grid for the IR limit", which run grid3 took to
+global route and which no routed run has signed off yet.
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
@@ -71,9 +73,9 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,624 cells, 12 SLVT | 22 SLVT after 10 swaps (0.04% of instances) | `make figures` on bank-15, `scripts/eco_touched` on bank-eco-2 |
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan, 55.9% routed | unchanged | run bank-14, floorplan report and `make figures` |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506; all shift | all shift on the ECO netlist | run bank-14, `make scan` on bank-15 and bank-eco-2 |
-| Top setup slack | 0 ps | -223.6 ps flow, flat and sign-off (5,410 of 31,941 endpoints) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
-| Top hold slack | 0 ps | -7.8 ps flow, -17.3 ps flat (func) and -7.9 ps (shift), -7.9 ps sign-off at FF (15 endpoints) and -2.6 ps at TT (1 endpoint) | -7.8 ps flow | same runs |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 858 pins over at SS (worst 560 ps at link repeater inputs), none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
+| Top setup slack | 0 ps | -151.2 ps sign-off (4,950 of 31,941 endpoints), -145.7 ps flow, -192.0 ps flat (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
+| Top hold slack | 0 ps | -48.7 ps sign-off at FF (705 endpoints), -46.5 ps at TT, -40.2 ps at SS, -61.1 ps flat at FF (route-7) | -7.8 ps flow | same runs |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 986 pins over at SS (worst 641 ps, route-7); route-6 858 pins, none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
 | Top clock taps at SS | balanced | level taps 0 and 3 55 ps after the registers' mean, the others within 26 ps, since the balance cost setup and was undone | unchanged | run route-6 |
 | Top DRC, kit deck | no rule beyond a stock block's | no judged marker | not run | `signoff --only drc` on route-6 |
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, no antenna violation | no net routed again | runs route-6 and cluster-eco-3 |
@@ -89,10 +91,10 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 | Pending row | Best figure and what limits it |
 |---|---|
-| `top_backend` | Route-6 misses setup by 223.6 ps after extraction, against 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
-| `cluster:slack` | -223.6 ps setup at SS on 5,410 endpoints, -7.9 ps hold at FF on 15 endpoints and -2.6 ps at TT on one at sign-off (route-6). |
-| `flat_timing` | -223.6 ps setup and -17.3 ps hold (func, FF) on route-6's netlists, where sign-off reads -7.9 ps hold. |
-| `cluster:electrical` | 858 pins over the transition limit at SS at sign-off (route-6), the worst at link repeater inputs, and none over its capacitance limit. |
+| `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, against 223.6 ps in route-6 and 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
+| `cluster:slack` | -151.2 ps setup at SS on 4,950 endpoints and -48.7 ps hold at FF on 705 endpoints at sign-off (route-7). Hold regressed from route-6's -7.9 ps because the routed clock moved the `memif` tap late and the flow repairs hold only on estimated wires. |
+| `flat_timing` | -192.0 ps setup and -61.1 ps hold (func, FF) on route-7's netlists. Route-6's hold gap to sign-off comes from the ports' reference register, which flat timing takes inside a way. Route-7's setup gap is not traced. |
+| `cluster:electrical` | 986 pins over the transition limit at SS at sign-off (route-7), against 858 in route-6. |
 | `cluster:clocks` | Port registers up to 64.2 ps from the mean at SS (251 over) and a clock slew of 122.5 ps at TT on 57 pins (route-6). Four attempts are recorded. Route-4's balance of the taps by Vt left 46 port registers over, and route-6 undid it since it cost setup. |
 | `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-6, the grid of route-4). A study designs a grid that reads 1.19% and 1.56% at the ways with their current spread and 6.34% and 6.19% with each way lumped as the check does (record "Cluster top, power grid for the IR limit"). That grid waits on the branch `grid2` for the changes that its review asks for, and no run has built it. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. |
