@@ -653,8 +653,9 @@ they did to run C, and V-2 and V-5 stay open.
        in ``func`` and ``shift``, are both no worse, and the balance report
        gives both for each round. Partly done: a round is now also undone
        when it costs worst hold in ``func`` over both corners, and the
-       report gives both, but ``shift`` is not weighed, so the case stays
-       open.
+       report gives both. Done in the flow of run route-7: a round is
+       also undone when it costs hold in ``shift``, and the report gives
+       that figure for each round. In route-7 the guard kept no round.
      - ``reports/clock_balance.rpt`` and the ``slack`` check at FF.
    * - V-10
      - "Worse setup" names no measure. WNS and TNS can move in opposite
@@ -668,7 +669,9 @@ they did to run C, and V-2 and V-5 stay open.
        of ``clk`` in ``func`` at SS, at 1.0 and at 0.952 ns. Partly done:
        the plan now names worst setup and worst hold in ``func`` over the
        slow and fast corners at the flow's period, with a tolerance of
-       4 ps, but TNS and 0.952 ns are not weighed, so the case stays open.
+       4 ps. Done in the flow of run route-7: a round is also undone when
+       it loses more than 1% of TNS, or worst setup at 0.952 ns, and the
+       report gives both periods for each round.
      - ``reports/clock_balance.rpt``.
    * - V-11
      - Once the first round is undone, every tap keeps the spread that the
@@ -685,7 +688,10 @@ they did to run C, and V-2 and V-5 stay open.
      - Needs a change. The column taps are balanced whatever the rounds
        do, or the guard judges each tap's swaps on their own. The report
        gives the column taps' skew and the link's slack at 0.952 ns after
-       the balance.
+       the balance. Done in the flow of run route-7: when a round is
+       undone, the controller and ``memif`` taps' swaps are judged on their
+       own, and each round's report gives both link directions' slack at
+       0.952 ns.
      - ``link_eastbound`` and ``link_westbound`` at 0.952 ns, and
        ``reports/clock_balance.rpt``.
    * - V-12
@@ -696,8 +702,11 @@ they did to run C, and V-2 and V-5 stay open.
        that share, and every input and output budget moves with them.
      - I/O budgets as shares of the period, skew at port registers
      - Medium
-     - Open. The balance report gives the registers' mean and each port
-       group's skew against it before and after the guard.
+     - The balance report gives the registers' mean and each port
+       group's skew against it before and after the guard. Done in the flow
+       of run route-7: for each round the report gives the registers' mean
+       at SS and FF, each tap's offset from it, and each port group's worst
+       offset with its count over the limit.
      - The port budget and skew checks of the sign-off.
    * - F-11
      - The two rows over the spine take between 4 um (their stacks) and

@@ -707,7 +707,7 @@ Estimate                                      Corrected from
 outline 1,006 x 333 um                        first synthesis, clock tree
 bank 228 x 140 um, 5,000 flip-flops           first synthesis, then placement
 spine 40 um, columns 40 and 24 um             first synthesis, global route and clock tree
-top cell count of 53,000 (first 17,000)     first synthesis and routed netlist
+top cell count of 53,000 (first 17,000)       first synthesis and routed netlist
 link crossing of about 0.4 ns                 first placement
 strap drop of about 0.5%                      cluster ``ir`` check
 bank insertion delay                          bank's clock tree
