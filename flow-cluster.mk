@@ -134,9 +134,10 @@ $(CLUSTER_DIR)/stamps/grt: $(CLUSTER_DIR)/3_place.odb FORCE
 $(CLUSTER_DIR)/4_grt.odb: $(CLUSTER_DIR)/stamps/grt
 	$(call cluster_stage,4_grt,$(CLUSTER_OPENROAD_GUI) flow/cluster/grt.tcl)
 
-.PHONY: cluster-route cluster-final cluster-gds
+.PHONY: cluster-route cluster-repair cluster-final cluster-gds
 
 cluster-route: $(CLUSTER_DIR)/6_route.odb
+cluster-repair: $(CLUSTER_DIR)/6_repair.odb
 cluster-final: $(CLUSTER_DIR)/final.odb
 cluster-gds: $(CLUSTER_DIR)/final.gds
 
@@ -155,8 +156,17 @@ $(CLUSTER_DIR)/stamps/route: $(CLUSTER_DIR)/6_grt.odb FORCE
 $(CLUSTER_DIR)/6_route.odb: $(CLUSTER_DIR)/stamps/route
 	$(call cluster_stage,6_route,$(CLUSTER_OPENROAD) flow/cluster/route_detail.tcl)
 
+# Repair ECO on the routed top: parasitics of the route in a session of
+# their own, then transition repair and hold cells at the failing pins,
+# placed on free sites and routed
+$(CLUSTER_DIR)/stamps/route_repair: $(CLUSTER_DIR)/6_route.odb FORCE
+	$(call cluster_stamp,$< $(CLUSTER_COMMON) $(CLUSTER_VIEW_FILES) flow/cluster/route_extract.tcl flow/cluster/route_repair.tcl)
+
+$(CLUSTER_DIR)/6_repair.odb: $(CLUSTER_DIR)/stamps/route_repair
+	$(call cluster_stage,6_repair,$(CLUSTER_OPENROAD) flow/cluster/route_repair.tcl)
+
 # Fill, final database, DEF, netlist and parasitics
-$(CLUSTER_DIR)/stamps/final: $(CLUSTER_DIR)/6_route.odb FORCE
+$(CLUSTER_DIR)/stamps/final: $(CLUSTER_DIR)/6_repair.odb FORCE
 	$(call cluster_stamp,$< $(CLUSTER_COMMON) $(CLUSTER_VIEW_FILES) flow/cluster/final.tcl flow/cluster/eco.tcl flow/cluster/clock_balance.tcl \
 	  flow/common/eco_vt.tcl flow/common/eco_apply.tcl)
 

@@ -493,7 +493,7 @@ set hold_pin_limit 8
 estimate_parasitics -placement
 set names {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_margin * 1e-12}]] {
+    -slack_max $hold_margin] {
   set pin [get_property $path endpoint]
   if {![get_property $pin is_port]} {
     lappend names [get_full_name $pin]

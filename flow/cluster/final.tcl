@@ -5,7 +5,7 @@ source flow/cluster/setup.tcl
 source flow/cluster/procs.tcl
 set_thread_count $threads
 
-read_cluster_design $build_dir/6_route.odb
+read_cluster_design $build_dir/6_repair.odb
 
 # Fill every gap in the rows with plain filler cells. Decaps placed after
 # routing can break the spacing to the wires.
