@@ -69,6 +69,7 @@ signoff: bank
 	FLAT_OUT=build/flat_timing_eco FLAT_PERIOD=952 FLAT_EXTRA_SDC=flow/eco/cluster_eco.sdc \
 	  TOP_NETLIST=build/cluster_eco/final.v BANK_NETLIST=build/bank_eco/final.v \
 	  TOP_SPEF=build/cluster_eco/final_CORNER.spef BANK_SPEF=build/bank_eco/final_CORNER.spef \
+	  BANK_VIEWS=build/cluster_eco/bank_views \
 	  scripts/flat_timing || status=1; \
 	scripts/scan_exceptions || status=1; \
 	SCAN_EXCEPTIONS_OUT=build/scan_exceptions_eco TOP_NETLIST=build/cluster_eco/final.v \

@@ -18,6 +18,24 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x34} {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
 
+# Find the port budgets' reference pins as sign-off does, from the top alone
+# with the ways' timing views, and stop
+if {$::env(FLAT_STEP) eq "reference"} {
+  read_liberty $::env(BANK_VIEW_LIB)
+  read_verilog $::env(TOP_NETLIST)
+  link_design llc_cluster
+  read_spef $::env(TOP_SPEF)
+  set ::clock_tree_built 1
+  source $::env(FLAT_SDC)
+  foreach {clock words} [list clk $clk_arrival cfg_clk $cfg_arrival] {
+    if {[lsearch $words -reference_pin] < 0} {
+      error "no reference pin for $clock"
+    }
+    puts "FLAT reference $clock [get_full_name [lindex $words end]]"
+  }
+  exit
+}
+
 # Link the top's netlist with the ways' own netlist in place of their views
 read_verilog $::env(BANK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
@@ -63,8 +81,11 @@ foreach line [split $annotation "\n"] {
 puts "Found $unloaded unannotated drivers without loads."
 puts "Found $unannotated unannotated drivers with loads."
 
-# Read the constraints with the clocks propagated
+# Read the constraints with the clocks propagated, and the port budgets
+# counted from the top's own reference pins
 set ::clock_tree_built 1
+set flat_reference_pins $::env(FLAT_REFERENCE)
+puts "FLAT port budgets from [dict get $flat_reference_pins clk] and [dict get $flat_reference_pins cfg_clk]"
 source $::env(FLAT_SDC)
 
 # Write the worst paths and the figures that the driver reads

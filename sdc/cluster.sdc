@@ -51,10 +51,18 @@ set_load 5 [all_outputs]
 # unrepaired.
 set_max_transition 320 [current_design]
 
-# Port budgets as fractions of the period, counted from the mean clock arrival
+# Port budgets as fractions of the period, counted from the mean clock arrival.
+# Flat timing reads the ways' own registers, which would move the mean, so
+# it names the reference pin that the top alone gives in
+# flat_reference_pins.
 source /opt/signoff/sdc.tcl
-set clk_arrival [at_mean_arrival clk]
-set cfg_arrival [at_mean_arrival cfg_clk]
+if {[info exists flat_reference_pins]} {
+  set clk_arrival [list -clock clk -reference_pin [get_pins [dict get $flat_reference_pins clk]]]
+  set cfg_arrival [list -clock cfg_clk -reference_pin [get_pins [dict get $flat_reference_pins cfg_clk]]]
+} else {
+  set clk_arrival [at_mean_arrival clk]
+  set cfg_arrival [at_mean_arrival cfg_clk]
+}
 
 # Mesh request and response, west edge
 set mesh_budget 0.40
