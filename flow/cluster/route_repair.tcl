@@ -102,30 +102,28 @@ puts $channel "# Route repair: pin, hold slack before and after (ps), setup slac
 set added_total 0
 set mended 0
 set refused 0
-set new_nets {}
 foreach name $pins {
   set pin [get_pins $name]
-  set hold_before [sta::time_sta_ui [get_property $pin slack_min]]
+  set hold_before [get_property $pin slack_min]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set added 0
-  while {$added < $hold_eco_pin_limit && [sta::time_sta_ui [get_property $pin slack_min]] < $hold_eco_margin &&
-         [sta::time_sta_ui [get_property $pin slack_max]] > $hold_eco_setup_guard} {
+  while {$added < $hold_eco_pin_limit && [get_property $pin slack_min] < $hold_eco_margin &&
+         [get_property $pin slack_max] > $hold_eco_setup_guard} {
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] -location $location \
       -buffer_name hold_eco -net_name hold_eco_net
     set term [sta::sta_to_db_pin [get_pins $name]]
     set cell [[[$term getNet] getFirstOutput] getInst]
-    if {[sta::time_sta_ui [get_property [get_pins $name] slack_max]] < $hold_eco_setup_guard} {
+    if {[get_property [get_pins $name] slack_max] < $hold_eco_setup_guard} {
       remove_buffers [list [$cell getName]]
       incr refused
       break
     }
-    lappend new_nets [[$term getNet] getName]
     incr added
   }
   set pin [get_pins $name]
-  puts $channel [format "%s %.1f %.1f %.1f %d" $name $hold_before [sta::time_sta_ui [get_property $pin slack_min]] \
-    [sta::time_sta_ui [get_property $pin slack_max]] $added]
+  puts $channel [format "%s %.1f %.1f %.1f %d" $name $hold_before [get_property $pin slack_min] \
+    [get_property $pin slack_max] $added]
   if {$added > 0} {
     incr mended
     incr added_total $added
