@@ -338,9 +338,18 @@ proc route_changed {report} {
 }
 route_changed $report_dir/route_repair_drc.rpt
 set violations [detailed_route_num_drvs]
+
+# Reroute only at violations on the nets that the ECO changed. Each round
+# routes the whole die again, about 23 minutes on ten threads, and the
+# detailed route stage has already spent its rounds on its own violations.
 for {set round 1} {$violations > 0 && $round <= $reroute_rounds} {incr round} {
-  set nets [violation_nets $report_dir/route_repair_drc.rpt]
-  puts "Reroute round $round: $violations violations on [llength $nets] nets"
+  set nets {}
+  foreach net [violation_nets $report_dir/route_repair_drc.rpt] {
+    if {[dict exists $changed [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  puts "Reroute round $round: $violations violations, [llength $nets] nets changed by the ECO"
   if {[llength $nets] == 0} {
     break
   }
