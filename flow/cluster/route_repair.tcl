@@ -199,8 +199,8 @@ dict for {y used} $occupied {
 }
 
 # Return the site-aligned x of the free stretch nearest x in one row for a
-# cell of the given width, or an empty string
-proc free_site {y x width} {
+# cell of the given width, between the limits, or an empty string
+proc free_site {y x width {limit_x0 ""} {limit_x1 ""}} {
   global spans starts row_ends
   lassign [dict get $row_ends $y] row_x0 row_x1 site
   set used [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}]
@@ -212,6 +212,10 @@ proc free_site {y x width} {
     for {set gap $first} {$gap >= 0 && $gap <= $count} {incr gap $step} {
       set gap0 [expr {$gap == 0 ? $row_x0 : [lindex $used [expr {$gap - 1}] 1]}]
       set gap1 [expr {$gap == $count ? $row_x1 : [lindex $used $gap 0]}]
+      if {$limit_x0 ne ""} {
+        set gap0 [expr {max($gap0, $limit_x0)}]
+        set gap1 [expr {min($gap1, $limit_x1)}]
+      }
       if {$best ne "" && ($gap0 - $x > abs($best - $x) || $x - $gap1 > abs($best - $x))} break
       set low [expr {$row_x0 + (($gap0 - $row_x0 + $site - 1) / $site) * $site}]
       set high [expr {$row_x0 + (($gap1 - $width - $row_x0) / $site) * $site}]
@@ -240,7 +244,18 @@ set distances {}
 foreach inst [$block getInsts] {
   if {![is_changed $inst]} continue
   set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
   lassign [$inst getLocation] x y
+  # Keep a resized member of a unit region inside its region
+  set boxes {}
+  if {[$inst getGroup] ne "NULL"} {
+    foreach region [$block getRegions] {
+      if {[lsearch -exact [lmap group [$region getGroups] {$group getName}] [[$inst getGroup] getName]] < 0} continue
+      foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set nearest [expr {$row_y0 + max(0, min([llength $row_ys] - 1, ($y - $row_y0) / $row_height)) * $row_height}]
   set best ""
   for {set step 0} {$step <= $search_rows} {incr step} {
@@ -248,11 +263,22 @@ foreach inst [$block getInsts] {
     if {$best ne "" && $dy >= [lindex $best 0]} break
     foreach row_y [lsort -unique [list [expr {$nearest - $dy}] [expr {$nearest + $dy}]]] {
       if {![dict exists $rows $row_y]} continue
-      set free [free_site $row_y $x $width]
-      if {$free eq ""} continue
-      set cost [expr {abs($free - $x) + abs($row_y - $y)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $free $row_y]
+      set candidates {}
+      if {[llength $boxes] == 0} {
+        lappend candidates [free_site $row_y $x $width]
+      }
+      foreach box $boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$row_y >= $box_y0 && $row_y + $height <= $box_y1} {
+          lappend candidates [free_site $row_y $x $width $box_x0 $box_x1]
+        }
+      }
+      foreach free $candidates {
+        if {$free eq ""} continue
+        set cost [expr {abs($free - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $free $row_y]
+        }
       }
     }
   }
