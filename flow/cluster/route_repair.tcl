@@ -57,6 +57,10 @@ rename ::design_is_routed ::flow_design_is_routed
 proc ::design_is_routed {args} {
   return 0
 }
+# Keep repair to the flow's cells. Run route-9 left this out, and repair
+# put RVT cells in, for which the final stage's fill has no filler
+# (DPL-0050).
+set_flow_dont_use
 unset_case_analysis [get_ports $case_analysis_ports]
 set link_spans [get_nets -quiet *link_span*]
 set_dont_touch $link_spans
