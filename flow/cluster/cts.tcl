@@ -505,8 +505,8 @@ foreach name $names {
   set pin [get_pins $name]
   set location [lmap value [[[sta::sta_to_db_pin $pin] getInst] getLocation] {expr {double($value) / $dbu}}]
   set added 0
-  while {$added < $hold_pin_limit && [sta::time_sta_ui [get_property $pin slack_min]] < $hold_margin &&
-         [sta::time_sta_ui [get_property $pin slack_max]] > 2 * $setup_margin} {
+  while {$added < $hold_pin_limit && [get_property $pin slack_min] < $hold_margin &&
+         [get_property $pin slack_max] > 2 * $setup_margin} {
     insert_buffer -buffer_cell $hold_pin_cell -load_pins [get_pins $name] -location $location \
       -buffer_name hold_pin -net_name hold_pin_net
     incr added
