@@ -723,7 +723,10 @@ they did to run C, and V-2 and V-5 stay open.
        grid shows no M6 overflow at the spine's west end and region edges.
        One row on the centre line halves the loss and gives the spine's
        straps the drop of a 40 um span fed at both ends, four times that
-       of two rows at its quarter points.
+       of two rows at its quarter points. Grid L has that one row. Run
+       route-9's global route with it left no overflow, with the fullest
+       10 um slice of the spine at 89.5% of its M2, M4 and M6, and its
+       detailed route ended with one M2 spacing violation at a way's edge.
      - Spine congestion report of the top's global route.
    * - F-12
      - Rows 17.3 um apart put five rows in the link's band of about 89 um

@@ -654,6 +654,16 @@ their record checks compare against.
      - 0 router violations, DRC not read
      - 16,240
      - `cluster_route7.rst <cluster_route7.rst>`_
+   * - route-9
+     - cluster
+     - synthesis to GDS with grid L, final stage and sign-off of slack and electrical on the routed database; the repair ECO on the route ran to a clean route, and its final stage stopped on DPL-0050
+     - -16.8 placed, -73.7 after the tree, -266.8 routed, -278.3 extracted, -149.2 final, -162.5 sign-off
+     - -457,764 routed, -242,563 final
+     - -0.7 after the tree, -3.0 routed, -7.2 final and sign-off, +8.1 after the repair on estimates
+     - 0
+     - 1 router violation after the detailed route, 0 after the repair; DRC not run
+     - 16,676
+     - `cluster_route9.rst <cluster_route9.rst>`_
    * - ir-grid-study
      - cluster
      - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun

@@ -11,9 +11,9 @@ farthest enabled level and switches far ways off when they earn too few hits.
 The mesh link passes through the cluster with two register stages in each
 direction.
 
-![The routed cluster](runs/img/cluster_route6_final.png)
+![The routed cluster](runs/img/cluster_route9_final.png)
 
-The picture shows the cluster after the final stage of run route-6, with
+The picture shows the cluster after the final stage of run route-9, with
 north up and the clock and mesh pins on the west edge. The
 eight ways stand in two rows of four, with the spine between the rows, the
 controller column in the west and the memory interface column in the east.
@@ -45,8 +45,12 @@ route-6 built the top with these changes, on commit `3277048`. Run route-7
 added the reset exceptions and a clock balance guard that weighs both modes,
 TNS, the 0.952 ns period and the link, and its figures stand in the table
 below where it names them. The flow now builds the power grid L of the
-record "Cluster top, power grid for the IR limit", which run grid3 took to
-global route and which no routed run has signed off yet.
+record "Cluster top, power grid for the IR limit". Run route-9 routed it,
+and its final stage and sign-off of slack and electrical come from the
+routed database. The flow now also repairs transitions and hold on the
+extracted wires of the route before the final stage (stage `6_repair`),
+which route-9 ran to a clean route but whose final stage stopped, so no
+figure in the tables comes from it yet.
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
@@ -73,9 +77,9 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,624 cells, 12 SLVT | 22 SLVT after 10 swaps (0.04% of instances) | `make figures` on bank-15, `scripts/eco_touched` on bank-eco-2 |
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan, 55.9% routed | unchanged | run bank-14, floorplan report and `make figures` |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506; all shift | all shift on the ECO netlist | run bank-14, `make scan` on bank-15 and bank-eco-2 |
-| Top setup slack | 0 ps | -151.2 ps sign-off (4,950 of 31,941 endpoints), -145.7 ps flow, -192.0 ps flat (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
-| Top hold slack | 0 ps | -48.7 ps sign-off at FF (705 endpoints), -46.5 ps at TT, -40.2 ps at SS, -61.1 ps flat at FF (route-7) | -7.8 ps flow | same runs |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 986 pins over at SS (worst 641 ps, route-7); route-6 858 pins, none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
+| Top setup slack | 0 ps | -162.5 ps sign-off (5,965 of 31,941 endpoints) and -149.2 ps flow (route-9); -151.2 ps sign-off and -192.0 ps flat (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
+| Top hold slack | 0 ps | -7.2 ps sign-off at FF on 15 scan input pins, met at SS and TT (route-9); -48.7 ps sign-off and -61.1 ps flat at FF (route-7) | -7.8 ps flow | same runs |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 892 pins over at SS (worst 553.5 ps, route-9); 986 in route-7; route-6 858 pins, none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
 | Top clock taps at SS | balanced | level taps 0 and 3 55 ps after the registers' mean, the others within 26 ps, since the balance cost setup and was undone | unchanged | run route-6 |
 | Top DRC, kit deck | no rule beyond a stock block's | no judged marker | not run | `signoff --only drc` on route-6 |
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, no antenna violation | no net routed again | runs route-6 and cluster-eco-3 |
@@ -92,9 +96,9 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | Pending row | Best figure and what limits it |
 |---|---|
 | `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, against 223.6 ps in route-6 and 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
-| `cluster:slack` | -151.2 ps setup at SS on 4,950 endpoints and -48.7 ps hold at FF on 705 endpoints at sign-off (route-7). Hold regressed from route-6's -7.9 ps because the routed clock moved the `memif` tap late and the flow repairs hold only on estimated wires. |
+| `cluster:slack` | -162.5 ps setup at SS on 5,965 endpoints and -7.2 ps hold at FF on 15 scan input pins at sign-off (route-9). Route-7's hold of -48.7 ps came from a late `memif` tap, which route-9's routed clock put within 5 ps of the mean. The repair ECO on the route mends the 15 pins on estimates, but its final stage has not run. |
 | `flat_timing` | -192.0 ps setup and -61.1 ps hold (func, FF) on route-7's netlists. Route-6's hold gap to sign-off comes from the ports' reference register, which flat timing takes inside a way. Route-7's setup gap is not traced. |
-| `cluster:electrical` | 986 pins over the transition limit at SS at sign-off (route-7), against 858 in route-6. |
+| `cluster:electrical` | 892 pins over the transition limit at SS at sign-off (route-9), the worst on the link's westbound output stage; 986 in route-7. The repair ECO on the route buffers the nets over the limit on the extracted wires, but its final stage has not run. |
 | `cluster:clocks` | Port registers up to 64.2 ps from the mean at SS (251 over) and a clock slew of 122.5 ps at TT on 57 pins (route-6). Four attempts are recorded. Route-4's balance of the taps by Vt left 46 port registers over, and route-6 undid it since it cost setup. |
 | `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-6, the grid of route-4). A study designs a grid that reads 1.19% and 1.56% at the ways with their current spread and 6.34% and 6.19% with each way lumped as the check does (record "Cluster top, power grid for the IR limit"). That grid waits on the branch `grid2` for the changes that its review asks for, and no run has built it. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. |
@@ -193,7 +197,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 | `make scan` | The scan shift simulation of the bank's routed netlist, and of the top's final netlist with the bank's in every way |
 | `make figures` | Areas, utilization and SLVT share of each level's final database |
 | `make cluster-grt` | The cluster top with the ways as hardened partitions, through placement and a trial global route |
-| `make cluster` | The top's later stages: clock tree with repair, global route, detailed route, fill, extraction, the Vt ECO and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. Synthesis to global route takes about 56 minutes on 5 threads, the detailed route 52 minutes and the final stage 11 minutes on 8 threads (run route-6). |
+| `make cluster` | The top's later stages: clock tree with repair, global route, detailed route, the repair ECO on the extracted route, fill, extraction, the Vt ECO and GDS. It reads the routed bank's database and parasitics, so `make bank` comes first. On 10 threads (run route-9), synthesis to global route takes about 66 minutes, the detailed route 133 minutes and the repair ECO 43 minutes. |
 | `scripts/power_sources` | Writes the top's supply feed points at its micro-bump sites, `signoff/cluster.power.toml`, from the floorplan's bump-site report. The file is committed, so run it again after a change to the top's floorplan or power grid. |
 | `make bank-eco` | The bank's speed-grade ECO round at 0.952 ns on its routed database, into `build/bank_eco`, with `scripts/eco_touched` to count what it changed |
 | `make handoff` | The hand-off views of both levels and both revisions into `build/handoff`, each with a manifest. It fails while a revision's databases are missing. `make handoff-base-bank` and `make handoff-eco-bank` build one bank revision's views alone. |
