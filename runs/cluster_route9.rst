@@ -162,8 +162,19 @@ cleared the detailed route's own violation at ``u_way3``. The stage took
 The final stage then stopped at once with DPL-0050, no filler for RVTN.
 The script repaired transitions before it applied the flow's dont-use list,
 so repair used RVT cells, and the fill has only LVT fillers. Commit
-``5b8060a`` applies the list first. The repaired database has no final
-stage, extraction or sign-off figure.
+``5b8060a`` applies the list first.
+
+A final stage by hand on the repaired database, with the two RVT fillers
+added to the fill for this one run, gave these figures in the flow's own
+timing (extracted wires, SS and FF, both modes)::
+
+    Balance result: setup -147.1 ps, TNS -200178.3 ps, hold 6.9 ps at 1000 ps
+    Balance result: setup -195.1 ps, TNS -486000.2 ps, link eastbound 15.4 ps and westbound 1.3 ps at 952 ps
+    final        wns   -147.1 ps  tns  -200178.3 ps  hold     6.9 ps  instances 2215761  cell area 16725.4 um2
+
+Against the final stage without the repair, hold went from -7.2 to +6.9 ps,
+setup from -149.2 to -147.1 ps and TNS from -242,563 to -200,178 ps. No
+sign-off, transition count or GDS was made of this database.
 
 What failed or went unchecked
 =============================

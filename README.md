@@ -49,8 +49,9 @@ record "Cluster top, power grid for the IR limit". Run route-9 routed it,
 and its final stage and sign-off of slack and electrical come from the
 routed database. The flow now also repairs transitions and hold on the
 extracted wires of the route before the final stage (stage `6_repair`),
-which route-9 ran to a clean route but whose final stage stopped, so no
-figure in the tables comes from it yet.
+which route-9 ran to a clean route. Its final stage stopped on RVT cells
+that the repair used, and a final stage by hand with RVT fillers read hold
++6.9 ps and setup -147.1 ps in the flow's timing, with no sign-off yet.
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
