@@ -88,6 +88,14 @@ set flat_reference_pins $::env(FLAT_REFERENCE)
 puts "FLAT port budgets from [dict get $flat_reference_pins clk] and [dict get $flat_reference_pins cfg_clk]"
 source $::env(FLAT_SDC)
 
+# Propagate every clock. The constraints propagate them in at_mean_arrival,
+# which they skip once flat_reference_pins names the reference pins, and
+# flat timing of commit f1f7df4 ran with ideal clocks for that reason.
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+  puts "FLAT clock [get_name $clock] propagated [get_property $clock is_propagated]"
+}
+
 # Write the worst paths and the figures that the driver reads
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
