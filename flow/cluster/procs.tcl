@@ -314,11 +314,15 @@ proc link_pin_y {cell} {
   error "link cell [$cell getName] has no stage behind it"
 }
 
-# Put one repeater of every link bit beside its first stage and one in each
-# channel between the levels, at the bit's height, so that each span of the
-# link crosses one way on M6. The stages stand in the edge strips, and
-# repair would otherwise place pairs of repeaters wherever a bank ends.
-proc insert_link_repeaters {cell} {
+# Put one repeater of every link bit in each channel between the levels and
+# one at each outer way's edge, at the bit's height, so that each span of
+# the link crosses one way on M6 and no span also crosses a column. The
+# stages stand in the edge strips, and repair would otherwise place pairs of
+# repeaters wherever a bank ends. Run route-9 had the end repeaters beside
+# the stages, and the end spans of 252 and 268 um reached 553 ps of
+# transition at SS, where the 238 um spans between channels stayed within
+# the limit.
+proc insert_link_repeaters {cell margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -334,17 +338,19 @@ proc insert_link_repeaters {cell} {
   for {set i 0} {$i < [llength $edges] - 1} {incr i} {
     lappend channels [expr {([lindex $edges $i 1] + [lindex $edges [expr {$i + 1}] 0]) / 2.0 / $dbu}]
   }
+  set west_end [expr {[lindex $edges 0 0] / double($dbu) - $margin}]
+  set east_end [expr {[lindex $edges end 1] / double($dbu) + $margin}]
 
   # Chain the repeaters back from the second stage's D pin, nearest first
   set count 0
-  foreach {group order} {link_eb_east -decreasing link_wb_west -increasing} {
+  foreach {group order near far} [list link_eb_east -decreasing $east_end $west_end \
+      link_wb_west -increasing $west_end $east_end] {
     foreach inst [[$block findGroup $group] getInsts] {
       if {![[$inst getMaster] isSequential]} continue
       set load [$inst findITerm D]
       set driver [[$load getNet] getFirstOutput]
-      set source_x [lindex [[$driver getInst] getLocation] 0]
       set y [expr {[link_pin_y [$driver getInst]] / double($dbu)}]
-      foreach x [concat [lsort -real $order $channels] [expr {double($source_x) / $dbu}]] {
+      foreach x [concat $near [lsort -real $order $channels] $far] {
         insert_buffer -buffer_cell $cell -load_pins [get_pins [$load getName]] -location [list $x $y] \
           -buffer_name link_repeater -net_name link_span
         set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
@@ -352,7 +358,7 @@ proc insert_link_repeaters {cell} {
       incr count
     }
   }
-  puts "Inserted [expr {$count * ([llength $channels] + 1)}] link repeaters for $count bits, [llength $channels] channels"
+  puts "Inserted [expr {$count * ([llength $channels] + 2)}] link repeaters for $count bits, [llength $channels] channels"
 }
 
 # Return the instances that a net's signal pins belong to, drivers excluded
