@@ -656,7 +656,7 @@ their record checks compare against.
      - `cluster_route7.rst <cluster_route7.rst>`_
    * - route-9
      - cluster
-     - synthesis to GDS with grid L, final stage and sign-off of slack and electrical on the routed database; the repair ECO on the route ran to a clean route, and its final stage stopped on DPL-0050
+     - synthesis to GDS with grid L, final stage and sign-off of slack and electrical on the routed database; the repair ECO on the route ran to a clean route, its final stage stopped on DPL-0050, and a final stage by hand on it signed off hold (+8.4 ps), setup -162.4 ps and 311 transition misses; IR check 6.36% lumped, 1.84% spread
      - -16.8 placed, -73.7 after the tree, -266.8 routed, -278.3 extracted, -149.2 final, -162.5 sign-off
      - -457,764 routed, -242,563 final
      - -0.7 after the tree, -3.0 routed, -7.2 final and sign-off, +8.1 after the repair on estimates

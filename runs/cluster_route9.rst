@@ -176,16 +176,141 @@ Against the final stage without the repair, hold went from -7.2 to +6.9 ps,
 setup from -149.2 to -147.1 ps and TNS from -242,563 to -200,178 ps. No
 sign-off, transition count or GDS was made of this database.
 
+Sign-off of the repaired database
+=================================
+
+The sign-off checks of slack and electrical ran on the repaired database
+after the final stage by hand, in ``signoff run --only slack,electrical``
+on a configuration that points at that folder. They took 1,761 s on four
+cores::
+
+    fail setup/func/SS: -0.16239 ns (at least 0), u_way6/dout_dir to u_way7/din_beat[331]; 5342 of 31941 endpoints miss, by 237.6 ns in all
+    fail slew/func/SS: 311 pins over; worst u_link/wb_out[197]_reg/D 0.5535 ns (at most 0.32), link_repeater695/A 0.5426 ns (at most 0.32)
+    fail slew/func/TT: 216 pins over; worst u_link/wb_out[197]_reg/D 0.5384 ns (at most 0.32), link_repeater695/A 0.5282 ns (at most 0.32)
+    fail slew/func/FF: 198 pins over; worst u_link/wb_out[197]_reg/D 0.5306 ns (at most 0.32), link_repeater695/A 0.5217 ns (at most 0.32)
+    figures: period_ns=1 setup_slack_ns=-0.16239 hold_slack_ns=0.008401
+
+Hold passes in both modes at every corner. The repair took the transition
+misses at SS from 892 to 311 pins and the failing setup endpoints from
+5,965 to 5,342, and left worst setup where it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Routed database
+     - Repaired database
+   * - Setup, SS func (ps)
+     - -162.5
+     - -162.4
+   * - Failing setup endpoints
+     - 5,965
+     - 5,342
+   * - Setup TNS (ns)
+     - -289.2
+     - -237.6
+   * - Hold, worst of every mode and corner (ps)
+     - -7.2
+     - +8.4
+   * - Transition misses at SS, TT and FF (pins)
+     - 892, 326, 285
+     - 311, 216, 198
+
+The repair keeps the link's spans as they are, and 190 of the 311 misses
+at SS lie on them, 124 at repeater inputs and 66 at the second stages' D
+pins. Every one is on an end span. Each bit's repeaters stand in the three
+channels and beside its first stage, so the end spans run 268 um across the
+controller column and way 0, and 252 um across way 3 and the memif column,
+where the spans between channels run 238 um and stay within the limit.
+Commit ``b6b6556`` puts the end repeaters just outside the outer ways, one
+more for each bit at the second stage's end, so that the longest span is
+238.9 um at placement. The other misses are scan enable pins in the spine
+and the egress buffer (47 pins) and ``u_memif/wait_way_q`` (20 pins).
+
+The worst path starts at way 6's clock pin at 636 ps. The way's view gives
+500 ps from its clock to ``dout_dir``, and the spine takes 769 ps from
+there to way 7's ``din_beat[331]``, through the buffer tree of the
+direction select (``u_spine/_07412_`` to ``_10599_``, 493 ps) and a
+130 ps wire buffer.
+
+Flat timing
+-----------
+
+Flat timing on the repaired netlists first read -107.3 ps of setup, with
+every clock ideal. The constraints propagate the clocks inside
+``at_mean_arrival``, which they skip once flat timing names its reference
+pins (commit ``f1f7df4``). Commit ``32602ca`` propagates the clocks in the
+flat session and fails any session with a clock left ideal. With the
+earlier script, the new check reads::
+
+    func   slow  setup    -107.3 ps  tns     -40371.2 ps  hold      38.3 ps  fail ( 0 of 2 clocks propagated, or a path with an ideal clock; negative setup slack;)
+
+With the clocks propagated, ``scripts/flat_timing`` on the repaired
+netlists gives::
+
+    func   slow  setup    -178.1 ps  tns    -264707.2 ps  hold      25.0 ps  fail ( negative setup slack;)
+    shift  slow  setup     283.1 ps  tns          0.0 ps  hold      32.6 ps  pass
+    func   fast  setup     112.4 ps  tns          0.0 ps  hold       2.1 ps  pass
+    shift  fast  setup     442.0 ps  tns          0.0 ps  hold       8.3 ps  pass
+
+The worst flat path is sign-off's worst path, from ``u_way6/dout_dir_reg``
+to ``u_way7/din_q[331]_reg``. Flat timing reads setup 15.7 ps worse than
+sign-off with the ways' views, and hold met in both modes.
+
+IR drop of grid L
+-----------------
+
+``signoff run --only ir`` on the routed database without the repair, which
+has the same grid, took 1,680 s::
+
+    fail drop/VDD: 6.3614 % (at most 2.5), 44.5 mV at u_way2 (392.148, 265.545)
+    fail drop/VSS: 6.1876 % (at most 2.5), 43.3 mV at u_way7 (868.212, 70.072)
+
+Each worst point is a way's centre. The check's voltage file holds one node
+for each way, on M1 at its centre (``u_way2,VDD,M1,392.1480,265.5450``), and
+its script gives each way its whole 78.38 mW there. The way's abstract
+carries 52 VDD and 53 VSS straps on M5 over its full height, and the top's
+grid meets the way only at those straps. ``flow/studies/ir_spread.tcl``
+reproduces the check's figures with each way lumped, and with each way's
+current spread over 32 segments of each strap it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Check, ways lumped
+     - Study, ways lumped
+     - Study, spread, at the ways
+     - Study, spread, worst top cell
+   * - VDD
+     - 6.36%
+     - 6.36%
+     - 1.19%
+     - 1.69% (``u_controller/wire6254``)
+   * - VSS
+     - 6.19%
+     - 6.19%
+     - 1.56%
+     - 1.84% (``link_repeater1387``)
+
+With the bank's own drop of 0.31% added at the ways, the spread analysis
+gives 1.50% on VDD and 1.87% on VSS there, and every point stays within
+2.5%. The study took the cells' power from the check's own script and the
+macros' places from the bank's final database. The pending row
+``cluster:ir`` now gives the check's model of a hardened block as its
+cause.
+
 What failed or went unchecked
 =============================
 
 Setup misses at sign-off by 162.5 ps, 11.3 ps more than route-7's, on a way
-to way path through the west chain. Hold misses by 7.2 ps on 15 scan input
-pins at FF, which the repair mends on estimates but which no sign-off has
-read. Transitions miss on 892 pins at SS. The clock, IR and DRC checks were
-not run to their end on this run, so grid L still has no signed-off IR
-figure. Flat timing, the scan simulations and the level figures were not
-run on it. The new flat timing reference step has not run, since it needs
-the final netlists and this session had no time left after the final stage.
-The clock stage's hold pin loop was corrected after this run (commit
+to way path through the west chain, and by 162.4 ps after the repair. Hold
+misses by 7.2 ps on 15 scan input pins at FF on the routed database and
+passes on the repaired one, whose final stage ran by hand with RVT fillers.
+Transitions miss on 892 pins at SS, and on 311 after the repair. The IR
+check fails on its lumped model of the ways, and the spread analysis that
+stands in for it is a study, not a check of the flow. The clock and DRC
+checks were not run to their end, and no GDS was written of the repaired
+database. The scan simulations and the level figures were not run on this
+run. The clock stage's hold pin loop was corrected after this run (commit
 ``28d6753``), and no run has used the correction yet.

@@ -49,9 +49,12 @@ record "Cluster top, power grid for the IR limit". Run route-9 routed it,
 and its final stage and sign-off of slack and electrical come from the
 routed database. The flow now also repairs transitions and hold on the
 extracted wires of the route before the final stage (stage `6_repair`),
-which route-9 ran to a clean route. Its final stage stopped on RVT cells
-that the repair used, and a final stage by hand with RVT fillers read hold
-+6.9 ps and setup -147.1 ps in the flow's timing, with no sign-off yet.
+which route-9 ran to a clean route. A final stage by hand on the repaired
+database passes hold at sign-off, misses setup by 162.4 ps and leaves 311
+transition misses, most of them on the link's end spans, which the flow
+now shortens. The IR check reads 6.36% on grid L because it lumps each way
+at its centre, and the project's own analysis with the ways' current along
+their straps stands in for it (pending row `cluster:ir`).
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
@@ -79,13 +82,13 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan, 55.9% routed | unchanged | run bank-14, floorplan report and `make figures` |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506; all shift | all shift on the ECO netlist | run bank-14, `make scan` on bank-15 and bank-eco-2 |
 | Top setup slack | 0 ps | -162.5 ps sign-off (5,965 of 31,941 endpoints) and -149.2 ps flow (route-9); -151.2 ps sign-off and -192.0 ps flat (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
-| Top hold slack | 0 ps | -7.2 ps sign-off at FF on 15 scan input pins, met at SS and TT (route-9); -48.7 ps sign-off and -61.1 ps flat at FF (route-7) | -7.8 ps flow | same runs |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 892 pins over at SS (worst 553.5 ps, route-9); 986 in route-7; route-6 858 pins, none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
+| Top hold slack | 0 ps | +8.4 ps sign-off and +2.1 ps flat after the repair ECO on the route (route-9, final stage by hand); -7.2 ps sign-off at FF on 15 scan input pins before it | -7.8 ps flow | same runs |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 311 pins over at SS after the repair ECO (route-9), 190 of them on the link's end spans; 892 before it (worst 553.5 ps); none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
 | Top clock taps at SS | balanced | level taps 0 and 3 55 ps after the registers' mean, the others within 26 ps, since the balance cost setup and was undone | unchanged | run route-6 |
 | Top DRC, kit deck | no rule beyond a stock block's | no judged marker | not run | `signoff --only drc` on route-6 |
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, no antenna violation | no net routed again | runs route-6 and cluster-eco-3 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 99,108 cells with buffers, 2,965 SLVT (3.0%) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) | `make figures`, `scripts/eco_touched` on route-6 and cluster-eco-3 |
-| Top static IR drop | 2.5% | 17.5% on VDD, 13.1% on VSS, the worst points at the ways | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` on route-6 and cluster-eco-2 |
+| Top static IR drop | 2.5% | 6.36% on VDD and 6.19% on VSS in the check, which lumps each way at its centre; 1.69% and 1.84% in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-9, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` and `flow/studies/ir_spread.tcl` on route-9, cluster-eco-2 |
 | Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 64.2 ps at SS (251 of 5,479 over), within the limit at TT; clock slew 122.5 ps at TT on 57 of 14,353 pins | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-6 and cluster-eco-2 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlist; the scan exception proof passes | all 106 chains shift on route-4's ECO | run cluster-place-10, `make scan` and `make scan-exceptions` on route-6, cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
@@ -97,11 +100,11 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | Pending row | Best figure and what limits it |
 |---|---|
 | `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, against 223.6 ps in route-6 and 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
-| `cluster:slack` | -162.5 ps setup at SS on 5,965 endpoints and -7.2 ps hold at FF on 15 scan input pins at sign-off (route-9). Route-7's hold of -48.7 ps came from a late `memif` tap, which route-9's routed clock put within 5 ps of the mean. The repair ECO on the route mends the 15 pins on estimates, but its final stage has not run. |
-| `flat_timing` | -192.0 ps setup and -61.1 ps hold (func, FF) on route-7's netlists. Route-6's hold gap to sign-off comes from the ports' reference register, which flat timing takes inside a way. Route-7's setup gap is not traced. |
-| `cluster:electrical` | 892 pins over the transition limit at SS at sign-off (route-9), the worst on the link's westbound output stage; 986 in route-7. The repair ECO on the route buffers the nets over the limit on the extracted wires, but its final stage has not run. |
+| `cluster:slack` | -162.4 ps setup at SS on 5,342 endpoints at sign-off, with hold met, after route-9's repair ECO on the route and a final stage by hand. The worst path runs from way 6's `dout_dir` through the spine's direction select to way 7. |
+| `flat_timing` | -178.1 ps setup on route-9's repaired netlists, 15.7 ps worse than sign-off on the same path, and hold met in both modes. Flat timing left the clocks ideal from commit `f1f7df4` to `32602ca`, and a session with an ideal clock now fails. |
+| `cluster:electrical` | 311 pins over the transition limit at SS after route-9's repair ECO, 892 before it. 190 of the 311 lie on the link's end spans of 268 and 252 um, which the flow now shortens to 239 um at most. |
 | `cluster:clocks` | Port registers up to 64.2 ps from the mean at SS (251 over) and a clock slew of 122.5 ps at TT on 57 pins (route-6). Four attempts are recorded. Route-4's balance of the taps by Vt left 46 port registers over, and route-6 undid it since it cost setup. |
-| `cluster:ir` | 17.5% on VDD and 13.1% on VSS (route-6, the grid of route-4). A study designs a grid that reads 1.19% and 1.56% at the ways with their current spread and 6.34% and 6.19% with each way lumped as the check does (record "Cluster top, power grid for the IR limit"). That grid waits on the branch `grid2` for the changes that its review asks for, and no run has built it. |
+| `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis `flow/studies/ir_spread.tcl` reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. That analysis stands in for the check. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. |
 | `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
 | `promote_throughput` | 2.80 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
@@ -186,6 +189,14 @@ command, which is the project's sign-off, OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
 `rumur`, and the flow's pictures need `xvfb`, which `.ci/run` installs.
+
+Only SIGNOFF PASS from `signoff` signs a level off. Where the command's own
+model cannot judge this design, the item stays open in `signoff/pending`
+with a reason that begins with `tool:`, and a small analysis of the
+project's own stands in. Today that is the top's IR drop. The check puts
+each way's current on one node at its centre, and you read the stand-in
+figures from `flow/studies/ir_spread.tcl` as the record "Cluster top, power
+grid L and the repair ECO on the route" runs it.
 
 | Command | What it does |
 |---|---|
