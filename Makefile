@@ -10,7 +10,7 @@ export THREADS
 -include flow-cluster.mk
 -include flow-handoff.mk
 
-.PHONY: help ci bench model xcheck scan scan-exceptions figures flat-timing signoff
+.PHONY: help ci bench model xcheck scan scan-exceptions figures flat-timing ir-spread signoff
 
 help:
 	@echo "make ci         the checks that CI runs on every landing"
@@ -20,10 +20,11 @@ help:
 	@echo "make scan       scan shift simulation of the bank's and the top's stitched netlists"
 	@echo "make figures    areas, utilization and SLVT share of each level's final database"
 	@echo "make flat-timing  setup and hold of the routed cluster with the ways' own netlists, each corner and mode"
+	@echo "make ir-spread  the cluster's IR drop with each way's current along its straps, after the cluster's signoff run"
 	@echo "make scan-exceptions  proof of the func-mode exceptions on the ways' scan pins, on the final netlists"
 	@echo "make bank-eco   the bank's speed-grade ECO round at 0.952 ns on its routed database"
 	@echo "make handoff    hand-off views of both levels and both revisions, with manifests"
-	@echo "make signoff    both levels and both revisions to GDS, then the scan checks, level figures, flat timing, scan exception proof, ECO touch counts and signoff of all four"
+	@echo "make signoff    both levels and both revisions to GDS, then the scan checks, level figures, flat timing, scan exception proof, ECO touch counts, signoff of all four and the IR stand-in"
 
 ci:
 	scripts/ci
@@ -46,6 +47,9 @@ figures:
 
 flat-timing:
 	scripts/flat_timing
+
+ir-spread:
+	scripts/ir_spread
 
 scan-exceptions:
 	scripts/scan_exceptions
@@ -78,6 +82,9 @@ signoff: bank
 	scripts/eco_touched build/cluster/final.odb build/cluster_eco/final.odb || status=1; \
 	signoff run signoff/bank.toml --out build/signoff/bank -j $(THREADS) || status=1; \
 	signoff run signoff/cluster.toml --out build/signoff/cluster -j $(THREADS) || status=1; \
+	scripts/ir_spread || status=1; \
+	IR_OUT=build/ir_spread_eco IR_ODB=build/cluster_eco/final.odb IR_POWER=build/signoff/cluster_eco/power/instances.tsv \
+	  IR_BANK_ODB=build/bank_eco/final.odb scripts/ir_spread || status=1; \
 	signoff run signoff/bank_eco.toml --out build/signoff/bank_eco -j $(THREADS) || status=1; \
 	signoff run signoff/cluster_eco.toml --out build/signoff/cluster_eco -j $(THREADS) || status=1; \
 	exit $$status

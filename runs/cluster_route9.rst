@@ -300,6 +300,19 @@ macros' places from the bank's final database. The pending row
 ``cluster:ir`` now gives the check's model of a hardened block as its
 cause.
 
+``scripts/ir_spread`` (``make ir-spread``) now runs this analysis on both
+nets as the stand-in check, adds the bank's drop at the ways and fails
+above 2.5%. On this database, with the cells' power as above, it reads::
+
+    VDD  ways   1.190% (with the bank's 0.31%: 1.500%)  top cells   1.691% at u_controller/wire6254  pass
+    VSS  ways   1.564% (with the bank's 0.31%: 1.874%)  top cells   1.841% at link_repeater1387  pass
+    IR SPREAD PASS
+
+With the ways lumped, as the check models them, it fails::
+
+    VDD  ways   6.363% (with the bank's 0.31%: 6.673%)  top cells   1.673% at u_controller/wire6254  fail (drop over 2.5%;)
+    IR SPREAD FAIL
+
 What failed or went unchecked
 =============================
 
@@ -308,8 +321,9 @@ to way path through the west chain, and by 162.4 ps after the repair. Hold
 misses by 7.2 ps on 15 scan input pins at FF on the routed database and
 passes on the repaired one, whose final stage ran by hand with RVT fillers.
 Transitions miss on 892 pins at SS, and on 311 after the repair. The IR
-check fails on its lumped model of the ways, and the spread analysis that
-stands in for it is a study, not a check of the flow. The clock and DRC
+check fails on its lumped model of the ways. The stand-in check has not yet
+read a power report of the sign-off's own, since no whole ``signoff run``
+of this database was made. The clock and DRC
 checks were not run to their end, and no GDS was written of the repaired
 database. The scan simulations and the level figures were not run on this
 run. The clock stage's hold pin loop was corrected after this run (commit
