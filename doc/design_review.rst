@@ -601,7 +601,12 @@ they did to run C, and V-2 and V-5 stay open.
      - DRC at sign-off of the base
      - Medium
      - Open. The step spreads at these two edges too, or its report shows
-       that no pile forms there.
+       that no pile forms there. Partly done: on run route-10's placement
+       the study ``flow/studies/spine_edge_counts.tcl`` finds 6 spine cells in the 2 um
+       at the controller column's edge and 7 at the ``memif`` column's,
+       against 86 to 92 at the shared edges after the spread and 229 in
+       the fullest 2 um of any spine region. The placement step does not
+       report it yet.
      - Cell counts at each edge after placement, and the top's detailed
        route.
    * - S-8
