@@ -257,6 +257,22 @@ The worst flat path is sign-off's worst path, from ``u_way6/dout_dir_reg``
 to ``u_way7/din_q[331]_reg``. Flat timing reads setup 15.7 ps worse than
 sign-off with the ways' views, and hold met in both modes.
 
+Clocks
+------
+
+``signoff run --only clocks`` on the repaired database, whose final stage
+kept the clock balance's 46 swaps, took 5,192 s on two cores::
+
+    fail port_skew/func/SS/clk: 0.076405 ns (at most 0.05), u_controller/u_tracker.tag_q[136]_reg/CLK at 0.8227, mean 0.8991; 47 of 5484 port registers over
+    fail slew/func/TT: 124.65 ps (at most 60), u_spine/bank_way_en[5]_reg/CLK; 23 of 14353 pins over
+    fail port_skew/func/TT/clk: 0.058055 ns (at most 0.05), u_controller/u_tracker.tag_q[136]_reg/CLK at 0.6586, mean 0.7166; 42 of 5484 port registers over
+
+The taps stand within 3.3 ps of the registers' mean at SS, so the port
+registers that miss sit early inside the controller's tap, 76.4 ps before
+the mean. Port skew passes at FF. The clock slew misses at the clock pins of
+the spine's way enable flops, which stand at the ways' pins away from their
+tap's leaves.
+
 IR drop of grid L
 -----------------
 
@@ -323,8 +339,8 @@ passes on the repaired one, whose final stage ran by hand with RVT fillers.
 Transitions miss on 892 pins at SS, and on 311 after the repair. The IR
 check fails on its lumped model of the ways. The stand-in check has not yet
 read a power report of the sign-off's own, since no whole ``signoff run``
-of this database was made. The clock and DRC
-checks were not run to their end, and no GDS was written of the repaired
-database. The scan simulations and the level figures were not run on this
+of this database was made. The clock check misses port skew at SS and TT
+and clock slew at TT. DRC was not run to its end, and no GDS was written
+of the repaired database. The scan simulations and the level figures were not run on this
 run. The clock stage's hold pin loop was corrected after this run (commit
 ``28d6753``), and no run has used the correction yet.

@@ -89,7 +89,7 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, no antenna violation | no net routed again | runs route-6 and cluster-eco-3 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 99,108 cells with buffers, 2,965 SLVT (3.0%) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) | `make figures`, `scripts/eco_touched` on route-6 and cluster-eco-3 |
 | Top static IR drop | 2.5% | 6.36% on VDD and 6.19% on VSS in the check, which lumps each way at its centre; 1.69% and 1.84% in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-9, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` and `scripts/ir_spread` on route-9, cluster-eco-2 |
-| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 64.2 ps at SS (251 of 5,479 over), within the limit at TT; clock slew 122.5 ps at TT on 57 of 14,353 pins | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-6 and cluster-eco-2 |
+| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 76.4 ps at SS (47 of 5,484 over) and 58.1 ps at TT with the taps balanced, inside the controller's tap; clock slew 124.7 ps at TT on 23 of 14,353 pins (route-9 after the repair) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-9 and cluster-eco-2 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlist; the scan exception proof passes | all 106 chains shift on route-4's ECO | run cluster-place-10, `make scan` and `make scan-exceptions` on route-6, cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
 | Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
@@ -103,7 +103,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | `cluster:slack` | -162.4 ps setup at SS on 5,342 endpoints at sign-off, with hold met, after route-9's repair ECO on the route and a final stage by hand. The worst path runs from way 6's `dout_dir` through the spine's direction select to way 7. |
 | `flat_timing` | -178.1 ps setup on route-9's repaired netlists, 15.7 ps worse than sign-off on the same path, and hold met in both modes. Flat timing left the clocks ideal from commit `f1f7df4` to `32602ca`, and a session with an ideal clock now fails. |
 | `cluster:electrical` | 311 pins over the transition limit at SS after route-9's repair ECO, 892 before it. 190 of the 311 lie on the link's end spans of 268 and 252 um, which the flow now shortens to 239 um at most. |
-| `cluster:clocks` | Port registers up to 64.2 ps from the mean at SS (251 over) and a clock slew of 122.5 ps at TT on 57 pins (route-6). Four attempts are recorded. Route-4's balance of the taps by Vt left 46 port registers over, and route-6 undid it since it cost setup. |
+| `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. `make ir-spread` stands in for the check. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. |
 | `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
