@@ -20,8 +20,8 @@ set_flow_dont_use
 global_placement -density $place_density
 spread_spine_edges $spine_spread_depth $spine_spread_factor
 
-# Place the link repeaters in the channels and at the outer ways' edges,
-# and each way's own reset and enable flops at its pins
+# Place the link repeaters in the channels and beside the outer ways, and
+# each way's own reset and enable flops at its pins
 insert_link_repeaters $link_repeater_cell $link_end_margin
 place_way_control_cells $bank_halo
 

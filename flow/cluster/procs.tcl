@@ -315,13 +315,14 @@ proc link_pin_y {cell} {
 }
 
 # Put one repeater of every link bit in each channel between the levels and
-# one at each outer way's edge, at the bit's height, so that each span of
-# the link crosses one way on M6 and no span also crosses a column. The
-# stages stand in the edge strips, and repair would otherwise place pairs of
-# repeaters wherever a bank ends. Run route-9 had the end repeaters beside
-# the stages, and the end spans of 252 and 268 um reached 553 ps of
-# transition at SS, where the 238 um spans between channels stayed within
-# the limit.
+# one just outside the outer way beside its first stage, at the bit's
+# height, so that each span of the link crosses one way on M6. The stages
+# stand in the edge strips, and repair would otherwise place pairs of
+# repeaters wherever a bank ends. Run route-9 had the first repeater beside
+# the stage, and its first spans of 268 and 252 um reached 553 ps of
+# transition at SS. Run route-10 also put one at the second stage's end,
+# which cleared the second stages' D pins but added about 96 ps to each
+# link path, so that end is left without one.
 proc insert_link_repeaters {cell margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -343,14 +344,13 @@ proc insert_link_repeaters {cell margin} {
 
   # Chain the repeaters back from the second stage's D pin, nearest first
   set count 0
-  foreach {group order near far} [list link_eb_east -decreasing $east_end $west_end \
-      link_wb_west -increasing $west_end $east_end] {
+  foreach {group order far} [list link_eb_east -decreasing $west_end link_wb_west -increasing $east_end] {
     foreach inst [[$block findGroup $group] getInsts] {
       if {![[$inst getMaster] isSequential]} continue
       set load [$inst findITerm D]
       set driver [[$load getNet] getFirstOutput]
       set y [expr {[link_pin_y [$driver getInst]] / double($dbu)}]
-      foreach x [concat $near [lsort -real $order $channels] $far] {
+      foreach x [concat [lsort -real $order $channels] $far] {
         insert_buffer -buffer_cell $cell -load_pins [get_pins [$load getName]] -location [list $x $y] \
           -buffer_name link_repeater -net_name link_span
         set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
@@ -358,7 +358,7 @@ proc insert_link_repeaters {cell margin} {
       incr count
     }
   }
-  puts "Inserted [expr {$count * ([llength $channels] + 2)}] link repeaters for $count bits, [llength $channels] channels"
+  puts "Inserted [expr {$count * ([llength $channels] + 1)}] link repeaters for $count bits, [llength $channels] channels"
 }
 
 # Return the instances that a net's signal pins belong to, drivers excluded

@@ -186,8 +186,8 @@ set repair_estimate_layers {M2 M3 M4 M5}
 set repair_max_passes 2000
 set repair_tns_percent 20
 
-# Link repeaters, one in each channel and one outside each outer way's halo
-# for every bit, this far from the way's edge (um)
+# Link repeaters, one in each channel and one outside the outer way's halo
+# at the first stage's end for every bit, this far from the way's edge (um)
 set link_repeater_cell BUFx12f_ASAP7_75t_L
 set link_end_margin 3.0
 
