@@ -664,6 +664,16 @@ their record checks compare against.
      - 1 router violation after the detailed route, 0 after the repair; DRC not run
      - 16,676
      - `cluster_route9.rst <cluster_route9.rst>`_
+   * - route-10
+     - cluster
+     - synthesis to GDS with the hold loop in ps, link repeaters at both outer ways and the final stage on the repaired route; sign-off of slack and electrical
+     - -16.8 placed, -90.8 after the tree, -250.1 routed, -164.9 final, -177.7 sign-off
+     - -604,390 routed, -231,727 final
+     - -36.4 after the tree, -13.8 routed, -16.8 final, -19.0 sign-off
+     - 0
+     - 0 router violations, 0 after the repair; DRC not run
+     - 17,295
+     - `cluster_route10.rst <cluster_route10.rst>`_
    * - ir-grid-study
      - cluster
      - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun

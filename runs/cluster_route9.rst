@@ -343,4 +343,4 @@ of this database was made. The clock check misses port skew at SS and TT
 and clock slew at TT. DRC was not run to its end, and no GDS was written
 of the repaired database. The scan simulations and the level figures were not run on this
 run. The clock stage's hold pin loop was corrected after this run (commit
-``28d6753``), and no run has used the correction yet.
+``28d6753``), and run route-10 is the first to use it.

@@ -11,9 +11,9 @@ farthest enabled level and switches far ways off when they earn too few hits.
 The mesh link passes through the cluster with two register stages in each
 direction.
 
-![The routed cluster](runs/img/cluster_route9_final.png)
+![The routed cluster](runs/img/cluster_route10_final.png)
 
-The picture shows the cluster after the final stage of run route-9, with
+The picture shows the cluster after the final stage of run route-10, with
 north up and the clock and mesh pins on the west edge. The
 eight ways stand in two rows of four, with the spine between the rows, the
 controller column in the west and the memory interface column in the east.
@@ -50,11 +50,15 @@ and its final stage and sign-off of slack and electrical come from the
 routed database. The flow now also repairs transitions and hold on the
 extracted wires of the route before the final stage (stage `6_repair`),
 which route-9 ran to a clean route. A final stage by hand on the repaired
-database passes hold at sign-off, misses setup by 162.4 ps and leaves 311
-transition misses, most of them on the link's end spans, which the flow
-now shortens. The IR check reads 6.36% on grid L because it lumps each way
-at its centre, and the project's own analysis with the ways' current along
-their straps stands in for it (pending row `cluster:ir`).
+database passes hold at sign-off and misses setup by 162.4 ps. Run route-10
+is the first whose own final stage reads the repaired route, with the
+clock stage's hold loop in ps and a link repeater added at each bit's far
+end. It reaches GDS and misses setup by 177.7 ps and hold by 19.0 ps at
+sign-off, with 171 transition misses. Its far-end link repeater cost the
+link 96 ps, and the flow now leaves it out. The IR check reads 6.36% on
+grid L because it lumps each way at its centre, and the project's own
+analysis with the ways' current along their straps stands in for it
+(pending row `cluster:ir`).
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
@@ -81,12 +85,12 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,624 cells, 12 SLVT | 22 SLVT after 10 swaps (0.04% of instances) | `make figures` on bank-15, `scripts/eco_touched` on bank-eco-2 |
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan, 55.9% routed | unchanged | run bank-14, floorplan report and `make figures` |
 | Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506; all shift | all shift on the ECO netlist | run bank-14, `make scan` on bank-15 and bank-eco-2 |
-| Top setup slack | 0 ps | -162.5 ps sign-off (5,965 of 31,941 endpoints) and -149.2 ps flow (route-9); -151.2 ps sign-off and -192.0 ps flat (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
-| Top hold slack | 0 ps | +8.4 ps sign-off and +2.1 ps flat after the repair ECO on the route (route-9, final stage by hand); -7.2 ps sign-off at FF on 15 scan input pins before it | -7.8 ps flow | same runs |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 311 pins over at SS after the repair ECO (route-9), 190 of them on the link's end spans; 892 before it (worst 553.5 ps); none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
+| Top setup slack | 0 ps | -177.7 ps sign-off on 6,618 of 31,941 endpoints and -164.9 ps flow (route-10); -162.4 ps sign-off on route-9's repaired database; best -151.2 ps sign-off (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
+| Top hold slack | 0 ps | -19.0 ps sign-off at FF on 4 paths from `fill_hdr[5]` (route-10); +8.4 ps sign-off and +2.1 ps flat after the repair ECO on route-9 (final stage by hand) | -7.8 ps flow | same runs |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 171 pins over at SS (route-10, worst 685.1 ps), mostly scan enable pins; 311 on route-9's repaired database; none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
 | Top clock taps at SS | balanced | level taps 0 and 3 55 ps after the registers' mean, the others within 26 ps, since the balance cost setup and was undone | unchanged | run route-6 |
 | Top DRC, kit deck | no rule beyond a stock block's | no judged marker | not run | `signoff --only drc` on route-6 |
-| Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, no antenna violation | no net routed again | runs route-6 and cluster-eco-3 |
+| Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, and 0 after the repair ECO's route (route-10) | no net routed again | runs route-10 and cluster-eco-3 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 99,108 cells with buffers, 2,965 SLVT (3.0%) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) | `make figures`, `scripts/eco_touched` on route-6 and cluster-eco-3 |
 | Top static IR drop | 2.5% | 6.36% on VDD and 6.19% on VSS in the check, which lumps each way at its centre; 1.69% and 1.84% in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-9, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` and `scripts/ir_spread` on route-9, cluster-eco-2 |
 | Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 76.4 ps at SS (47 of 5,484 over) and 58.1 ps at TT with the taps balanced, inside the controller's tap; clock slew 124.7 ps at TT on 23 of 14,353 pins (route-9 after the repair) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-9 and cluster-eco-2 |
@@ -99,13 +103,13 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 | Pending row | Best figure and what limits it |
 |---|---|
-| `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, against 223.6 ps in route-6 and 346.0 ps in route-4. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
-| `cluster:slack` | -162.4 ps setup at SS on 5,342 endpoints at sign-off, with hold met, after route-9's repair ECO on the route and a final stage by hand. The worst path runs from way 6's `dout_dir` through the spine's direction select to way 7. |
+| `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, the best so far, against 223.6 ps in route-6 and 346.0 ps in route-4. Route-10, the first run whose own final stage reads the repaired route, misses by 177.7 ps, with level 0's tap 79 ps late after the guard undid the clock balance. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
+| `cluster:slack` | -177.7 ps setup at SS on 6,618 endpoints and -19.0 ps hold at FF on 4 paths from `fill_hdr[5]` into `memif` (route-10). Route-9's repaired database read -162.4 ps with hold met. The hold misses have no setup slack for a hold cell. |
 | `flat_timing` | -178.1 ps setup on route-9's repaired netlists, 15.7 ps worse than sign-off on the same path, and hold met in both modes. Flat timing left the clocks ideal from commit `f1f7df4` to `32602ca`, and a session with an ideal clock now fails. |
-| `cluster:electrical` | 311 pins over the transition limit at SS after route-9's repair ECO, 892 before it. 190 of the 311 lie on the link's end spans of 268 and 252 um, which the flow now shortens to 239 um at most. |
+| `cluster:electrical` | 171 pins over the transition limit at SS (route-10), mostly scan enable pins and 33 link repeater inputs. Route-10's extra repeater at each link bit's far end cleared the second stages' D pins but cost the link 96 ps, so the flow now keeps only the moved first repeater, and about 66 D pins are expected to miss again. |
 | `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. `make ir-spread` stands in for the check. |
-| `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. |
+| `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-10's global route, 9,216 endpoints fail at 0.952 ns with 23,049 cells on their paths (19.4% of its instances, against 3%). |
 | `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
 | `promote_throughput` | 2.80 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
