@@ -91,6 +91,20 @@ placement, 2,298 s for the clock tree, 695 s for global routing, 3,934 s
 for the detailed route, 2,739 s for the repair, 1,371 s for the final
 stage and 52 s for the GDS, on ten threads. Sign-off took 1,442 s.
 
+Flat timing
+-----------
+
+``make flat-timing`` on route-10's final netlists and parasitics, with the
+clocks propagated, gives::
+
+    func   slow  setup    -197.0 ps  tns    -304873.6 ps  hold      -5.5 ps  fail ( negative setup slack; negative hold slack;)
+    shift  slow  setup     272.1 ps  tns          0.0 ps  hold      -5.5 ps  fail ( negative hold slack;)
+    func   fast  setup      77.7 ps  tns          0.0 ps  hold     -19.1 ps  fail ( negative hold slack;)
+    shift  fast  setup     435.0 ps  tns          0.0 ps  hold     -19.1 ps  fail ( negative hold slack;)
+
+Flat setup is 19.3 ps worse than sign-off's, as on route-9, and flat hold
+at FF matches sign-off's -19.0 ps.
+
 Link
 ====
 
@@ -116,5 +130,5 @@ memif's ``complete_tag_q``, whose setup slack stopped both the clock
 stage's loop and the repair ECO from adding hold cells. The transition
 misses are now mostly scan enable pins (53 in the controller's egress
 buffer) and the 33 link repeater inputs. The clock, IR, DRC and power
-checks, flat timing, the scan simulations and the level figures were not
-run on this run.
+checks, the scan simulations and the level figures were not run on this
+run.

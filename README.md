@@ -105,7 +105,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 |---|---|
 | `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, the best so far, against 223.6 ps in route-6 and 346.0 ps in route-4. Route-10, the first run whose own final stage reads the repaired route, misses by 177.7 ps, with level 0's tap 79 ps late after the guard undid the clock balance. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
 | `cluster:slack` | -177.7 ps setup at SS on 6,618 endpoints and -19.0 ps hold at FF on 4 paths from `fill_hdr[5]` into `memif` (route-10). Route-9's repaired database read -162.4 ps with hold met. The hold misses have no setup slack for a hold cell. |
-| `flat_timing` | -178.1 ps setup on route-9's repaired netlists, 15.7 ps worse than sign-off on the same path, and hold met in both modes. Flat timing left the clocks ideal from commit `f1f7df4` to `32602ca`, and a session with an ideal clock now fails. |
+| `flat_timing` | -197.0 ps setup and -19.1 ps hold at FF on route-10's netlists, 19.3 ps worse than sign-off in setup and equal in hold. Route-9's repaired netlists read -178.1 ps with hold met. Flat timing left the clocks ideal from commit `f1f7df4` to `32602ca`, and a session with an ideal clock now fails. |
 | `cluster:electrical` | 171 pins over the transition limit at SS (route-10), mostly scan enable pins and 33 link repeater inputs. Route-10's extra repeater at each link bit's far end cleared the second stages' D pins but cost the link 96 ps, so the flow now keeps only the moved first repeater, and about 66 D pins are expected to miss again. |
 | `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. `make ir-spread` stands in for the check. |
