@@ -98,12 +98,57 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoin
 }
 puts "Route repair: [llength $pins] pins and [llength $ports] ports within $hold_eco_margin ps"
 
+# A hold cell on a hold path's branch costs setup only on the paths
+# through that branch. Take a branch pin when its setup slack exceeds the
+# guard by this much (ps), about the cell's delay at SS.
+set hold_branch_cost 80
+
+# Return the input pin nearest the end of a pin's worst hold path whose
+# setup slack exceeds the given room, or an empty string. Walk back from
+# driver to driver by each cell's input with the pin's hold slack.
+proc hold_branch_pin {name room} {
+  set pin [get_pins $name]
+  set hold [get_property $pin slack_min]
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      return ""
+    }
+    # Stop at a way or a register, where the hold path starts
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set next ""
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set input [get_pins [$inst getName]/[[$term getMTerm] getName]]
+      if {abs([get_property $input slack_min] - $hold) < 0.5} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    if {[get_property $next slack_max] > $room} {
+      return [get_full_name $next]
+    }
+    set pin $next
+  }
+  return ""
+}
+
 # Add hold cells at each pin until it meets the margin, while its setup
-# slack stays above the guard. A cell that takes setup below the guard is
-# taken out again.
+# slack leaves room for a cell. A cell that takes setup below the guard is
+# taken out again. In a study on the clock stage's database, the timer
+# stopped with ORD-2018 on pins upstream of a cell taken out, so a failed
+# branch search is counted and ends that pin's repair.
 set channel [open $report_dir/route_repair_hold.txt w]
 puts $channel "# Route repair: pin, hold slack before and after (ps), setup slack after (ps), cells added"
 set added_total 0
+set branch_total 0
+set search_failures 0
 set mended 0
 set refused 0
 foreach name $pins {
@@ -113,7 +158,7 @@ foreach name $pins {
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set added 0
   while {$added < $hold_eco_pin_limit && [get_property $pin slack_min] < $hold_eco_margin &&
-         [get_property $pin slack_max] > $hold_eco_setup_guard} {
+         [get_property $pin slack_max] > $hold_eco_setup_guard + $hold_branch_cost} {
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $name] -location $location \
       -buffer_name hold_eco -net_name hold_eco_net
     set term [sta::sta_to_db_pin [get_pins $name]]
@@ -125,16 +170,43 @@ foreach name $pins {
     }
     incr added
   }
+
+  # Put the rest on the hold path's branches, where the pin's own setup
+  # slack leaves no room. Run route-10's four hold misses came from
+  # fill_hdr[5] into D pins that a tag bit without setup slack shared.
+  set branch_added 0
+  while {$added + $branch_added < $hold_eco_pin_limit && [get_property [get_pins $name] slack_min] < $hold_eco_margin} {
+    if {[catch {hold_branch_pin $name [expr {$hold_eco_setup_guard + $hold_branch_cost}]} branch]} {
+      puts "Route repair: no branch search at $name: $branch"
+      incr search_failures
+      break
+    }
+    if {$branch eq ""} break
+    lassign [[sta::sta_to_db_pin [get_pins $branch]] getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $branch] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco -net_name hold_eco_net
+    set term [sta::sta_to_db_pin [get_pins $branch]]
+    set cell [[[$term getNet] getFirstOutput] getInst]
+    if {[get_property [get_pins $branch] slack_max] < $hold_eco_setup_guard} {
+      remove_buffers [list [$cell getName]]
+      incr refused
+      break
+    }
+    puts $channel [format "%s branch %s %.1f" $name $branch [get_property [get_pins $name] slack_min]]
+    incr branch_added
+  }
   set pin [get_pins $name]
   puts $channel [format "%s %.1f %.1f %.1f %d" $name $hold_before [get_property $pin slack_min] \
-    [get_property $pin slack_max] $added]
-  if {$added > 0} {
+    [get_property $pin slack_max] [expr {$added + $branch_added}]]
+  if {$added + $branch_added > 0} {
     incr mended
     incr added_total $added
+    incr branch_total $branch_added
   }
 }
 close $channel
-puts "Route repair: $mended pins mended with $added_total $hold_cell cells, $refused cells taken out for setup"
+puts "Route repair: $mended pins mended with $added_total $hold_cell cells at the pins and $branch_total on their paths' branches, $refused cells taken out for setup, $search_failures branch searches failed"
 
 # Place each new or resized cell on the free sites nearest its place, row
 # by row. The
@@ -395,6 +467,8 @@ puts $channel "pins [llength $pins]"
 puts $channel "ports [llength $ports]"
 puts $channel "mended $mended"
 puts $channel "cells $added_total"
+puts $channel "branch_cells $branch_total"
+puts $channel "branch_search_failures $search_failures"
 puts $channel "refused $refused"
 puts $channel "nets_routed [dict size $changed]"
 puts $channel "drc $violations"
