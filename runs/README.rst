@@ -574,6 +574,46 @@ their record checks compare against.
      - passed
      - 3,997
      - `bank_rebuild.rst <bank_rebuild.rst>`_
+   * - bank-16
+     - bank
+     - bank-15's flow repeated from an empty build folder on a new machine, to GDS and views
+     - +12.1 routed (final stage)
+     - 0
+     - +0.9 (final stage)
+     - 0
+     - 0 router violations
+     - 4,047
+     - `bank_rebuild.rst <bank_rebuild.rst>`_
+   * - bank-signoff-5
+     - bank
+     - whole sign-off run on the final database of bank-16: SIGNOFF PASS, 29 checks
+     - +12.7 signed
+     - 0
+     - +1.5 signed
+     - 0
+     - passed
+     - 3,997
+     - `bank_rebuild.rst <bank_rebuild.rst>`_
+   * - bank-eco-3
+     - bank
+     - speed-grade ECO round 1 at 0.952 ns on bank-16: the same 10 Vt swaps
+     - -7.1 before, +5.3 after (round's timing)
+     - -23.0 before, 0 after
+     - +0.9 (round's timing)
+     - not run
+     - see the sign-off row
+     - not read
+     - `bank_rebuild.rst <bank_rebuild.rst>`_
+   * - bank-eco-signoff-2
+     - bank
+     - whole sign-off run of the ECO revision on bank-eco-3: SIGNOFF PASS, 30 checks at 0.952 ns
+     - +5.3 signed at 0.952 ns
+     - 0
+     - +1.5 signed
+     - 0
+     - passed
+     - 3,997
+     - `bank_rebuild.rst <bank_rebuild.rst>`_
    * - route-4
      - cluster
      - synthesis to global route, with hold mended at the pins and the ways' grid halo at 0.81 um

@@ -88,3 +88,36 @@ Hand-off views
 files of each revision with their manifests: GDS, netlist, abstract, one
 Liberty view per corner, each written in a session of its own, SPEF per
 corner and the constraints of both modes.
+
+Repeat on a new machine
+=======================
+
+Run bank-16 built the bank again with ``make bank THREADS=4`` from an empty
+build folder on a new machine of the same kind, with the flow of
+``bank-15``. Its final stage reports the figures of bank-15 to the last
+digit::
+
+    final        wns     12.1 ps  tns        0.0 ps  hold     0.9 ps  instances 316690  cell area  4047.3 um2  utilization  56.0%
+
+The stages took 11 s for synthesis, 35 s for the floorplan, 9 s for scan,
+94 s for placement, 57 s for the tree, 2,088 s for the route and 96 s for
+the final stage.
+
+The whole ``signoff run signoff/bank.toml -j 3`` on bank-16 (run
+bank-signoff-5) passes again, with +12.7 ps of setup, +1.5 ps of hold and
+78.38 mW::
+
+    SIGNOFF PASS bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make bank-eco THREADS=3`` then repeated round 1 (run bank-eco-3) with
+the same 10 swaps, and ``signoff run signoff/bank_eco.toml -j 3`` (run
+bank-eco-signoff-2) signs the revision off at 0.952 ns with +5.3 ps of
+setup, +1.5 ps of hold and 80.27 mW::
+
+    base       func  ss wns    -7.1 ps  tns     -23.0 ps  hold    0.9 ps  failing endpoints     6
+    eco        func  ss wns     5.3 ps  tns       0.0 ps  hold    0.9 ps  failing endpoints     0
+    SIGNOFF PASS bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both runs check their figures against ``runs/signoff.csv`` and pass all 24
+items of the ``record`` check. The scan simulations and the hand-off views
+were not run again on these builds.
