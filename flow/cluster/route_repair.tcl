@@ -406,17 +406,29 @@ puts "Route repair: [dict size $changed] nets to route"
 
 # Route in detail. The router can stop on a pin without an access point on
 # a net that the ECO did not touch (DRT-1231). Destroy the wires of the nets
-# that its message names, and route again.
+# that its messages name, and route again. The pin's name is only in the
+# log, so the router's output is kept in a file of its own. The log gives
+# the name with its brackets escaped, as the database holds it.
 proc route_changed {report} {
-  global route_iterations
+  global route_iterations report_dir
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]} {
+    set log $report_dir/route_repair_detail_$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
       return
     }
     puts "Detailed route stopped: $message"
+    set text $message
+    foreach line [split [read_file $log] "\n"] {
+      if {[string match {*ERROR*} $line]} {
+        append text " " $line
+      }
+    }
     set nets {}
-    foreach word [regexp -all -inline {[^\s'"]+} $message] {
+    foreach word [regexp -all -inline {[^\s'"]+} $text] {
       set net [$block findNet $word]
       if {$net eq "NULL"} {
         set term [$block findITerm $word]
