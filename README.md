@@ -62,8 +62,8 @@ analysis with the ways' current along their straps stands in for it
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
-| `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 29 checks | bank-15 and its whole `signoff run` bank-signoff-4, flow of `b821d0d` |
-| `llc_bank` | ECO | 1.05 GHz | SIGNOFF PASS, 29 checks | bank-eco-2 and its whole `signoff run` bank-eco-signoff-1, `bcd8f9d` |
+| `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 29 checks | bank-15 and its whole `signoff run` bank-signoff-4, flow of `b821d0d`, repeated on a new machine as bank-16 and bank-signoff-5 |
+| `llc_bank` | ECO | 1.05 GHz | SIGNOFF PASS, 30 checks | bank-eco-2 and its whole `signoff run` bank-eco-signoff-1, `bcd8f9d`, repeated as bank-eco-3 and bank-eco-signoff-2, where the `record` check also runs |
 | `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop | route-4, synthesis to global route on `8dd767b`, detailed route and final stage on `f4da86b` |
 | `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run` | cluster-eco-2 on `6e97c27` |
 
