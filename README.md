@@ -55,7 +55,13 @@ is the first whose own final stage reads the repaired route, with the
 clock stage's hold loop in ps and a link repeater added at each bit's far
 end. It reaches GDS and misses setup by 177.7 ps and hold by 19.0 ps at
 sign-off, with 171 transition misses. Its far-end link repeater cost the
-link 96 ps, and the flow now leaves it out. The IR check reads 6.36% on
+link 96 ps, and the flow now leaves it out. Run route-11 builds that flow,
+with hold cells now also placed on a hold path's branch where the register
+pin has no setup slack for one. It was stopped in the repair stage's
+detailed route, so it has no sign-off. Its extracted route shows the memif
+tap's registers 30 ps after the mean at SS, which leaves 490 memif inputs
+short of hold and the link's westbound path at -68.1 ps before the clock
+balance (record "Cluster top, hold on branches and a late memif"). The IR check reads 6.36% on
 grid L because it lumps each way at its centre, and the project's own
 analysis with the ways' current along their straps stands in for it
 (pending row `cluster:ir`).
