@@ -716,12 +716,12 @@ their record checks compare against.
      - `cluster_route10.rst <cluster_route10.rst>`_
    * - route-11
      - cluster
-     - synthesis to the repair's detailed route on a new machine, with the link's far-end repeater dropped and hold cells on branches; stopped in the repair's route
+     - synthesis to the repair's detailed route on a new machine, with the link's far-end repeater dropped and hold cells on branches; stopped when the repair's route did not converge
      - -16.8 placed, -81.6 after the tree, -269.8 routed globally, -290.7 extracted
      - -525,239 routed globally, -637,522 extracted
      - -36.2 after the tree, -39.0 routed globally, -59.8 extracted, -37.2 after the hold cells
      - 0
-     - 0 router violations; the repair's route stopped once on DRT-1231 and was not finished
+     - 0 router violations; the repair's route stopped once on DRT-1231, and its second call stayed at 6,999 violations
      - 17,142
      - `cluster_route11.rst <cluster_route11.rst>`_
    * - ir-grid-study

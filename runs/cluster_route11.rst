@@ -9,8 +9,8 @@ drops route-10's repeater at the second stage's end, with two changes to
 the repair on the route. Commit ``5a6af30`` puts hold cells on a hold
 path's branch where the register's own pin has no setup slack for one,
 and commit ``239ad57`` reads the pin of a router stop (DRT-1231) from the
-router's log. The run was stopped in the repair's detailed route, so it
-has no final stage and no sign-off.
+router's log. The repair's route did not converge after that stop, and the
+run was stopped there, so it has no final stage and no sign-off.
 
 Results up to the route
 =======================
@@ -117,9 +117,24 @@ touched::
 The error's own message holds only its code, so the stage could not name
 the net and failed. Commit ``239ad57`` reads the router's log for the
 names. With it, the stage destroyed the scan enable net's wire (62 pins)
-and routed again, and the second route passed that pin. The route then
-needed several passes to converge (16,442 and 7,340 violations after the
-first two), and the run was stopped there.
+and called the router again in the same session. That route passed the
+pin but did not converge. It read 16,442, 7,340, 7,183 and 7,003
+violations after its first passes and then stayed at 6,999 through all
+20, mostly shorts between the ECO's new nets and wires already routed,
+all over the die::
+
+    [INFO DRT-0199]   Number of violations = 6999.
+    Reroute round 1: 6999 violations, 499 nets changed by the ECO
+       4208 violation type: Short
+       1610 violation type: Lef58EolKeepOut
+        425 violation type: Lef58CutSpacingTable
+
+Route-10's repair routed 607 such nets to 0 violations in one call, and
+the 12 branch cells of this run lie in the memif only, so the second call
+of the router in one session is the likely cause. The run was stopped in
+the first reroute round. A retry that starts a new session on the
+database with the named nets' wires destroyed is the next step, and it
+has not been tried.
 
 What failed or went unchecked
 =============================

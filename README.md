@@ -57,8 +57,9 @@ end. It reaches GDS and misses setup by 177.7 ps and hold by 19.0 ps at
 sign-off, with 171 transition misses. Its far-end link repeater cost the
 link 96 ps, and the flow now leaves it out. Run route-11 builds that flow,
 with hold cells now also placed on a hold path's branch where the register
-pin has no setup slack for one. It was stopped in the repair stage's
-detailed route, so it has no sign-off. Its extracted route shows the memif
+pin has no setup slack for one. Its repair stage's detailed route stopped
+on a pin without an access point, and the second route in the same session
+stayed at 6,999 violations, so the run was stopped without a sign-off. Its extracted route shows the memif
 tap's registers 30 ps after the mean at SS, which leaves 490 memif inputs
 short of hold and the link's westbound path at -68.1 ps before the clock
 balance (record "Cluster top, hold on branches and a late memif"). The IR check reads 6.36% on
