@@ -23,8 +23,13 @@ hold loop mended 4,250 register inputs with 4,876 ``HB4xp67`` cells::
     route_global wns   -269.8 ps  tns  -525239.2 ps  hold   -39.0 ps  instances 118390  cell area 17080.5 um2  utilization  80.7%
     period 952 ps: setup slack -316.3 ps, 9235 failing endpoints, 23245 cells on their worst paths (19.6% of 118390 instances; an ECO may touch 3%)
 
+.. image:: img/cluster_route11_grt_congestion.png
+   :alt: Route-11's routing congestion after global route
+
 Global routing left no overflow, and the fullest 10 um slice of the spine
-used 89.3% of its M2, M4 and M6. The detailed route ended without a
+used 89.3% of its M2, M4 and M6. The picture shows the usage after global
+route, with the spine full between the way rows and the columns at the
+west and east edges. The detailed route ended without a
 violation after 3,801 s.
 
 .. list-table::
