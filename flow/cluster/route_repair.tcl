@@ -405,50 +405,26 @@ global_route -end_incremental
 puts "Route repair: [dict size $changed] nets to route"
 
 # Route in detail. The router can stop on a pin without an access point on
-# a net that the ECO did not touch (DRT-1231). Destroy the wires of the nets
-# that its messages name, and route again. The pin's name is only in the
-# log, so the router's output is kept in a file of its own. The log gives
-# the name with its brackets escaped, as the database holds it.
+# a net that the ECO did not touch (DRT-1231). Stop the stage then and name
+# the pin, which only the router's log holds. In run route-11 a second call
+# of the router in the same session, with that net's wire destroyed, passed
+# the pin but stayed at 6,999 violations through all its passes.
 proc route_changed {report} {
   global route_iterations report_dir
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $report_dir/route_repair_detail_$attempt.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    puts "Detailed route stopped: $message"
-    set text $message
-    foreach line [split [read_file $log] "\n"] {
-      if {[string match {*ERROR*} $line]} {
-        append text " " $line
-      }
-    }
-    set nets {}
-    foreach word [regexp -all -inline {[^\s'"]+} $text] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set term [$block findITerm $word]
-        if {$term ne "NULL"} {
-          set net [$term getNet]
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        lappend nets $net
-      }
-    }
-    if {[llength $nets] == 0} {
-      error "detailed route stopped on no net that can be routed again: $message"
-    }
-    puts "Routing [llength $nets] named nets again"
-    foreach net $nets {
-      odb::dbWire_destroy [$net getWire]
+  set log $report_dir/route_repair_detail.log
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    return
+  }
+  set errors {}
+  foreach line [split [read_file $log] "\n"] {
+    if {[string match {*ERROR*} $line]} {
+      lappend errors [string trim $line]
     }
   }
-  error "detailed route stopped three times"
+  error "detailed route stopped: $message [join $errors {; }]"
 }
 route_changed $report_dir/route_repair_drc.rpt
 set violations [detailed_route_num_drvs]
