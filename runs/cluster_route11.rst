@@ -137,7 +137,8 @@ all over the die::
 Route-10's repair routed 607 such nets to 0 violations in one call, and
 the 12 branch cells of this run lie in the memif only, so the second call
 of the router in one session is the likely cause. The run was stopped in
-the first reroute round. A retry that starts a new session on the
+the first reroute round. Commit ``bde1fd5`` now stops the stage at such a
+router stop and names the pin. A retry that starts a new session on the
 database with the named nets' wires destroyed is the next step, and it
 has not been tried.
 
