@@ -82,8 +82,9 @@ arrival::
 
 The memif registers clock 30.0 ps after the mean at SS and 23.6 ps after
 it at FF, and 46.4 ps after the controller's at SS. The tap buffer
-``clock_tap_memif`` alone takes 171.9 ps at SS on its routed wire, where
-the clock stage estimated 130.3 ps. The memory port's input delays count
+``clock_tap_memif`` alone takes 171.9 ps at SS with the late derate on
+its routed wire, where the clock stage's estimate gave 130.3 ps with the
+early derate, or about 144 ps with the late one. The memory port's input delays count
 from the mean, so every short path from ``fill_data`` into the memif
 misses hold by about the tap's lateness. The westbound link launches on
 the late memif tap and is captured on the early controller tap. The final
