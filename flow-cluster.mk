@@ -160,10 +160,10 @@ $(CLUSTER_DIR)/6_route.odb: $(CLUSTER_DIR)/stamps/route
 # their own, then transition repair and hold cells at the failing pins,
 # placed on free sites and routed
 $(CLUSTER_DIR)/stamps/route_repair: $(CLUSTER_DIR)/6_route.odb FORCE
-	$(call cluster_stamp,$< $(CLUSTER_COMMON) $(CLUSTER_VIEW_FILES) flow/cluster/route_extract.tcl flow/cluster/route_repair.tcl)
+	$(call cluster_stamp,$< $(CLUSTER_COMMON) $(CLUSTER_VIEW_FILES) flow/cluster/route_extract.tcl flow/cluster/route_repair.tcl flow/cluster/route_repair_run)
 
 $(CLUSTER_DIR)/6_repair.odb: $(CLUSTER_DIR)/stamps/route_repair
-	$(call cluster_stage,6_repair,$(CLUSTER_OPENROAD) flow/cluster/route_repair.tcl)
+	$(call cluster_stage,6_repair,flow/cluster/route_repair_run)
 
 # Fill, final database, DEF, netlist and parasitics
 $(CLUSTER_DIR)/stamps/final: $(CLUSTER_DIR)/6_repair.odb FORCE

@@ -6,8 +6,11 @@ source flow/cluster/procs.tcl
 set_thread_count $threads
 
 # Extract the route in a session of its own, since extraction rewrites the
-# wires of the database in its session
-exec openroad -no_init -no_splash -exit flow/cluster/route_extract.tcl >@ stdout 2>@ stderr
+# wires of the database in its session. A retry after a router stop reads
+# the first attempt's parasitics of the same route.
+if {![info exists ::env(ROUTE_REPAIR_ATTEMPT)] || $::env(ROUTE_REPAIR_ATTEMPT) == 1} {
+  exec openroad -no_init -no_splash -exit flow/cluster/route_extract.tcl >@ stdout 2>@ stderr
+}
 
 # Time the routed top on its extracted wires, in both modes at once: the
 # functional constraints with the scan enable free, as the clock stage
@@ -396,6 +399,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Add the nets whose pins stopped an earlier attempt's router
+set stopped_file $build_dir/route_repair_stopped_nets.txt
+set stopped {}
+if {[file exists $stopped_file]} {
+  set stopped [split [string trim [read_file $stopped_file]] "\n"]
+}
+foreach name $stopped {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route repair: net $name of an earlier router stop is not in the database"
+  }
+  dict set changed $name $net
+}
+puts "Route repair: [llength $stopped] nets added from earlier router stops"
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -405,12 +422,13 @@ global_route -end_incremental
 puts "Route repair: [dict size $changed] nets to route"
 
 # Route in detail. The router can stop on a pin without an access point on
-# a net that the ECO did not touch (DRT-1231). Stop the stage then and name
-# the pin, which only the router's log holds. In run route-11 a second call
-# of the router in the same session, with that net's wire destroyed, passed
-# the pin but stayed at 6,999 violations through all its passes.
+# a net that the ECO did not touch (DRT-1231). Name that pin's net for the
+# next attempt and exit with code 3, so that the stage's runner starts a new
+# session that destroys the net's wire with the changed ones. In run
+# route-11 a second call of the router in the same session passed the pin
+# but stayed at 6,999 violations through all its passes.
 proc route_changed {report} {
-  global route_iterations report_dir
+  global route_iterations report_dir block stopped stopped_file
   set log $report_dir/route_repair_detail.log
   utl::teeFileBegin $log
   set failed [catch {detailed_route -output_drc $report -droute_end_iter $route_iterations -save_guide_updates -verbose 1} message]
@@ -419,10 +437,30 @@ proc route_changed {report} {
     return
   }
   set errors {}
+  set nets {}
   foreach line [split [read_file $log] "\n"] {
     if {[string match {*ERROR*} $line]} {
       lappend errors [string trim $line]
     }
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line match pin]} {
+      set term [$block findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        lappend nets [[$term getNet] getName]
+      }
+    }
+  }
+  set new {}
+  foreach name [lsort -unique $nets] {
+    if {$name ni $stopped} {
+      lappend new $name
+    }
+  }
+  if {[llength $new] > 0} {
+    set channel [open $stopped_file a]
+    puts $channel [join $new "\n"]
+    close $channel
+    puts "Route repair: router stopped on [join $new {, }], named for the next attempt"
+    exit 3
   }
   error "detailed route stopped: $message [join $errors {; }]"
 }
@@ -459,6 +497,7 @@ puts $channel "branch_cells $branch_total"
 puts $channel "branch_search_failures $search_failures"
 puts $channel "refused $refused"
 puts $channel "nets_routed [dict size $changed]"
+puts $channel "stopped_nets [llength $stopped]"
 puts $channel "drc $violations"
 close $channel
 puts "Route repair violations: $violations"
