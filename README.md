@@ -96,7 +96,7 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Top hold slack | 0 ps | -19.0 ps sign-off at FF on 4 paths from `fill_hdr[5]` (route-10); +8.4 ps sign-off and +2.1 ps flat after the repair ECO on route-9 (final stage by hand) | -7.8 ps flow | same runs |
 | Top transitions and capacitance | 320 ps, Liberty's limits | 171 pins over at SS (route-10, worst 685.1 ps), mostly scan enable pins; 311 on route-9's repaired database; none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
 | Top clock taps at SS | balanced | level taps 0 and 3 55 ps after the registers' mean, the others within 26 ps, since the balance cost setup and was undone | unchanged | run route-6 |
-| Top DRC, kit deck | no rule beyond a stock block's | no judged marker | not run | `signoff --only drc` on route-6 |
+| Top DRC, kit deck | no rule beyond a stock block's | not run on grid L, which the flow has built since route-9; route-6's older grid had no judged marker | not run | `signoff --only drc` on route-6 |
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, and 0 after the repair ECO's route (route-10) | no net routed again | runs route-10 and cluster-eco-3 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 99,108 cells with buffers, 2,965 SLVT (3.0%) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) | `make figures`, `scripts/eco_touched` on route-6 and cluster-eco-3 |
 | Top static IR drop | 2.5% | 6.36% on VDD and 6.19% on VSS in the check, which lumps each way at its centre; 1.69% and 1.84% in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-9, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` and `scripts/ir_spread` on route-9, cluster-eco-2 |
@@ -117,6 +117,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. `make ir-spread` stands in for the check. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-10's global route, 9,216 endpoints fail at 0.952 ns with 23,049 cells on their paths (19.4% of its instances, against 3%). |
+| `cluster:drc` | Not run on grid L. The last top DRC ran on route-6's GDS, before the flow built grid L, and grid L changed the via stacks and M6 pads where route-2 had its DRC markers. |
 | `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
 | `promote_throughput` | 2.80 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
@@ -152,7 +153,7 @@ and keeps a round only where it does not cost setup. In route-4 that
 balance took the taps' spread at SS from 101.1 to 9.1 ps and gained 17 ps
 (record "Cluster top, detailed route and clock balance"), and in route-6
 its first round cost 36 ps and was undone. Hold is nearly met at -7.9 ps at
-sign-off, and no DRC marker is judged. The ECO round at 0.952 ns swaps 2,000
+sign-off, and its DRC judged no marker on the grid of that run. The ECO round at 0.952 ns swaps 2,000
 cells of route-6 and leaves -271.6 ps.
 
 The top's worst paths ran across the spine in one cycle. The specification
