@@ -129,8 +129,9 @@ cluster performs each access in the ``clk`` domain.
 ==== ========== ============================================================
 Step Side       Action
 ==== ========== ============================================================
-1    requester  sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, then raises
-                ``cfg_req``, and holds all four until ``cfg_ack`` rises
+1    requester  sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` no later than
+                the ``cfg_clk`` edge at which it raises ``cfg_req``, and holds
+                all four until ``cfg_ack`` rises
 2    cluster    performs the access and raises ``cfg_ack``, with
                 ``cfg_rdata`` valid for a read while ``cfg_ack`` is high
 3    requester  drops ``cfg_req``

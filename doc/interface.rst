@@ -7,7 +7,7 @@ registers. It is complete enough to verify the cluster from, and the testbench
 is written from it. Every channel uses a valid and ready handshake: a transfer
 takes place at a rising edge of ``clk`` where both are high, the sender holds
 its data stable while valid is high and ready is low, and valid never waits for
-ready.
+ready. Once valid is high, it stays high until the transfer.
 
 Ports
 =====
@@ -95,6 +95,9 @@ one set or one resource.
      - A miss that chose the draining way before the drain began is filled
        there, and the flush later writes that line back if it is dirty. Misses
        that start after it choose among the remaining ways.
+   * - A drain and a stalled ``evict``
+     - While ``evict_ready`` is low, a drain's flush entries can fill the
+       tracker, and ``mreq_ready`` then stays low until the write-backs leave.
    * - A register write and the adaptation unit
      - A CTRL write takes effect at once. With adaptation off, its way count
        starts a drain or a switch-on when no change is running, and otherwise
@@ -157,16 +160,18 @@ Bits       Field Meaning
 uncorrectable tag error and no way hits, a read is answered with two beats of
 0 and ``error`` set, and a write with an acknowledge with ``error`` set and the
 line not written. Neither goes to memory. The cluster holds every flit it
-has started while ``mrsp_ready`` is low, and keeps accepting requests until its
-tracker is full.
+has started while ``mrsp_ready`` is low, and keeps accepting requests while its
+tracker and write buffer have room. An entry frees once its response is
+granted, so more responses than entries can wait on ``mrsp``, and how many is
+free.
 
 Read-hit latency
 ================
 
 Without contention, a read that hits is answered in the cycles below. They
 count from the edge that accepts the request flit to the edge at which the
-mesh takes the first response beat with ``mrsp_ready`` high. The second beat
-follows in the next valid cycle.
+mesh takes the first response beat with ``mrsp_ready`` high. Beat 1 is valid
+in the cycle after beat 0 is taken.
 
 ===== ======= ======
 Level Ways    Cycles
@@ -178,16 +183,18 @@ Level Ways    Cycles
 ===== ======= ======
 
 A hit at levels 1 to 3 whose status meets another operation in the controller
-takes one to three cycles more. A miss is answered once the fill
-has returned from the memory side.
+takes one to three cycles more. Hits that meet in one way can take longer, and
+no bound is given for them. A miss is answered once the fill has returned from
+the memory side.
 
 Memory channel
 ==============
 
-``evict`` carries memory read requests (one header-only flit) and write-backs
-(two flits, beat 0 and beat 1, consecutive, with the same header apart from
-``beat``) in the order in which the cluster issues them. The read request of a
-miss that evicted a dirty line always follows that line's write-back.
+``evict`` carries memory read requests and write-backs in the order in which
+the cluster issues them. A read request is one header-only flit. A write-back
+is two flits, beat 0 and beat 1, consecutive (``evict_valid`` may drop between
+them), with the same header apart from ``beat``. The read request of a miss
+that evicted a dirty line always follows that line's write-back.
 
 ========== ========= ==============================================
 Bits       Field     Meaning
@@ -202,7 +209,8 @@ Bits       Field     Meaning
 
 The memory answers each read request with one fill of two flits, beat 0 and
 then beat 1, in consecutive flits of the ``fill`` channel with no other fill
-between them. Fills may return in any order.
+between them (``fill_valid`` may drop between them). Fills may return in any
+order.
 
 ========== ===== ==============================================
 Bits       Field Meaning
@@ -217,7 +225,8 @@ The memory side applies ``evict`` flits of one line in the order it receives
 them and answers every read request exactly once. A fill whose tag has no read
 request waiting is accepted, dropped and counted in ``FILL_DROPPED``. A line filled with ``error`` set is answered with
 ``error`` set, and is stored poisoned, so that every later read of it carries
-``error`` until it is written.
+``error`` while the cluster holds it, until it is written. A clean poisoned
+line that is evicted or flushed is dropped like any clean line.
 
 Mesh link
 =========
@@ -231,9 +240,10 @@ Register port
 =============
 
 The register port runs on ``cfg_clk``. A requester sets ``cfg_we``,
-``cfg_addr`` and ``cfg_wdata``, then raises ``cfg_req`` and holds all four
-until ``cfg_ack`` rises. The cluster performs the access in the ``clk``
-domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
+``cfg_addr`` and ``cfg_wdata`` no later than the ``cfg_clk`` edge
+at which it raises ``cfg_req``, and holds all four until ``cfg_ack``
+rises. The cluster performs the access in the ``clk`` domain and
+raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
 ``cfg_ack`` is high. The requester then drops ``cfg_req``, and the cluster
 drops ``cfg_ack``. A new request starts only after ``cfg_ack`` has fallen.
 After its own reset the requester waits for ``cfg_ack`` to be low before it
@@ -271,8 +281,10 @@ enabled. With adaptation off, a write of CTRL whose way count differs from E
 drains or switches on ways one at a time until E equals it. A requested way
 count below 2 is taken as 2, and above 8 as 8. With adaptation on, the
 interval decisions set E and the requested count is ignored. WAY_STATUS shows
-the masks as they change. An INTERVAL of 0 or above 2^20 is taken as 2^20.
-A hit counts once for the way that hit, for reads and writes alike.
+the masks as they change. In WAY_STATUS, E drops when a drained way's clock
+gate closes and rises when a switched-on way joins the fill and search masks.
+An INTERVAL of 0 or above 2^20 is taken as 2^20. A hit counts once for the way
+that hit, for reads and writes alike.
 
 Error injection
 ---------------
@@ -295,6 +307,7 @@ Bits        Field          Meaning
 [2]         TAG            0 flips bits of data word ``WORD``, 1 flips bits of the
                            line's tag entry.
 [3]         DOUBLE         1 flips the bit at SECOND as well as the one at FIRST.
+                           With SECOND equal to FIRST, one bit is flipped.
 [6:4]       WORD           data word of the line, 0 to 7 (word ``4b+i`` is word
                            ``i`` of beat ``b``)
 [10:8]      WAY            way that takes the error
@@ -326,9 +339,10 @@ stored errors:
   response carries ``error``, a promoted or demoted line keeps the poison bit,
   a write-back carries ``poison`` with the flipped bits as they are stored, and
   every send counts once in ECC_UNCORRECTABLE. A write of the line clears it.
-- One flipped bit in the tag entry is corrected on every read of the entry, by
-  the search of every request to that set in that way and by an operation
-  that reads the line out, and each read counts once in ECC_CORRECTED. The
+- One flipped bit in the tag entry is corrected on every read of the entry,
+  and each read counts once in ECC_CORRECTED: every search of the entry, and
+  the tag read of every SWAP or READ_LINE (a promotion's partner, a victim, a
+  flush). A SEND reads no tag entry, so a read hit at level 0 counts once. The
   line is found under its own tag, and a search for the tag that the entry
   reads as without correction misses.
 - Two flipped bits in the tag entry make the way report no hit for any

@@ -640,7 +640,7 @@ way that is off counts as zero. With adaptation enabled it compares the hits of
 way ``E-1`` (``H_far``) with the hits of all ways (``H_all``). If
 ``256 * H_far < T_OFF * H_all`` and ``E`` is above 2, way ``E-1`` is drained and
 switched off. If ``256 * H_far > T_ON * H_all`` and ``E`` is below 8, way ``E``
-is switched on.
+is switched on. If both hold, way ``E-1`` is drained.
 
 A drained way leaves the fill mask at once but still takes searches and hits.
 The scheduler chooses fill targets from the new mask one cycle later, and a
