@@ -32,7 +32,9 @@ Clocks
      - 10 ns
 
 ``cfg_clk`` is asynchronous to ``clk``, and the cluster synchronizes every
-signal that crosses between them. Every port of the cluster is timed against
+signal that crosses between them. ``cfg_clk`` may stop while ``clk`` runs. An
+access whose request was registered before it stopped is still performed, and
+its acknowledge and any later access wait until ``cfg_clk`` runs again. Every port of the cluster is timed against
 the clock that it belongs to as it arrives at the cluster's pin, so give the
 cluster ``clk`` itself and not the data clock that it is divided from. The
 link ports of neighbouring clusters meet in one cycle, so deliver ``clk`` to

@@ -102,8 +102,10 @@ one set or one resource.
      - A CTRL write takes effect at once. With adaptation off, its way count
        starts a drain or a switch-on when no change is running, and otherwise
        waits for the running change to end. With adaptation on, the requested
-       count is ignored. An INTERVAL write restarts the interval count. T_OFF
-       and T_ON are read at the next interval end.
+       count is ignored. An INTERVAL write that changes the value restarts
+       the cycle count only, so the next HIT_COUNT values and decision also
+       count the hits since the last interval end. T_OFF and T_ON are read at
+       the next interval end.
    * - An interval end during a drain or switch-on
      - The counts are copied to the HIT_COUNT registers as usual, and the
        decision is dropped. The next interval decides again.
@@ -284,7 +286,9 @@ interval decisions set E and the requested count is ignored. WAY_STATUS shows
 the masks as they change. In WAY_STATUS, E drops when a drained way's clock
 gate closes and rises when a switched-on way joins the fill and search masks.
 An INTERVAL of 0 or above 2^20 is taken as 2^20. A hit counts once for the way
-that hit, for reads and writes alike.
+that hit, for reads and writes alike. Every RW field apart from ARM reads back
+as written, also a way count or an INTERVAL that is taken as another value,
+and bits outside the fields read 0.
 
 Error injection
 ---------------
