@@ -248,7 +248,7 @@ response that reads it carries an error.
 Tracker
 =======
 
-``TRACKER_ENTRIES`` entries (16 by default, range 8 to 24) each hold the
+``TRACKER_ENTRIES`` entries (8 by default, range 8 to 24) each hold the
 request's identifier, set, tag, kind (read, write or flush), flush way, write
 buffer slot and progress. An age matrix orders the entries.
 
