@@ -32,7 +32,9 @@ Clocks
      - 10 ns
 
 ``cfg_clk`` is asynchronous to ``clk``, and the cluster synchronizes every
-signal that crosses between them. Every port of the cluster is timed against
+signal that crosses between them. ``cfg_clk`` may stop while ``clk`` runs. An
+access whose request was registered before it stopped is still performed, and
+its acknowledge and any later access wait until ``cfg_clk`` runs again. Every port of the cluster is timed against
 the clock that it belongs to as it arrives at the cluster's pin, so give the
 cluster ``clk`` itself and not the data clock that it is divided from. The
 link ports of neighbouring clusters meet in one cycle, so deliver ``clk`` to
@@ -129,8 +131,9 @@ cluster performs each access in the ``clk`` domain.
 ==== ========== ============================================================
 Step Side       Action
 ==== ========== ============================================================
-1    requester  sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, then raises
-                ``cfg_req``, and holds all four until ``cfg_ack`` rises
+1    requester  sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` no later than
+                the ``cfg_clk`` edge at which it raises ``cfg_req``, and holds
+                all four until ``cfg_ack`` rises
 2    cluster    performs the access and raises ``cfg_ack``, with
                 ``cfg_rdata`` valid for a read while ``cfg_ack`` is high
 3    requester  drops ``cfg_req``
