@@ -144,7 +144,11 @@ Run               What it does                                                De
 ``workload``      Places 128 lines at level 0, one a set, then streams 512    DR-3, DR-11    ``read_hit_cycles_per_line`` (limit
                   read hits back to back with ``mrsp_ready`` high. The                       2.0), ``workload_start_ns``,
                   figure is the span from the first beat 0 to the last beat                  ``workload_end_ns`` (the window for
-                  1 over the number of lines.                                                power)
+                  1 over the number of lines. Then, at two ways and again                    power), ``one_way_cycles_per_line``
+                  at eight, it places 64 lines of empty sets in way 0,                       and
+                  checks with ``HIT_COUNT0`` that every one hits there,                      ``one_way_eight_ways_cycles_per_line``
+                  streams 1200 reads over them and times the beats 0 of                      (limit 2.0)
+                  reads 100 to 1100.
 ``latency``       Walks four written and two filled lines from level 3 to                    ``hit_latency_level0_cycles`` (limit
                   level 0, one request at a time on an idle cluster, and                     11), ``hit_latency_level1_cycles``,
                   keeps the worst latency at each level.                                     ``hit_latency_level2_cycles``,

@@ -1265,6 +1265,49 @@ module llc_tb;
     return real'(stop + 1 - start + 1) / real'(last - first + 1);
   endfunction
 
+  // Beat-0 span of reads FROM to TO of a stream over the number of lines between them
+  function automatic real stream_rate(int first, int from, int to);
+    return real'(records[first + to].response_cycle - records[first + from].response_cycle)
+         / real'(to - from);
+  endfunction
+
+  // Stream 1200 reads over 64 lines at level 0 and time reads 100 to 1100
+  task automatic one_way_stream(string figure, int base_set, bit [23:0] base_tag);
+    int first;
+    real measured;
+    note($sformatf("streaming 1200 read hits over the 64 lines of sets %0d to %0d", base_set,
+                   base_set + 63));
+    first = records.size();
+    for (int i = 0; i < 1200; i++)
+      void'(issue(0, line_address(base_set + i % 64, base_tag + 24'(i % 64)), '0));
+    wait_responses();
+    measured = stream_rate(first, 100, 1100);
+    $display("FIGURE %s %0.2f", figure, measured);
+    if (measured > LIMIT_CYCLES_PER_LINE)
+      fail($sformatf("%s: %0.2f cycles per line, limit %0.1f", figure, measured,
+                     LIMIT_CYCLES_PER_LINE));
+  endtask
+
+  // Read each line once within an interval and expect every hit in way 0. The
+  // INTERVAL write restarts the interval, and the reads start after its first end.
+  task automatic expect_way0_hits(int base_set, bit [23:0] base_tag);
+    int unsigned counts[8];
+    longint start;
+    cfg_write(ADDRESS_INTERVAL, 4000);
+    start = cycle;
+    wait_cycles(4050);
+    for (int i = 0; i < 64; i++)
+      void'(issue(0, line_address(base_set + i, base_tag + 24'(i)), '0));
+    wait_responses();
+    if (cycle - start > 7900)
+      fail("the reads of the hit count check did not end within one interval");
+    wait_cycles(int'(start + 8050 - cycle));
+    read_hit_counts(counts);
+    if (counts[0] != 64 || counts[1] != 0)
+      fail($sformatf("HIT_COUNT0 %0d and HIT_COUNT1 %0d, expected 64 and 0 with every line in way 0",
+                     counts[0], counts[1]));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
 
@@ -1298,6 +1341,24 @@ module llc_tb;
     $display("FIGURE read_hit_cycles_per_line %0.2f", measured);
     if (measured > LIMIT_CYCLES_PER_LINE)
       fail($sformatf("%0.2f cycles per line, limit %0.1f", measured, LIMIT_CYCLES_PER_LINE));
+
+    // Fill 64 empty sets at two ways, where the first line of a set lands in way 0
+    set_way_count(2);
+    note("writing 64 lines into empty sets at two ways");
+    for (int s = 256; s < 320; s++)
+      void'(issue(1, line_address(s, 24'h002000 + 24'(s - 256)), random_line()));
+    wait_responses();
+    expect_way0_hits(256, 24'h002000);
+    one_way_stream("one_way_cycles_per_line", 256, 24'h002000);
+
+    // Walk 64 more lines of empty sets to level 0 at eight ways, one request at a
+    // time, so that each promotion takes the lower, invalid way
+    set_way_count(8);
+    note("walking 64 lines of empty sets from level 3 to way 0 at eight ways");
+    for (int s = 320; s < 384; s++)
+      seq_walk(s, 24'h003000 + 24'(s - 320));
+    expect_way0_hits(320, 24'h003000);
+    one_way_stream("one_way_eight_ways_cycles_per_line", 320, 24'h003000);
     final_sweep();
   endtask
 
