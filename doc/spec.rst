@@ -431,9 +431,9 @@ Bank internal rules
 The data macros serve one access a cycle, in this order of priority: the read
 of a SWAP or READ_LINE, the write of the oldest input buffer when both input
 buffers are full, a hit read (a deferred one first), and then any other line
-write. A hit read that loses the macros, or that finds no output line register
-free, waits in a two-entry deferral queue, and its status is sent when its read
-starts. A search enters the tag pipeline only when the tag macros are free and
+write. A hit read that loses the macros, that finds no output line register
+free, or that would follow another hit read in the next cycle, waits in a
+two-entry deferral queue, and its status is sent when its read starts. A search enters the tag pipeline only when the tag macros are free and
 the deferral queue has room for it and for the search ahead of it. Searches
 that cannot enter wait in the search queue.
 
@@ -468,6 +468,7 @@ Register                Contents
 ``tag_taken_flag``      one of the three operations above takes the tag macros
 ``drop_line_flag``      DROP of output line register 0 or 1
 ``send_select_flag``    the buffer whose beat 0 the send path drives
+``hit_read_previous``   a hit read took the data macros in the last cycle
 deferral slot 0         the head of the deferral queue
 input line slot 0       the oldest complete input line
 ``write_forced``        the oldest input line must be written in this cycle
@@ -695,8 +696,14 @@ Throughput
 
 A read hit at level 0 uses one search slot, one operation slot, two west
 chain cycles and two egress cycles, so the cluster streams one line every two
-cycles from one way. Each way has two output line registers, each held for two
-cycles from its fill to its second beat, so one way can feed that rate alone.
+cycles from one way. A hit read takes one of the way's two output line
+registers, and the SEND of that line frees it in the cycle in which the send
+path drives beat 0. A new hit read may take the register in that same cycle,
+because its line lands a cycle later, as beat 1 leaves. At level 0 the SEND
+arrives four cycles after the hit read, so each register takes a line every
+four cycles and one way can feed that rate alone. The way leaves a cycle
+between two hit reads, since the SEND of the second could not be granted at
+its status and would then wait two cycles longer.
 A tracker entry of such a hit is held from allocation until the level-3 status
 is seen, about ten cycles, so eight entries carry one line every two cycles.
 

@@ -81,6 +81,7 @@ module llc_bank (
   logic line_write;
   logic hit_read;
   logic hit_register;
+  logic hit_read_previous;
   logic head_pop;
   logic search_admit;
 
@@ -131,6 +132,8 @@ module llc_bank (
   logic send_dir;
   bank_op_t send_op;
   logic [1:0] line_sent;
+  logic [1:0] line_fill;
+  logic [1:0] line_owed;
   logic swap_sent;
   logic send_busy;
   logic send_corrected;
@@ -261,8 +264,11 @@ module llc_bank (
     .empty          (queue_empty)
   );
 
+  // Free a line register in the cycle of its beat 0. A hit read may take it
+  // then, since the new line lands a cycle later, as beat 1 leaves.
+  assign line_release = send_select_flag[1:0] | drop_line_flag;
+
   // Macro arbiter
-  assign line_release = line_sent | drop_line_flag;
   assign line_free = ~line_allocated | line_release;
   assign write_candidate = !tag_taken_flag && line_waiting;
 
@@ -275,6 +281,7 @@ module llc_bank (
     .write_candidate   (write_candidate),
     .head_valid        (head_valid),
     .head_wants_read   (head_wants_read),
+    .hit_read_previous (hit_read_previous),
     .line_free         (line_free),
     .search_available  (candidate_valid),
     .deferral_count    (deferral_count),
@@ -288,6 +295,14 @@ module llc_bank (
     .head_pop          (head_pop),
     .search_admit      (search_admit)
   );
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      hit_read_previous <= 1'b0;
+    end else begin
+      hit_read_previous <= hit_read;
+    end
+  end
 
   // Tag pipeline
   llc_bank_tag_pipe u_tag_pipe (
@@ -486,6 +501,17 @@ module llc_bank (
 
   assign sts_status = status;
 
+  // Track each line register from its fill to its beat 1, for the checks below
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      line_fill <= 2'b00;
+      line_owed <= 2'b00;
+    end else begin
+      line_fill <= {hit_read && hit_register, hit_read && !hit_register};
+      line_owed <= line_fill | (line_owed & ~line_sent & ~drop_line_flag);
+    end
+  end
+
   // Contract of the controller
   assign send_of_empty_buffer = (op_q.buffer == BUFFER_LINE0 && !line_allocated[0])
                              || (op_q.buffer == BUFFER_LINE1 && !line_allocated[1])
@@ -497,6 +523,8 @@ module llc_bank (
       no_send_of_empty_buffer: assert (!(op_send && send_of_empty_buffer));
       no_swap_while_busy: assert (!((op_swap || op_read_line) && swap_busy));
       no_promote_at_bank: assert (!(op_q.valid && op_q.code == OP_PROMOTE));
+      no_fill_before_beat1: assert ((line_fill & line_owed & ~line_sent) == 2'b00);
+      no_send_before_fill: assert ((send_select_flag[1:0] & ~line_owed) == 2'b00);
       no_init_with_invalidate: assert (!(op_init && swap_op_second.valid && swap_op_second.invalidate));
       send_flags_match: assert (send_select_flag == {send_start && send_buffer == BUFFER_SWAP,
                                                      send_start && send_buffer == BUFFER_LINE1,

@@ -9,6 +9,7 @@ module llc_bank_arbiter (
   input  logic write_candidate,
   input  logic head_valid,
   input  logic head_wants_read,
+  input  logic hit_read_previous,
   input  logic [1:0] line_free,
   input  logic search_available,
   input  logic [1:0] deferral_count,
@@ -33,7 +34,10 @@ module llc_bank_arbiter (
 
   // Order the data macros. Every input here comes straight from flip-flops,
   // so that the macro controls settle early enough to cross the macro band.
-  assign hit_allowed = !op_read_request && !(write_forced && !tag_taken_by_op);
+  // Leave a cycle between hit reads. The second line's SEND could not be
+  // granted at its status, since the first line's beats take the way's dout_
+  // port then, and a SEND that misses its status waits two cycles longer.
+  assign hit_allowed = !op_read_request && !(write_forced && !tag_taken_by_op) && !hit_read_previous;
   assign hit_read = hit_allowed && head_wants_read && (|line_free);
   assign hit_register = !line_free[0];
   assign line_write = write_candidate && !hit_read;

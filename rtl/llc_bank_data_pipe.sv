@@ -51,6 +51,9 @@ module llc_bank_data_pipe (
   logic read_valid;
   logic read_to_swap;
   logic read_register;
+  logic [SET_BITS-1:0] read_set;
+  logic [TAG_BITS-1:0] read_tag;
+  logic [STATE_BITS-1:0] read_state;
   logic [LINE_BITS-1:0] read_line;
   logic [2*CHECK_BITS-1:0] read_syndrome;
 
@@ -109,6 +112,9 @@ module llc_bank_data_pipe (
   always_ff @(posedge clk) begin
     read_to_swap <= op_read;
     read_register <= hit_register;
+    read_set <= hit_search.set;
+    read_tag <= hit_search.tag;
+    read_state <= hit_state;
   end
 
   // Assemble the line of the half that was read. Each word and each beat's
@@ -157,20 +163,17 @@ module llc_bank_data_pipe (
     );
   end
 
-  // Output line registers
+  // Output line registers. A hit read may take a register in the cycle of its
+  // last line's beat 0, so the sideband is written with the data a cycle later,
+  // after beat 1 has left.
   for (genvar index = 0; index < 2; index++) begin : g_line
     always_ff @(posedge clk) begin
       if (read_valid && !read_to_swap && read_register == index[0]) begin
         line_data[index] <= read_line;
         line_syndrome[index] <= read_syndrome;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (hit_read && hit_register == index[0]) begin
-        line_set[index] <= hit_search.set;
-        line_tag[index] <= hit_search.tag;
-        line_state[index] <= hit_state;
+        line_set[index] <= read_set;
+        line_tag[index] <= read_tag;
+        line_state[index] <= read_state;
       end
     end
 

@@ -230,7 +230,7 @@ module llc_bank_send_path (
     dout.valid = dout_valid;
   end
 
-  // Free the buffer once beat 1 is taken
+  // Report beat 1 of each buffer
   assign line_sent = pending_select[1:0];
   assign swap_sent = pending_select[2];
 
