@@ -97,7 +97,8 @@ are in the verification document and the run records.
        multi-bit field could also be sampled while it changed.
      - High
      - The configuration lives in the ``clk`` domain, is written only through
-       the handshake with held data and is reset only by ``rst_n``.
+       the handshake from data captured with the request and is reset only
+       by ``rst_n``.
        ``cfg_rst_n`` resets only the handshake, and the requester waits for
        the acknowledge to fall after its own reset. The cluster number comes
        from strap pins.

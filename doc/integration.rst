@@ -137,12 +137,14 @@ Step Side       Action
 4    cluster    drops ``cfg_ack``, after which a new request may start
 ==== ========== ============================================================
 
-The cluster reads ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` in the ``clk``
-domain without capturing them on the ``cfg_clk`` side, which is why they must
-stay stable until the acknowledge. After its own reset the requester waits
-for ``cfg_ack`` to be low before it starts a request, since the acknowledge
-of an access that its reset cut off may still be high. No access completes
-while the ``clk`` domain is in reset or clearing its tags.
+The cluster captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at the
+``cfg_clk`` edge that registers ``cfg_req`` and performs the access from that
+copy, so a write cut by ``cfg_rst_n`` either takes effect with its own data or
+has none. They are timed as ``cfg_clk`` inputs with the register port's
+budget. After its own reset the requester waits for ``cfg_ack`` to be low
+before it starts a request, since the acknowledge of an access that its
+reset cut off may still be high. No access completes while the ``clk``
+domain is in reset or clearing its tags.
 
 Port budgets
 ============

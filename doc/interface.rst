@@ -232,10 +232,12 @@ Register port
 
 The register port runs on ``cfg_clk``. A requester sets ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata``, then raises ``cfg_req`` and holds all four
-until ``cfg_ack`` rises. The cluster performs the access in the ``clk``
-domain and raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
-``cfg_ack`` is high. The requester then drops ``cfg_req``, and the cluster
-drops ``cfg_ack``. A new request starts only after ``cfg_ack`` has fallen.
+until ``cfg_ack`` rises. The cluster captures ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` at the ``cfg_clk`` edge that registers ``cfg_req``, performs
+the access from that copy in the ``clk`` domain and raises ``cfg_ack``. For
+a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then
+drops ``cfg_req``, and the cluster drops ``cfg_ack``. A new request starts
+only after ``cfg_ack`` has fallen.
 After its own reset the requester waits for ``cfg_ack`` to be low before it
 starts.
 
@@ -356,6 +358,7 @@ after the init walker has finished, on the reset registers.
 
 When ``cfg_rst_n`` falls, only the register port's handshake is reset.
 ``cfg_ack`` falls, and the registers keep their values. A write that was in
-progress may or may not have taken effect. The requester, reset with it, waits
-for ``cfg_ack`` to be low before its next request. The link keeps forwarding
-through both resets.
+progress either takes effect with the data captured with its request or has
+no effect, whatever the requester drives after the reset. The requester,
+reset with it, waits for ``cfg_ack`` to be low before its next request. The
+link keeps forwarding through both resets.

@@ -79,6 +79,10 @@ returns a fill for a read requested before the reset. A fill that arrives for
 an entry that is not waiting for one is accepted, dropped and counted. A reset
 of ``cfg_clk`` alone resets only the register port's handshake. The
 configuration registers live in the ``clk`` domain and keep their values.
+The ``cfg_clk`` side captures the write flag, address and write data at the
+edge that registers a new request, and the ``clk`` side performs the access
+from that copy, so a requester in reset cannot change a write that is on its
+way.
 
 After the ``clk`` reset the init walker writes every tag entry of every way
 invalid, which takes 512 cycles. It makes its first request one cycle after the

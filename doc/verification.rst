@@ -44,7 +44,10 @@ top is ``llc_cluster``, makes run-time copies of the kit's SRAM models with each
 write replacing the stored word, and adds ``tb/cells/asap7_cells.v``. It prints
 each run's figures and verdict and ends with ``N passed, N failed``. You can
 pick runs by name, for example ``tb/run_bench latency reset_clk``, and you can
-point it at other RTL with ``LLC_BENCH_RTL``. A run's log is in
+point it at other RTL with ``LLC_BENCH_RTL``. The sign-off command takes at
+most twelve runs, so the check of a register write cut by ``cfg_rst_n`` runs
+inside ``reset_cfg`` and also alone as ``cfg_reset_write`` (``tb/run_bench
+cfg_reset_write``). A run's log is in
 ``build/bench/logs/``. To build elsewhere, for example in a private folder while
 others use ``build/bench/``, set ``LLC_BENCH_BUILD`` to the folder, and
 ``LLC_BENCH_JOBS`` to the number of build threads (4 by default). Every run
@@ -229,7 +232,12 @@ Run               What it does                                                De
                   ``cfg_clk`` edges just after an acknowledge, the shortest
                   reset the port can see, once with no request after it and
                   three times with a read of another register in the first
-                  cycle after it.
+                  cycle after it. Last, it lets ``cfg_rst_n`` fall 1.0 to
+                  4.0 ns after the edge that registers a write of ``T_ON``
+                  or ``CTRL``, with the requester's write data going to 0,
+                  and checks that the register holds its old or its written
+                  value. It counts the resets that fell before the ``clk``
+                  side could perform the write.
 ``stray``         Sends stray fills with nothing waiting, between the fills
                   of 40 misses and after a ``clk`` reset, and checks
                   ``FILL_DROPPED``. Between the last two it holds

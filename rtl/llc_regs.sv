@@ -39,6 +39,9 @@ module llc_regs (
 
   // cfg_clk side
   logic        request;
+  logic        captured_write;
+  logic [7:0]  captured_address;
+  logic [31:0] captured_data;
   logic        acknowledge_sync;
   logic        acknowledge;
   logic [31:0] read_data;
@@ -60,6 +63,18 @@ module llc_regs (
     end
   end
 
+  // Capture the access at the edge that registers a new request. The copy
+  // holds until the next request, also while a requester in reset drives
+  // other values, and the clk side reads it only after the request has
+  // passed its synchronizer.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst_n && cfg_req && !request) begin
+      captured_write <= cfg_we;
+      captured_address <= cfg_addr;
+      captured_data <= cfg_wdata;
+    end
+  end
+
   llc_sync u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -67,11 +82,9 @@ module llc_regs (
     .q(request_sync)
   );
 
-  // Perform one access per request. The requester holds the address, data
-  // and write enable from before the request rises until the acknowledge,
-  // so they are read here without a synchronizer.
+  // Perform one access per request
   assign access = request_sync && !served && init_done;
-  assign write_access = access && cfg_we;
+  assign write_access = access && captured_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,15 +147,15 @@ module llc_regs (
     end else begin
       way_count_write <= 1'b0;
       if (write_access) begin
-        case (cfg_addr)
+        case (captured_address)
           REG_CTRL: begin
-            adapt_enable <= cfg_wdata[0];
-            requested_way_count <= cfg_wdata[7:4];
+            adapt_enable <= captured_data[0];
+            requested_way_count <= captured_data[7:4];
             way_count_write <= 1'b1;
           end
-          REG_INTERVAL: interval <= cfg_wdata[20:0];
-          REG_T_OFF: t_off <= cfg_wdata[8:0];
-          REG_T_ON: t_on <= cfg_wdata[8:0];
+          REG_INTERVAL: interval <= captured_data[20:0];
+          REG_T_OFF: t_off <= captured_data[8:0];
+          REG_T_ON: t_on <= captured_data[8:0];
           default: ;
         endcase
       end
@@ -167,15 +180,15 @@ module llc_regs (
     if (!rst_n) begin
       inject_q <= '0;
       inject_way_q <= 3'd0;
-    end else if (write_access && cfg_addr == REG_ECC_INJECT) begin
-      inject_q.armed <= cfg_wdata[0];
-      inject_q.continuous <= cfg_wdata[1];
-      inject_q.tag <= cfg_wdata[2];
-      inject_q.double_bit <= cfg_wdata[3];
-      inject_q.word <= cfg_wdata[6:4];
-      inject_way_q <= cfg_wdata[10:8];
-      inject_q.first_bit <= cfg_wdata[22:16];
-      inject_q.second_bit <= cfg_wdata[30:24];
+    end else if (write_access && captured_address == REG_ECC_INJECT) begin
+      inject_q.armed <= captured_data[0];
+      inject_q.continuous <= captured_data[1];
+      inject_q.tag <= captured_data[2];
+      inject_q.double_bit <= captured_data[3];
+      inject_q.word <= captured_data[6:4];
+      inject_way_q <= captured_data[10:8];
+      inject_q.first_bit <= captured_data[22:16];
+      inject_q.second_bit <= captured_data[30:24];
     end else if (inject_used != '0 && !inject_q.continuous) begin
       inject_q.armed <= 1'b0;
     end
@@ -231,7 +244,7 @@ module llc_regs (
   // Select the read value
   always_comb begin
     read_value = '0;
-    case (cfg_addr)
+    case (captured_address)
       REG_ID: read_value = {ID_VALUE, ID_REVISION, 1'b0, cluster_id};
       REG_CTRL: read_value = {24'd0, requested_way_count, 3'd0, adapt_enable};
       REG_WAY_STATUS: read_value = {fill_mask, active_search_mask, way_en, 4'd0, way_count};
@@ -246,7 +259,7 @@ module llc_regs (
                                     inject_q.continuous, inject_q.armed};
       default: begin
         for (int w = 0; w < WAYS; w++) begin
-          if (cfg_addr == REG_HIT_COUNT0 + 8'(4 * w)) begin
+          if (captured_address == REG_HIT_COUNT0 + 8'(4 * w)) begin
             read_value = {12'd0, hit_counts[w*HIT_COUNT_BITS +: HIT_COUNT_BITS]};
           end
         end

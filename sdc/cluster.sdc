@@ -149,9 +149,10 @@ if {$MODE eq "func"} {
 
 # Register port on cfg_clk, north edge
 set register_budget 0.45
+set register_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$cfg_arrival -max [expr {$register_budget * $cfg_period}] [get_ports cfg_req]
-set_input_delay {*}$cfg_arrival -min 0 [get_ports cfg_req]
+set_input_delay {*}$cfg_arrival -max [expr {$register_budget * $cfg_period}] $register_inputs
+set_input_delay {*}$cfg_arrival -min 0 $register_inputs
 set_output_delay {*}$cfg_arrival -max [expr {$register_budget * $cfg_period}] $register_outputs
 set_output_delay {*}$cfg_arrival -min 0 $register_outputs
 
@@ -171,15 +172,13 @@ set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
-# The requester holds the write flag, address and write data from before
-# cfg_req rises until cfg_ack, and the clk side samples them only after the
-# request has passed its synchronizer. They reach no cfg_clk register, so
-# their zero input delay only marks the domain, and the bound and the hold
-# exception cover every path from them.
-set held_inputs [get_ports {cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$cfg_arrival 0 $held_inputs
-set_max_delay $crossing_bound -ignore_clock_latency -from $held_inputs -to [get_clocks clk]
-set_false_path -hold -from $held_inputs -to [get_clocks clk]
+# Captured access into the clk domain. The write flag, address and write
+# data load on the cfg_clk edge that registers a new request and hold until
+# the next one, and the clk side reads them only after that request has
+# passed its synchronizer.
+set captured_registers [get_cells -hierarchical -filter {full_name =~ u_regs?captured_*_reg}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $captured_registers -to [get_clocks clk]
+set_false_path -hold -from $captured_registers -to [get_clocks clk]
 
 # Request into the clk domain, sampled by its synchronizer
 set request_register [get_cells -hierarchical -filter {full_name =~ u_regs?request_reg}]

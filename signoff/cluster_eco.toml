@@ -113,14 +113,14 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 reason = "cfg_rst_n is an asynchronous input that asserts the cfg_clk domain's reset synchronizer at once and releases it on its second edge"
 
-# Held data of the register port. The clk side reads these inputs under
-# the request synchronizer, whose source is the cfg_clk register of
-# cfg_req and not the inputs themselves, so the check cannot trace the
-# qualifier and takes them on the reason.
+# Captured access of the register port. The clk side reads these registers
+# in the access cycle, and the register address also selects the read word
+# and the written register, so the check cannot trace one qualifier and
+# takes them on the reason.
 [[crossing]]
 scheme = "other"
-from = ["cfg_addr", "cfg_wdata", "cfg_we"]
-reason = "the requester holds address, write data and write enable from before cfg_req rises until cfg_ack, and the clk side reads them only in the access cycle, which follows from the request synchronizer's output; the bench's register runs check the handshake"
+from = ["u_regs.captured_write_reg", "u_regs.captured_address[*]_reg", "u_regs.captured_data[*]_reg"]
+reason = "the write flag, address and write data are captured on the cfg_clk edge that registers a new request and hold until the next one, and the clk side reads them only in the access cycle, which follows from the request synchronizer's output"
 
 [[crossing]]
 scheme = "qualified"

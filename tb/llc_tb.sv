@@ -2837,6 +2837,7 @@ module llc_tb;
     random_cluster_bits = 0;
     evict_stall_pct = 0;
     final_sweep();
+    cfg_reset_cuts_write();
   endtask
 
   // Read a register, pulse cfg_rst_n in the cycle after the requester saw cfg_ack, then read another
@@ -2881,6 +2882,65 @@ module llc_tb;
           fail("cfg_ack rose after a short cfg reset with no request");
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register accesses cut by a reset or met by an error report
+
+  // cfg_rst_n falls 1.0 to 4.0 ns after the cfg_clk edge that registers cfg_req of a write. The
+  // requester, reset with it, drops cfg_req and its write data, and keeps cfg_we and cfg_addr. The
+  // register must hold its old value or the written one.
+  task automatic cfg_reset_cut(bit [7:0] address, bit [31:0] mask, bit [31:0] old_value,
+                               bit [31:0] data, bit [31:0] reset_data, real delay,
+                               inout int before_access);
+    bit [31:0] value;
+    cfg_write(address, old_value);
+    fork
+      begin
+        bit [31:0] unused;
+        cfg_access(1, address, data, unused);
+      end
+    join_none
+    do begin
+      @(posedge cfg_clk);
+      #0.1;
+    end while (cfg_state != 1);
+    @(posedge cfg_clk);
+    #(delay);
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    cfg_wdata = reset_data;
+
+    // The clk side samples the request in a two-flop synchronizer, so no access can be
+    // performed within two clk cycles of the edge that registered it
+    if (delay < 2.0 * period_ns)
+      before_access++;
+    #(20.0);
+    cfg_rst_n = 1;
+    while (cfg_command)
+      @(posedge cfg_clk);
+    cfg_read(address, value);
+    note($sformatf("cfg reset %.2f ns after the edge that registered a write of %h: reads %h", delay,
+                   data & mask, value & mask));
+    if ((value & mask) != (old_value & mask) && (value & mask) != (data & mask))
+      fail($sformatf("register %h reads %h after a write of %h cut by cfg_rst_n %.2f ns after the edge that registered it, expected the old value %h or the written one",
+                     address, value & mask, data & mask, delay, old_value & mask));
+  endtask
+
+  task automatic cfg_reset_cuts_write();
+    int before_access;
+    note("cfg resets that cut a register write after the edge that registered it");
+    before_access = 0;
+    for (int step = 0; step <= 12; step++)
+      cfg_reset_cut(ADDRESS_T_ON, 32'h1FF, 32'h0F0, 32'h15A, 32'h0, 1.0 + 0.25 * step, before_access);
+    for (int step = 0; step < 4; step++) begin
+      cfg_reset_cut(ADDRESS_CTRL, 32'hF1, 32'h80, 32'h90, 32'h0, 1.0 + 0.5 * step, before_access);
+      expect_register(ADDRESS_WAY_STATUS, 32'hFFFF_FF0F, steady_way_status(8));
+    end
+    cfg_write(ADDRESS_CTRL, 32'h80);
+    note($sformatf("%0d of 17 cfg resets fell before the clk side could perform the cut write", before_access));
+    if (before_access == 0)
+      fail("no cfg reset fell before the clk side could perform the cut write");
   endtask
 
   // Fills for no waiting request
@@ -3018,7 +3078,8 @@ module llc_tb;
   bit run_finished = 0;
 
   function automatic bit known_run(string name);
-    return name inside {"workload", "latency", "collisions", "promotion", "evict", "adapt_drain", "adapt_count", "registers", "reset_clk", "reset_cfg", "stray", "random"};
+    return name inside {"workload", "latency", "collisions", "promotion", "evict", "adapt_drain", "adapt_count", "registers", "reset_clk", "reset_cfg", "stray", "random",
+                     "cfg_reset_write"};
   endfunction
 
   initial begin
@@ -3113,6 +3174,15 @@ module llc_tb;
     wait (run_started);
     if (test_name == "random") begin
       run_random();
+      run_finished = 1;
+    end
+  end
+
+  // This check also runs inside reset_cfg
+  initial begin
+    wait (run_started);
+    if (test_name == "cfg_reset_write") begin
+      cfg_reset_cuts_write();
       run_finished = 1;
     end
   end
