@@ -65,9 +65,11 @@ that edge. The banks take the reset synchronously two cycles later, so keep
 ``clk`` running and hold ``rst_n`` low for at least four ``clk`` cycles.
 
 After ``rst_n`` rises, the cluster writes every tag entry invalid, which takes
-512 cycles. ``mreq_ready``, ``fill_ready`` and ``cfg_ack`` stay low until it
-has finished, and the first request is accepted in the first cycle in which
-``mreq_ready`` is high.
+512 cycles. ``mreq_ready`` and ``fill_ready`` stay low until it has finished,
+and the first request is accepted in the first cycle in which ``mreq_ready``
+is high. No register access is performed until then either. Only the
+acknowledge of an access performed before ``rst_n`` fell can rise in this
+time, and it falls after ``cfg_req`` as usual.
 
 A reset of ``clk`` invalidates every line without writing back the dirty
 ones. With adaptation off, software can write back ways 2 to 7 by setting the
@@ -143,8 +145,10 @@ copy, so a write cut by ``cfg_rst_n`` either takes effect with its own data or
 has none. They are timed as ``cfg_clk`` inputs with the register port's
 budget. After its own reset the requester waits for ``cfg_ack`` to be low
 before it starts a request, since the acknowledge of an access that its
-reset cut off may still be high. No access completes while the ``clk``
-domain is in reset or clearing its tags.
+reset cut off may still be high. No access is performed while the ``clk``
+domain is in reset or clearing its tags. A reset of ``clk`` alone does not
+end a handshake, so an access performed before it is acknowledged once, in
+steps 2 and 4, and is not performed again.
 
 Port budgets
 ============

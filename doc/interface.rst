@@ -236,8 +236,9 @@ until ``cfg_ack`` rises. The cluster captures ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` at the ``cfg_clk`` edge that registers ``cfg_req``, performs
 the access from that copy in the ``clk`` domain and raises ``cfg_ack``. For
 a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then
-drops ``cfg_req``, and the cluster drops ``cfg_ack``. A new request starts
-only after ``cfg_ack`` has fallen.
+drops ``cfg_req``, and the cluster drops ``cfg_ack``. Each request is
+performed once and acknowledged once, also when a ``clk`` reset falls in
+the handshake. A new request starts only after ``cfg_ack`` has fallen.
 After its own reset the requester waits for ``cfg_ack`` to be low before it
 starts.
 
@@ -351,10 +352,16 @@ When ``rst_n`` falls, ``mreq_ready``, ``mrsp_valid``, ``fill_ready`` and
 mesh drops any write it had only partly sent. The memory side drops a
 write-back it had only partly received, discards every read requested before
 the reset and never returns its fill. Dirty lines held in the cluster are lost.
-After ``rst_n`` rises, ``mreq_ready``, ``fill_ready`` and ``cfg_ack`` stay low
-for the 512 cycles of the init walker, and the registers hold their reset
-values. ``fill_ready`` rises one cycle after ``mreq_ready``. A register request that was waiting when ``rst_n`` fell is performed
-after the init walker has finished, on the reset registers.
+After ``rst_n`` rises, ``mreq_ready`` and ``fill_ready`` stay low for the 512
+cycles of the init walker, and the registers hold their reset values.
+``fill_ready`` rises one cycle after ``mreq_ready``. No register access is
+performed while ``rst_n`` is low or the init walker runs. A register request
+that was waiting when ``rst_n`` fell is performed after the init walker has
+finished, on the reset registers, and ``cfg_ack`` rises only then. An access
+that was performed before ``rst_n`` fell is not performed again, and the
+reset undoes it if it was a write. Its ``cfg_ack`` rises, or stays high, as
+if no reset had come, also while ``rst_n`` is low or the init walker runs,
+and falls after ``cfg_req`` has fallen.
 
 When ``cfg_rst_n`` falls, only the register port's handshake is reset.
 ``cfg_ack`` falls, and the registers keep their values. A write that was in

@@ -82,7 +82,9 @@ configuration registers live in the ``clk`` domain and keep their values.
 The ``cfg_clk`` side captures the write flag, address and write data at the
 edge that registers a new request, and the ``clk`` side performs the access
 from that copy, so a requester in reset cannot change a write that is on its
-way.
+way. The ``clk`` side of the handshake, the request's synchronizer and the
+served flag, has no reset and follows the request, so a reset of ``clk`` alone
+never ends a handshake whose acknowledge is on its way or high.
 
 After the ``clk`` reset the init walker writes every tag entry of every way
 invalid, which takes 512 cycles. It makes its first request one cycle after the
@@ -91,9 +93,10 @@ controller and drop any operation that reaches them in reset. The INIT of set
 0 then reaches levels 0 and 1 in the first cycle after their reset. The data
 and check macros are not cleared, so after power-up they hold random words
 until a line is written. Dirty lines held at the reset are lost, as the
-chip's reset plan expects. ``mreq_ready``, ``fill_ready`` and
-``cfg_ack`` stay low until it has finished. ``fill_ready`` rises one cycle
-after ``mreq_ready``, from ``memif``'s copy of ``init_done``.
+chip's reset plan expects. ``mreq_ready`` and ``fill_ready`` stay low
+until it has finished, and no register access is performed before then.
+``fill_ready`` rises one cycle after ``mreq_ready``, from ``memif``'s copy of
+``init_done``.
 
 Scan
 ====

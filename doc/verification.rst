@@ -45,8 +45,9 @@ write replacing the stored word, and adds ``tb/cells/asap7_cells.v``. It prints
 each run's figures and verdict and ends with ``N passed, N failed``. You can
 pick runs by name, for example ``tb/run_bench latency reset_clk``, and you can
 point it at other RTL with ``LLC_BENCH_RTL``. The sign-off command takes at
-most twelve runs, so the check of a register write cut by ``cfg_rst_n`` runs
-inside ``reset_cfg`` and also alone as ``cfg_reset_write`` (``tb/run_bench
+most twelve runs, so two checks of the register port run inside other runs
+and also alone under their own names: ``clk_reset_write`` in ``reset_clk``
+and ``cfg_reset_write`` in ``reset_cfg`` (for example ``tb/run_bench
 cfg_reset_write``). A run's log is in
 ``build/bench/logs/``. To build elsewhere, for example in a private folder while
 others use ``build/bench/``, set ``LLC_BENCH_BUILD`` to the folder, and
@@ -108,9 +109,11 @@ Link                         Both outputs equal their inputs two cycles earlier.
 Reset                        While ``rst_n`` is low, ``mreq_ready``, ``fill_ready``,
                              ``mrsp_valid`` and ``evict_valid`` are low. After it, neither
                              ready rises before the 512 cycles of the init walker, and
-                             ``cfg_ack`` does not rise while the ``clk`` domain is held.
+                             ``cfg_ack`` does not rise while the ``clk`` domain is held,
+                             unless its request was raised before ``rst_n`` fell.
                              ``cfg_ack`` is low while ``cfg_rst_n`` is low.
-Register handshake           ``cfg_ack`` rises only while ``cfg_req`` is high, and a read
+Register handshake           ``cfg_ack`` rises only while ``cfg_req`` is high, falls only
+                             after ``cfg_req`` has fallen or with ``cfg_rst_n``, and a read
                              returns the register's value. A ``cfg_rst_n`` pulse that
                              falls between two ``cfg_clk`` edges also resets the
                              requester.
@@ -224,7 +227,12 @@ Run               What it does                                                De
                   write-backs in flight and a fill offered through the
                   reset, between the beats of a write-back, and again during
                   the tag clear. A read and a register read are offered in
-                  the first cycle after each reset.
+                  the first cycle after each reset. Last, it resets ``clk``
+                  20 to 30 cycles after ``cfg_req`` of a ``T_ON`` write
+                  rose, while the requester holds ``cfg_req`` for four
+                  ``cfg_clk`` cycles after ``cfg_ack``. Each write must be
+                  acknowledged once and performed once, and the run counts
+                  the resets that met an acknowledge on its way.
 ``reset_cfg``     Resets ``cfg_rst_n`` alone in the middle of a register      DR-7
                   write under traffic with random cluster bits, then again
                   with no access, with a register access in the first cycle

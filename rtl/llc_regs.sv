@@ -75,9 +75,13 @@ module llc_regs (
     end
   end
 
+  // Keep the clk side of the handshake out of the clk reset, so that a
+  // reset of clk alone never ends a handshake whose acknowledge is still
+  // on its way. Both flops follow the request, which cfg_rst_n clears, and
+  // are low three clk cycles after it.
   llc_sync u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(request),
     .q(request_sync)
   );
@@ -87,9 +91,7 @@ module llc_regs (
   assign write_access = access && captured_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      served <= 1'b0;
-    end else if (!request_sync) begin
+    if (!request_sync) begin
       served <= 1'b0;
     end else if (access) begin
       served <= 1'b1;

@@ -215,6 +215,7 @@ module llc_tb;
   // Reset state of the clk domain as the ports must show it
   bit clk_domain_held = 1;
   longint reset_release_cycle = 0;
+  realtime clk_reset_time = 0;
   longint first_ready_cycle = 0;
 
   always @(posedge clk) begin
@@ -758,18 +759,46 @@ module llc_tb;
   logic cfg_req_before = 0;
   bit cfg_reset_seen = 0;
 
-  // Catch a cfg_rst_n pulse that falls between two cfg_clk edges
-  always @(negedge cfg_rst_n)
-    cfg_reset_seen = 1;
+  // cfg_clk cycles for which the requester keeps cfg_req high after it sees cfg_ack
+  int cfg_hold_after_ack = 0;
+  int cfg_hold_left = 0;
+  realtime cfg_request_time = 0;
+  longint cfg_request_cycle = 0;
+  int cfg_ack_rises = 0;
+  longint cfg_ack_rise_cycle = 0;
+  int cfg_reset_edges = 0;
 
-  // No acknowledge while the register port or the clk domain behind it is held, and none without a request
+  // Catch a cfg_rst_n pulse that falls between two cfg_clk edges
+  always @(negedge cfg_rst_n) begin
+    cfg_reset_seen = 1;
+    cfg_reset_edges = 3;
+  end
+
+  // No acknowledge while the register port or the clk domain behind it is held, none without a
+  // request, and none that falls while cfg_req is high. Only a request that was raised before rst_n
+  // fell may be acknowledged during the clk reset and the tag clear, since its access may have been
+  // performed before the reset.
   always @(posedge cfg_clk) begin
+    bit rise;
+    bit fall;
+    rise = cfg_ack === 1'b1 && cfg_ack_before !== 1'b1;
+    fall = cfg_ack === 1'b0 && cfg_ack_before === 1'b1;
     if (!cfg_rst_n && cfg_ack !== 1'b0)
       fail("cfg_ack is not low while cfg_rst_n is asserted");
-    if (cfg_rst_n && clk_domain_held && cfg_ack === 1'b1 && cfg_ack_before !== 1'b1)
-      fail("cfg_ack rose while the clk domain was in reset or clearing its tags");
-    if (cfg_ack === 1'b1 && cfg_ack_before !== 1'b1 && cfg_req_before !== 1'b1)
+    if (cfg_rst_n && clk_domain_held && rise && !(cfg_req_before === 1'b1 && cfg_request_time < clk_reset_time))
+      fail("cfg_ack rose while the clk domain was in reset or clearing its tags, for a request raised after rst_n fell");
+    if (rise && cfg_req_before !== 1'b1)
       fail("cfg_ack rose while cfg_req was low");
+    if (fall && cfg_req === 1'b1 && cfg_req_before === 1'b1 && cfg_reset_edges == 0)
+      fail("cfg_ack fell while cfg_req was high");
+    if (rise) begin
+      cfg_ack_rises++;
+      cfg_ack_rise_cycle = cycle;
+    end
+    if (!cfg_rst_n)
+      cfg_reset_edges = 3;
+    else if (cfg_reset_edges > 0)
+      cfg_reset_edges--;
     cfg_ack_before <= cfg_ack;
     cfg_req_before <= cfg_req;
   end
@@ -794,6 +823,8 @@ module llc_tb;
             cfg_addr <= cfg_command_address;
             cfg_wdata <= cfg_command_data;
             cfg_req <= 1;
+            cfg_request_time = $realtime;
+            cfg_request_cycle = cycle;
             cfg_state = 1;
             cfg_waited = 0;
           end else if (!cfg_command || cfg_ack === 1'b0) begin
@@ -807,11 +838,24 @@ module llc_tb;
             cfg_result = cfg_rdata;
             if (^cfg_rdata === 1'bx)
               fail($sformatf("cfg_rdata of register %h is unknown", cfg_command_address));
-            cfg_req <= 0;
-            cfg_state = 2;
+            if (cfg_hold_after_ack > 0) begin
+              cfg_hold_left = cfg_hold_after_ack;
+              cfg_state = 3;
+            end else begin
+              cfg_req <= 0;
+              cfg_state = 2;
+            end
             cfg_waited = 0;
           end else if (cfg_waited > 4000) begin
             fail($sformatf("no cfg_ack for the access of register %h", cfg_command_address));
+          end
+        end
+        3: begin
+          cfg_hold_left--;
+          if (cfg_hold_left == 0) begin
+            cfg_req <= 0;
+            cfg_state = 2;
+            cfg_waited = 0;
           end
         end
         default: begin
@@ -933,6 +977,7 @@ module llc_tb;
     #(period_ns * 0.37);
     rst_n = 0;
     clk_domain_held = 1;
+    clk_reset_time = $realtime;
     generation++;
     evict_hold = 0;
     drop_outstanding();
@@ -996,6 +1041,7 @@ module llc_tb;
     #(period_ns * 0.25);
     rst_n = 0;
     cfg_rst_n = 0;
+    clk_reset_time = $realtime;
     #(period_ns * 20.3);
     $asserton;
     cfg_rst_n = 1;
@@ -2763,6 +2809,7 @@ module llc_tb;
     evict_stall_pct = 0;
     mrsp_stall_pct = 0;
     final_sweep();
+    clk_reset_cuts_write();
   endtask
 
   // A cfg reset alone in mid-traffic keeps every register
@@ -2886,6 +2933,57 @@ module llc_tb;
 
   // ---------------------------------------------------------------------------
   // Register accesses cut by a reset or met by an error report
+
+  // A clk reset 20 to 30 cycles after cfg_req rose, when the write of T_ON has been performed and
+  // its acknowledge is on its way. The requester keeps cfg_req high for four cfg_clk cycles after it
+  // sees cfg_ack. The request must be acknowledged once, and performed once.
+  task automatic clk_reset_cuts_write();
+    bit [31:0] value;
+    bit [31:0] expected;
+    int rises;
+    bit acknowledged_in_reset;
+    longint ready_cycle;
+    int cut_in_flight;
+    note("clk resets that cut a register write whose acknowledge is on its way");
+    cut_in_flight = 0;
+    cfg_hold_after_ack = 4;
+    for (int delay = 20; delay <= 30; delay++) begin
+      rises = cfg_ack_rises;
+      fork
+        cfg_write(ADDRESS_T_ON, 32'h1A5);
+      join_none
+      do
+        @(posedge clk);
+      while (cfg_state != 1);
+      while (cycle < cfg_request_cycle + delay)
+        @(posedge clk);
+      reset_clk_domain(4.0);
+      wait_ready(5000);
+      ready_cycle = cycle;
+      while (cfg_command)
+        @(posedge cfg_clk);
+      if (cfg_ack_rises - rises != 1)
+        fail($sformatf("a write of T_ON cut by a clk reset %0d cycles after cfg_req rose was acknowledged %0d times, expected once",
+                       delay, cfg_ack_rises - rises));
+      acknowledged_in_reset = cfg_ack_rise_cycle < ready_cycle;
+      if (acknowledged_in_reset)
+        cut_in_flight++;
+
+      // Performed before the reset, the write is lost in it; performed after the tag clear, it stands
+      expected = acknowledged_in_reset ? 32 : 32'h1A5;
+      cfg_read(ADDRESS_T_ON, value);
+      note($sformatf("clk reset %0d cycles after cfg_req rose: acknowledged %s, T_ON reads %h", delay,
+                     acknowledged_in_reset ? "during the reset or tag clear" : "after the tag clear", value));
+      if (value[8:0] != expected[8:0])
+        fail($sformatf("T_ON reads %h after a write cut by a clk reset %0d cycles after cfg_req rose, expected %h",
+                       value, delay, expected));
+      wait_responses();
+    end
+    cfg_hold_after_ack = 0;
+    note($sformatf("%0d of 11 clk resets cut a write whose acknowledge was on its way", cut_in_flight));
+    if (cut_in_flight == 0)
+      fail("no clk reset cut a register write whose acknowledge was on its way");
+  endtask
 
   // cfg_rst_n falls 1.0 to 4.0 ns after the cfg_clk edge that registers cfg_req of a write. The
   // requester, reset with it, drops cfg_req and its write data, and keeps cfg_we and cfg_addr. The
@@ -3079,7 +3177,7 @@ module llc_tb;
 
   function automatic bit known_run(string name);
     return name inside {"workload", "latency", "collisions", "promotion", "evict", "adapt_drain", "adapt_count", "registers", "reset_clk", "reset_cfg", "stray", "random",
-                     "cfg_reset_write"};
+                     "clk_reset_write", "cfg_reset_write"};
   endfunction
 
   initial begin
@@ -3178,7 +3276,15 @@ module llc_tb;
     end
   end
 
-  // This check also runs inside reset_cfg
+  // The two checks below also run inside reset_clk and reset_cfg
+  initial begin
+    wait (run_started);
+    if (test_name == "clk_reset_write") begin
+      clk_reset_cuts_write();
+      run_finished = 1;
+    end
+  end
+
   initial begin
     wait (run_started);
     if (test_name == "cfg_reset_write") begin
