@@ -313,8 +313,11 @@ ECC_INJECT is 0 after a ``clk`` reset. Its fields read back as written, apart
 from ARM, and its other bits read 0. A write replaces every field, and a write
 with ARM at 0 disarms the way.
 
-The arming reaches the way a few cycles after the register write. A line that
-is already inside the way, waiting to be written, does not take the error. An
+Every write of ECC_INJECT disarms all ways for 15 ``clk`` cycles, and the
+new arming reaches way ``WAY`` a few cycles after that. A line that way
+``WAY`` receives after it takes the new arming, also when an earlier
+one-shot arming was taken just before the write. A line that is already
+inside the way, waiting to be written, does not take the error. An
 arming of a way that is switched off stays set until the way is on again and
 receives a line. A line that the way receives while a disarming write is in
 progress may still take the error in continuous mode.

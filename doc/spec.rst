@@ -539,10 +539,12 @@ a registered mask behind the encoders.
 A one-shot arming is marked spent in the bank once a line took it, and the
 bank reports ``inject_used`` in its status. The controller registers that bit
 with the rest of the status and the register file clears ``ARM``, which then
-reaches the bank as a low ``armed`` and clears the spent mark. The report
-returns within ten cycles, and two accesses through the register handshake
-are at least two ``cfg_clk`` periods apart, so a report never clears a later
-arming.
+reaches the bank as a low ``armed`` and clears the spent mark. The report of
+the farthest way returns 7 cycles after the register file's output changes.
+Every write of ECC_INJECT therefore drives ``armed`` low for 15 cycles and
+drops the reports that arrive in that time. The low level clears the spent
+mark of a line taken just before the write, every dropped report belongs to
+an earlier arming, and every later report to the new one.
 
 Because the error is made at the way's input, it travels the paths of a real
 stored error. A single data error is corrected by the send path and counted

@@ -45,10 +45,10 @@ write replacing the stored word, and adds ``tb/cells/asap7_cells.v``. It prints
 each run's figures and verdict and ends with ``N passed, N failed``. You can
 pick runs by name, for example ``tb/run_bench latency reset_clk``, and you can
 point it at other RTL with ``LLC_BENCH_RTL``. The sign-off command takes at
-most twelve runs, so two checks of the register port run inside other runs
-and also alone under their own names: ``clk_reset_write`` in ``reset_clk``
-and ``cfg_reset_write`` in ``reset_cfg`` (for example ``tb/run_bench
-cfg_reset_write``). A run's log is in
+most twelve runs, so three checks of the register port run inside other runs
+and also alone under their own names: ``clk_reset_write`` in ``reset_clk``,
+``inject_rearm`` in ``registers`` and ``cfg_reset_write`` in ``reset_cfg``
+(for example ``tb/run_bench inject_rearm``). A run's log is in
 ``build/bench/logs/``. To build elsewhere, for example in a private folder while
 others use ``build/bench/``, set ``LLC_BENCH_BUILD`` to the folder, and
 ``LLC_BENCH_JOBS`` to the number of build threads (4 by default). Every run
@@ -220,9 +220,15 @@ Run               What it does                                                De
                   every level, are written back and counted. Each step
                   checks the responses and ``ARM``, and
                   all but the two whose victim choice is open check both
-                  ECC counters exactly. Then the run writes and reads the
-                  read-write registers under traffic, and writes read-only
-                  and unmapped addresses with no effect.
+                  ECC counters exactly. At three ways it writes
+                  ``ECC_INJECT`` again 14 to 17 cycles after a line took a
+                  one-shot arming, after reads at the same moments have
+                  found the cycle in which that line's report arrives, and
+                  counts the writes that meet it. The next line must take
+                  the new arming, and ``ARM`` must read 0 after it. Then
+                  the run writes and reads the read-write registers under
+                  traffic, and writes read-only and unmapped addresses with
+                  no effect.
 ``reset_clk``     Resets ``clk`` alone three times: with misses, fills and    DR-6, R2-5
                   write-backs in flight and a fill offered through the
                   reset, between the beats of a write-back, and again during

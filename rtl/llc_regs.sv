@@ -172,16 +172,20 @@ module llc_regs (
   assign cfg_t_on = t_on;
 
   // Error injection. A way reports the line that takes a one-shot arming,
-  // and the arming clears then. The report returns within about ten cycles,
-  // while two accesses through the handshake are at least two cfg_clk
-  // periods apart, so a report never clears a later arming.
+  // and the arming clears then. Every write holds the arming off for 15
+  // cycles and drops the reports that arrive meanwhile. The low arming
+  // clears the way's spent mark, and the round trip to the farthest way and
+  // back takes 7 cycles, so every dropped report belongs to an earlier
+  // arming and every later one to this.
   inject_t     inject_q;
   logic [2:0]  inject_way_q;
+  logic [3:0]  inject_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_q <= '0;
       inject_way_q <= 3'd0;
+      inject_hold <= 4'd0;
     end else if (write_access && captured_address == REG_ECC_INJECT) begin
       inject_q.armed <= captured_data[0];
       inject_q.continuous <= captured_data[1];
@@ -191,12 +195,23 @@ module llc_regs (
       inject_way_q <= captured_data[10:8];
       inject_q.first_bit <= captured_data[22:16];
       inject_q.second_bit <= captured_data[30:24];
+      inject_hold <= 4'd15;
+    end else if (inject_hold != 4'd0) begin
+      inject_hold <= inject_hold - 4'd1;
     end else if (inject_used != '0 && !inject_q.continuous) begin
       inject_q.armed <= 1'b0;
     end
   end
 
-  assign inject = inject_q;
+  inject_t inject_out;
+
+  always_comb begin
+    inject_out = inject_q;
+    inject_out.armed = inject_q.armed && inject_hold == 4'd0;
+  end
+
+  assign inject = inject_out;
+
   assign inject_way = inject_way_q;
 
   // Count the event pulses of each cycle

@@ -2638,6 +2638,7 @@ module llc_tb;
       expect_register(8'(address), 32'hFFFF_FFFF, 0);
 
     ecc_injection();
+    inject_rearm();
 
     note("read and write under traffic");
     for (int s = 0; s < 64; s++)
@@ -2985,6 +2986,142 @@ module llc_tb;
       fail("no clk reset cut a register write whose acknowledge was on its way");
   endtask
 
+  // Cycles from the moment a write is issued on an idle cluster to its acceptance
+  int write_accept_latency = 0;
+
+  // Issue a line write on an idle cluster some cycles after a cfg_clk edge, which falls every ten
+  // cycles and between two clk edges
+  task automatic write_after_edge(int set, bit [23:0] tag, int lead, output int number,
+                                  output longint start);
+    wait_responses();
+    wait_quiet(20);
+    wait_cycles(30);
+    @(posedge cfg_clk);
+    start = cycle;
+    #(period_ns * lead);
+    number = issue(1, line_address(set, tag), random_line());
+    while (!records[number].accepted)
+      @(posedge clk);
+    write_accept_latency = int'(records[number].accept_cycle - (start + lead));
+  endtask
+
+  // Write a line so that cfg_req rises for the given access of ECC_INJECT exactly `delay` cycles
+  // after the line is accepted
+  task automatic access_after_write(int set, bit [23:0] tag, int delay, bit write,
+                                    bit [31:0] data, output int number, output int actual,
+                                    output bit [31:0] rdata);
+    longint start;
+    longint request_edge;
+    int lead;
+    bit finished;
+    lead = (10 - (delay + write_accept_latency) % 10) % 10;
+    write_after_edge(set, tag, lead, number, start);
+    request_edge = start + 10 * ((records[number].accept_cycle + delay - start + 9) / 10);
+    while (cycle < request_edge - 5)
+      @(posedge clk);
+    finished = 0;
+    fork
+      begin
+        cfg_access(write, ADDRESS_ECC_INJECT, data, rdata);
+        finished = 1;
+      end
+    join_none
+    wait (finished);
+    actual = int'(cfg_request_cycle - records[number].accept_cycle);
+  endtask
+
+  // ECC_CORRECTED before and after one read of a line
+  task automatic corrected_by_read(int set, bit [23:0] tag, output int count);
+    bit [31:0] earlier;
+    bit [31:0] later;
+    int number;
+    cfg_read(ADDRESS_ECC_CORRECTED, earlier);
+    single_request(0, set, tag, number);
+    cfg_read(ADDRESS_ECC_CORRECTED, later);
+    count = int'(later - earlier);
+  endtask
+
+  // A one-shot arming of way 2 is taken by line x, and ECC_INJECT is written again with the same
+  // value while x's report is on its way to the register file. Reads of ECC_INJECT at the same
+  // moments first find the cycle in which the report arrives, so that the run can count the writes
+  // that meet it. Line y must then take the new arming, and z must not.
+  task automatic inject_rearm();
+    bit [31:0] value;
+    bit [31:0] read_value;
+    bit armed_at [int];
+    int number;
+    int actual;
+    int meet_delay;
+    int met;
+    int x_count;
+    int y_count;
+    int z_count;
+    int set;
+    longint start;
+    note("ECC_INJECT written again as the report of the last line arrives: three ways");
+    set_way_count(3);
+    value = 32'h0001_0201;
+    set = 420;
+    write_after_edge(set, 24'h00F000, 0, number, start);
+    note($sformatf("a line write on an idle cluster is accepted %0d cycles after it is issued", write_accept_latency));
+    set++;
+    wait_responses();
+    wait_quiet(20);
+
+    // Find the delay at which a read sees the report's clearing first
+    for (int delay = 12; delay <= 20; delay++) begin
+      inject_arm(value);
+      access_after_write(set, 24'h00F000, delay, 0, 0, number, actual, read_value);
+      if (actual != delay)
+        fail($sformatf("ECC_INJECT read %0d cycles after the line was accepted, planned %0d", actual, delay));
+      armed_at[actual] = read_value[0];
+      note($sformatf("ECC_INJECT read %0d cycles after the line was accepted: ARM %0d", actual, read_value[0]));
+      set++;
+    end
+    meet_delay = -1;
+    foreach (armed_at[delay])
+      if (meet_delay < 0 && !armed_at[delay])
+        meet_delay = delay - 1;
+    foreach (armed_at[delay])
+      if (armed_at[delay] != (delay <= meet_delay))
+        fail($sformatf("ARM reads %0d %0d cycles after the line was accepted, but the report clears it after %0d",
+                       armed_at[delay], delay, meet_delay));
+    note($sformatf("the report of the line meets an access %0d cycles after the line was accepted", meet_delay));
+
+    // Write ECC_INJECT again 14 to 17 cycles after x was accepted
+    met = 0;
+    for (int delay = 14; delay <= 17; delay++) begin
+      inject_arm(value);
+      access_after_write(set, 24'h00F000, delay, 1, value, number, actual, read_value);
+      if (actual != delay)
+        fail($sformatf("ECC_INJECT written %0d cycles after line x was accepted, planned %0d", actual, delay));
+      if (actual == meet_delay)
+        met++;
+      single_request(1, set + 1, 24'h00F000, number);
+      single_request(1, set + 2, 24'h00F000, number);
+      inject_expect_used(value);
+      corrected_by_read(set, 24'h00F000, x_count);
+      corrected_by_read(set + 1, 24'h00F000, y_count);
+      corrected_by_read(set + 2, 24'h00F000, z_count);
+      note($sformatf("ECC_INJECT written again %0d cycles after x: x, y and z read with %0d, %0d and %0d corrected errors",
+                     actual, x_count, y_count, z_count));
+      if (actual >= meet_delay && x_count != 1)
+        fail($sformatf("line x, which took the arming before ECC_INJECT was written again %0d cycles after it, reads with %0d corrected errors, expected 1",
+                       actual, x_count));
+      if (y_count != 1)
+        fail($sformatf("line y after ECC_INJECT was written again %0d cycles after x reads with %0d corrected errors, expected 1",
+                       actual, y_count));
+      if (z_count != 0)
+        fail($sformatf("line z reads with %0d corrected errors, expected 0, since y took the one-shot arming",
+                       z_count));
+      set += 3;
+    end
+    note($sformatf("%0d of 4 writes of ECC_INJECT met the report of line x", met));
+    if (met == 0)
+      fail("no write of ECC_INJECT met the report of line x");
+    set_way_count(8);
+  endtask
+
   // cfg_rst_n falls 1.0 to 4.0 ns after the cfg_clk edge that registers cfg_req of a write. The
   // requester, reset with it, drops cfg_req and its write data, and keeps cfg_we and cfg_addr. The
   // register must hold its old value or the written one.
@@ -3177,7 +3314,7 @@ module llc_tb;
 
   function automatic bit known_run(string name);
     return name inside {"workload", "latency", "collisions", "promotion", "evict", "adapt_drain", "adapt_count", "registers", "reset_clk", "reset_cfg", "stray", "random",
-                     "clk_reset_write", "cfg_reset_write"};
+                     "clk_reset_write", "inject_rearm", "cfg_reset_write"};
   endfunction
 
   initial begin
@@ -3276,11 +3413,19 @@ module llc_tb;
     end
   end
 
-  // The two checks below also run inside reset_clk and reset_cfg
+  // The three checks below also run inside reset_clk, registers and reset_cfg
   initial begin
     wait (run_started);
     if (test_name == "clk_reset_write") begin
       clk_reset_cuts_write();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "inject_rearm") begin
+      inject_rearm();
       run_finished = 1;
     end
   end
