@@ -244,10 +244,13 @@ Register port
 The register port runs on ``cfg_clk``. A requester sets ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` no later than the ``cfg_clk`` edge
 at which it raises ``cfg_req``, and holds all four until ``cfg_ack``
-rises. The cluster performs the access in the ``clk`` domain and
-raises ``cfg_ack``. For a read, ``cfg_rdata`` is valid while
-``cfg_ack`` is high. The requester then drops ``cfg_req``, and the cluster
-drops ``cfg_ack``. A new request starts only after ``cfg_ack`` has fallen.
+rises. The cluster captures ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at
+the ``cfg_clk`` edge that registers ``cfg_req``, performs the access from
+that copy in the ``clk`` domain and raises ``cfg_ack``. For a read,
+``cfg_rdata`` is valid while ``cfg_ack`` is high. The requester then drops
+``cfg_req``, and the cluster drops ``cfg_ack``. Each request is performed
+once and acknowledged once, also when a ``clk`` reset falls in the
+handshake. A new request starts only after ``cfg_ack`` has fallen.
 After its own reset the requester waits for ``cfg_ack`` to be low before it
 starts.
 
@@ -327,8 +330,11 @@ ECC_INJECT is 0 after a ``clk`` reset. Its fields read back as written, apart
 from ARM, and its other bits read 0. A write replaces every field, and a write
 with ARM at 0 disarms the way.
 
-The arming reaches the way a few cycles after the register write. A line that
-is already inside the way, waiting to be written, does not take the error. An
+Every write of ECC_INJECT disarms all ways for 15 ``clk`` cycles, and the
+new arming reaches way ``WAY`` a few cycles after that. A line that way
+``WAY`` receives after it takes the new arming, also when an earlier
+one-shot arming was taken just before the write. A line that is already
+inside the way, waiting to be written, does not take the error. An
 arming of a way that is switched off stays set until the way is on again and
 receives a line. A line that the way receives while a disarming write is in
 progress may still take the error in continuous mode.
@@ -367,13 +373,20 @@ When ``rst_n`` falls, ``mreq_ready``, ``mrsp_valid``, ``fill_ready`` and
 mesh drops any write it had only partly sent. The memory side drops a
 write-back it had only partly received, discards every read requested before
 the reset and never returns its fill. Dirty lines held in the cluster are lost.
-After ``rst_n`` rises, ``mreq_ready``, ``fill_ready`` and ``cfg_ack`` stay low
-for the 512 cycles of the init walker, and the registers hold their reset
-values. ``fill_ready`` rises one cycle after ``mreq_ready``. A register request that was waiting when ``rst_n`` fell is performed
-after the init walker has finished, on the reset registers.
+After ``rst_n`` rises, ``mreq_ready`` and ``fill_ready`` stay low for the 512
+cycles of the init walker, and the registers hold their reset values.
+``fill_ready`` rises one cycle after ``mreq_ready``. No register access is
+performed while ``rst_n`` is low or the init walker runs. A register request
+that was waiting when ``rst_n`` fell is performed after the init walker has
+finished, on the reset registers, and ``cfg_ack`` rises only then. An access
+that was performed before ``rst_n`` fell is not performed again, and the
+reset undoes it if it was a write. Its ``cfg_ack`` rises, or stays high, as
+if no reset had come, also while ``rst_n`` is low or the init walker runs,
+and falls after ``cfg_req`` has fallen.
 
 When ``cfg_rst_n`` falls, only the register port's handshake is reset.
 ``cfg_ack`` falls, and the registers keep their values. A write that was in
-progress may or may not have taken effect. The requester, reset with it, waits
-for ``cfg_ack`` to be low before its next request. The link keeps forwarding
-through both resets.
+progress either takes effect with the data captured with its request or has
+no effect, whatever the requester drives after the reset. The requester,
+reset with it, waits for ``cfg_ack`` to be low before its next request. The
+link keeps forwarding through both resets.

@@ -79,6 +79,12 @@ returns a fill for a read requested before the reset. A fill that arrives for
 an entry that is not waiting for one is accepted, dropped and counted. A reset
 of ``cfg_clk`` alone resets only the register port's handshake. The
 configuration registers live in the ``clk`` domain and keep their values.
+The ``cfg_clk`` side captures the write flag, address and write data at the
+edge that registers a new request, and the ``clk`` side performs the access
+from that copy, so a requester in reset cannot change a write that is on its
+way. The ``clk`` side of the handshake, the request's synchronizer and the
+served flag, has no reset and follows the request, so a reset of ``clk`` alone
+never ends a handshake whose acknowledge is on its way or high.
 
 After the ``clk`` reset the init walker writes every tag entry of every way
 invalid, which takes 512 cycles. It makes its first request one cycle after the
@@ -87,9 +93,10 @@ controller and drop any operation that reaches them in reset. The INIT of set
 0 then reaches levels 0 and 1 in the first cycle after their reset. The data
 and check macros are not cleared, so after power-up they hold random words
 until a line is written. Dirty lines held at the reset are lost, as the
-chip's reset plan expects. ``mreq_ready``, ``fill_ready`` and
-``cfg_ack`` stay low until it has finished. ``fill_ready`` rises one cycle
-after ``mreq_ready``, from ``memif``'s copy of ``init_done``.
+chip's reset plan expects. ``mreq_ready`` and ``fill_ready`` stay low
+until it has finished, and no register access is performed before then.
+``fill_ready`` rises one cycle after ``mreq_ready``, from ``memif``'s copy of
+``init_done``.
 
 Scan
 ====
@@ -533,10 +540,12 @@ a registered mask behind the encoders.
 A one-shot arming is marked spent in the bank once a line took it, and the
 bank reports ``inject_used`` in its status. The controller registers that bit
 with the rest of the status and the register file clears ``ARM``, which then
-reaches the bank as a low ``armed`` and clears the spent mark. The report
-returns within ten cycles, and two accesses through the register handshake
-are at least two ``cfg_clk`` periods apart, so a report never clears a later
-arming.
+reaches the bank as a low ``armed`` and clears the spent mark. The report of
+the farthest way returns 7 cycles after the register file's output changes.
+Every write of ECC_INJECT therefore drives ``armed`` low for 15 cycles and
+drops the reports that arrive in that time. The low level clears the spent
+mark of a line taken just before the write, every dropped report belongs to
+an earlier arming, and every later report to the new one.
 
 Because the error is made at the way's input, it travels the paths of a real
 stored error. A single data error is corrected by the send path and counted

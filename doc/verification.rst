@@ -44,7 +44,11 @@ top is ``llc_cluster``, makes run-time copies of the kit's SRAM models with each
 write replacing the stored word, and adds ``tb/cells/asap7_cells.v``. It prints
 each run's figures and verdict and ends with ``N passed, N failed``. You can
 pick runs by name, for example ``tb/run_bench latency reset_clk``, and you can
-point it at other RTL with ``LLC_BENCH_RTL``. A run's log is in
+point it at other RTL with ``LLC_BENCH_RTL``. The sign-off command takes at
+most twelve runs, so three checks of the register port run inside other runs
+and also alone under their own names: ``clk_reset_write`` in ``reset_clk``,
+``inject_rearm`` in ``registers`` and ``cfg_reset_write`` in ``reset_cfg``
+(for example ``tb/run_bench inject_rearm``). A run's log is in
 ``build/bench/logs/``. To build elsewhere, for example in a private folder while
 others use ``build/bench/``, set ``LLC_BENCH_BUILD`` to the folder, and
 ``LLC_BENCH_JOBS`` to the number of build threads (4 by default). Every run
@@ -105,9 +109,11 @@ Link                         Both outputs equal their inputs two cycles earlier.
 Reset                        While ``rst_n`` is low, ``mreq_ready``, ``fill_ready``,
                              ``mrsp_valid`` and ``evict_valid`` are low. After it, neither
                              ready rises before the 512 cycles of the init walker, and
-                             ``cfg_ack`` does not rise while the ``clk`` domain is held.
+                             ``cfg_ack`` does not rise while the ``clk`` domain is held,
+                             unless its request was raised before ``rst_n`` fell.
                              ``cfg_ack`` is low while ``cfg_rst_n`` is low.
-Register handshake           ``cfg_ack`` rises only while ``cfg_req`` is high, and a read
+Register handshake           ``cfg_ack`` rises only while ``cfg_req`` is high, falls only
+                             after ``cfg_req`` has fallen or with ``cfg_rst_n``, and a read
                              returns the register's value. A ``cfg_rst_n`` pulse that
                              falls between two ``cfg_clk`` edges also resets the
                              requester.
@@ -218,14 +224,25 @@ Run               What it does                                                De
                   every level, are written back and counted. Each step
                   checks the responses and ``ARM``, and
                   all but the two whose victim choice is open check both
-                  ECC counters exactly. Then the run writes and reads the
-                  read-write registers under traffic, and writes read-only
-                  and unmapped addresses with no effect.
+                  ECC counters exactly. At three ways it writes
+                  ``ECC_INJECT`` again 14 to 17 cycles after a line took a
+                  one-shot arming, after reads at the same moments have
+                  found the cycle in which that line's report arrives, and
+                  counts the writes that meet it. The next line must take
+                  the new arming, and ``ARM`` must read 0 after it. Then
+                  the run writes and reads the read-write registers under
+                  traffic, and writes read-only and unmapped addresses with
+                  no effect.
 ``reset_clk``     Resets ``clk`` alone three times: with misses, fills and    DR-6, R2-5
                   write-backs in flight and a fill offered through the
                   reset, between the beats of a write-back, and again during
                   the tag clear. A read and a register read are offered in
-                  the first cycle after each reset.
+                  the first cycle after each reset. Last, it resets ``clk``
+                  20 to 30 cycles after ``cfg_req`` of a ``T_ON`` write
+                  rose, while the requester holds ``cfg_req`` for four
+                  ``cfg_clk`` cycles after ``cfg_ack``. Each write must be
+                  acknowledged once and performed once, and the run counts
+                  the resets that met an acknowledge on its way.
 ``reset_cfg``     Resets ``cfg_rst_n`` alone in the middle of a register      DR-7
                   write under traffic with random cluster bits, then again
                   with no access, with a register access in the first cycle
@@ -233,7 +250,12 @@ Run               What it does                                                De
                   ``cfg_clk`` edges just after an acknowledge, the shortest
                   reset the port can see, once with no request after it and
                   three times with a read of another register in the first
-                  cycle after it.
+                  cycle after it. Last, it lets ``cfg_rst_n`` fall 1.0 to
+                  4.0 ns after the edge that registers a write of ``T_ON``
+                  or ``CTRL``, with the requester's write data going to 0,
+                  and checks that the register holds its old or its written
+                  value. It counts the resets that fell before the ``clk``
+                  side could perform the write.
 ``stray``         Sends stray fills with nothing waiting, between the fills
                   of 40 misses and after a ``clk`` reset, and checks
                   ``FILL_DROPPED``. Between the last two it holds

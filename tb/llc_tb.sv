@@ -215,6 +215,7 @@ module llc_tb;
   // Reset state of the clk domain as the ports must show it
   bit clk_domain_held = 1;
   longint reset_release_cycle = 0;
+  realtime clk_reset_time = 0;
   longint first_ready_cycle = 0;
 
   always @(posedge clk) begin
@@ -758,18 +759,46 @@ module llc_tb;
   logic cfg_req_before = 0;
   bit cfg_reset_seen = 0;
 
-  // Catch a cfg_rst_n pulse that falls between two cfg_clk edges
-  always @(negedge cfg_rst_n)
-    cfg_reset_seen = 1;
+  // cfg_clk cycles for which the requester keeps cfg_req high after it sees cfg_ack
+  int cfg_hold_after_ack = 0;
+  int cfg_hold_left = 0;
+  realtime cfg_request_time = 0;
+  longint cfg_request_cycle = 0;
+  int cfg_ack_rises = 0;
+  longint cfg_ack_rise_cycle = 0;
+  int cfg_reset_edges = 0;
 
-  // No acknowledge while the register port or the clk domain behind it is held, and none without a request
+  // Catch a cfg_rst_n pulse that falls between two cfg_clk edges
+  always @(negedge cfg_rst_n) begin
+    cfg_reset_seen = 1;
+    cfg_reset_edges = 3;
+  end
+
+  // No acknowledge while the register port or the clk domain behind it is held, none without a
+  // request, and none that falls while cfg_req is high. Only a request that was raised before rst_n
+  // fell may be acknowledged during the clk reset and the tag clear, since its access may have been
+  // performed before the reset.
   always @(posedge cfg_clk) begin
+    bit rise;
+    bit fall;
+    rise = cfg_ack === 1'b1 && cfg_ack_before !== 1'b1;
+    fall = cfg_ack === 1'b0 && cfg_ack_before === 1'b1;
     if (!cfg_rst_n && cfg_ack !== 1'b0)
       fail("cfg_ack is not low while cfg_rst_n is asserted");
-    if (cfg_rst_n && clk_domain_held && cfg_ack === 1'b1 && cfg_ack_before !== 1'b1)
-      fail("cfg_ack rose while the clk domain was in reset or clearing its tags");
-    if (cfg_ack === 1'b1 && cfg_ack_before !== 1'b1 && cfg_req_before !== 1'b1)
+    if (cfg_rst_n && clk_domain_held && rise && !(cfg_req_before === 1'b1 && cfg_request_time < clk_reset_time))
+      fail("cfg_ack rose while the clk domain was in reset or clearing its tags, for a request raised after rst_n fell");
+    if (rise && cfg_req_before !== 1'b1)
       fail("cfg_ack rose while cfg_req was low");
+    if (fall && cfg_req === 1'b1 && cfg_req_before === 1'b1 && cfg_reset_edges == 0)
+      fail("cfg_ack fell while cfg_req was high");
+    if (rise) begin
+      cfg_ack_rises++;
+      cfg_ack_rise_cycle = cycle;
+    end
+    if (!cfg_rst_n)
+      cfg_reset_edges = 3;
+    else if (cfg_reset_edges > 0)
+      cfg_reset_edges--;
     cfg_ack_before <= cfg_ack;
     cfg_req_before <= cfg_req;
   end
@@ -794,6 +823,8 @@ module llc_tb;
             cfg_addr <= cfg_command_address;
             cfg_wdata <= cfg_command_data;
             cfg_req <= 1;
+            cfg_request_time = $realtime;
+            cfg_request_cycle = cycle;
             cfg_state = 1;
             cfg_waited = 0;
           end else if (!cfg_command || cfg_ack === 1'b0) begin
@@ -807,11 +838,24 @@ module llc_tb;
             cfg_result = cfg_rdata;
             if (^cfg_rdata === 1'bx)
               fail($sformatf("cfg_rdata of register %h is unknown", cfg_command_address));
-            cfg_req <= 0;
-            cfg_state = 2;
+            if (cfg_hold_after_ack > 0) begin
+              cfg_hold_left = cfg_hold_after_ack;
+              cfg_state = 3;
+            end else begin
+              cfg_req <= 0;
+              cfg_state = 2;
+            end
             cfg_waited = 0;
           end else if (cfg_waited > 4000) begin
             fail($sformatf("no cfg_ack for the access of register %h", cfg_command_address));
+          end
+        end
+        3: begin
+          cfg_hold_left--;
+          if (cfg_hold_left == 0) begin
+            cfg_req <= 0;
+            cfg_state = 2;
+            cfg_waited = 0;
           end
         end
         default: begin
@@ -933,6 +977,7 @@ module llc_tb;
     #(period_ns * 0.37);
     rst_n = 0;
     clk_domain_held = 1;
+    clk_reset_time = $realtime;
     generation++;
     evict_hold = 0;
     drop_outstanding();
@@ -996,6 +1041,7 @@ module llc_tb;
     #(period_ns * 0.25);
     rst_n = 0;
     cfg_rst_n = 0;
+    clk_reset_time = $realtime;
     #(period_ns * 20.3);
     $asserton;
     cfg_rst_n = 1;
@@ -2653,6 +2699,7 @@ module llc_tb;
       expect_register(8'(address), 32'hFFFF_FFFF, 0);
 
     ecc_injection();
+    inject_rearm();
 
     note("read and write under traffic");
     for (int s = 0; s < 64; s++)
@@ -2824,6 +2871,7 @@ module llc_tb;
     evict_stall_pct = 0;
     mrsp_stall_pct = 0;
     final_sweep();
+    clk_reset_cuts_write();
   endtask
 
   // A cfg reset alone in mid-traffic keeps every register
@@ -2898,6 +2946,7 @@ module llc_tb;
     random_cluster_bits = 0;
     evict_stall_pct = 0;
     final_sweep();
+    cfg_reset_cuts_write();
   endtask
 
   // Read a register, pulse cfg_rst_n in the cycle after the requester saw cfg_ack, then read another
@@ -2942,6 +2991,252 @@ module llc_tb;
           fail("cfg_ack rose after a short cfg reset with no request");
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register accesses cut by a reset or met by an error report
+
+  // A clk reset 20 to 30 cycles after cfg_req rose, when the write of T_ON has been performed and
+  // its acknowledge is on its way. The requester keeps cfg_req high for four cfg_clk cycles after it
+  // sees cfg_ack. The request must be acknowledged once, and performed once.
+  task automatic clk_reset_cuts_write();
+    bit [31:0] value;
+    bit [31:0] expected;
+    int rises;
+    bit acknowledged_in_reset;
+    longint ready_cycle;
+    int cut_in_flight;
+    note("clk resets that cut a register write whose acknowledge is on its way");
+    cut_in_flight = 0;
+    cfg_hold_after_ack = 4;
+    for (int delay = 20; delay <= 30; delay++) begin
+      rises = cfg_ack_rises;
+      fork
+        cfg_write(ADDRESS_T_ON, 32'h1A5);
+      join_none
+      do
+        @(posedge clk);
+      while (cfg_state != 1);
+      while (cycle < cfg_request_cycle + delay)
+        @(posedge clk);
+      reset_clk_domain(4.0);
+      wait_ready(5000);
+      ready_cycle = cycle;
+      while (cfg_command)
+        @(posedge cfg_clk);
+      if (cfg_ack_rises - rises != 1)
+        fail($sformatf("a write of T_ON cut by a clk reset %0d cycles after cfg_req rose was acknowledged %0d times, expected once",
+                       delay, cfg_ack_rises - rises));
+      acknowledged_in_reset = cfg_ack_rise_cycle < ready_cycle;
+      if (acknowledged_in_reset)
+        cut_in_flight++;
+
+      // Performed before the reset, the write is lost in it; performed after the tag clear, it stands
+      expected = acknowledged_in_reset ? 32 : 32'h1A5;
+      cfg_read(ADDRESS_T_ON, value);
+      note($sformatf("clk reset %0d cycles after cfg_req rose: acknowledged %s, T_ON reads %h", delay,
+                     acknowledged_in_reset ? "during the reset or tag clear" : "after the tag clear", value));
+      if (value[8:0] != expected[8:0])
+        fail($sformatf("T_ON reads %h after a write cut by a clk reset %0d cycles after cfg_req rose, expected %h",
+                       value, delay, expected));
+      wait_responses();
+    end
+    cfg_hold_after_ack = 0;
+    note($sformatf("%0d of 11 clk resets cut a write whose acknowledge was on its way", cut_in_flight));
+    if (cut_in_flight == 0)
+      fail("no clk reset cut a register write whose acknowledge was on its way");
+  endtask
+
+  // Cycles from the moment a write is issued on an idle cluster to its acceptance
+  int write_accept_latency = 0;
+
+  // Issue a line write on an idle cluster some cycles after a cfg_clk edge, which falls every ten
+  // cycles and between two clk edges
+  task automatic write_after_edge(int set, bit [23:0] tag, int lead, output int number,
+                                  output longint start);
+    wait_responses();
+    wait_quiet(20);
+    wait_cycles(30);
+    @(posedge cfg_clk);
+    start = cycle;
+    #(period_ns * lead);
+    number = issue(1, line_address(set, tag), random_line());
+    while (!records[number].accepted)
+      @(posedge clk);
+    write_accept_latency = int'(records[number].accept_cycle - (start + lead));
+  endtask
+
+  // Write a line so that cfg_req rises for the given access of ECC_INJECT exactly `delay` cycles
+  // after the line is accepted
+  task automatic access_after_write(int set, bit [23:0] tag, int delay, bit write,
+                                    bit [31:0] data, output int number, output int actual,
+                                    output bit [31:0] rdata);
+    longint start;
+    longint request_edge;
+    int lead;
+    bit finished;
+    lead = (10 - (delay + write_accept_latency) % 10) % 10;
+    write_after_edge(set, tag, lead, number, start);
+    request_edge = start + 10 * ((records[number].accept_cycle + delay - start + 9) / 10);
+    while (cycle < request_edge - 5)
+      @(posedge clk);
+    finished = 0;
+    fork
+      begin
+        cfg_access(write, ADDRESS_ECC_INJECT, data, rdata);
+        finished = 1;
+      end
+    join_none
+    wait (finished);
+    actual = int'(cfg_request_cycle - records[number].accept_cycle);
+  endtask
+
+  // ECC_CORRECTED before and after one read of a line
+  task automatic corrected_by_read(int set, bit [23:0] tag, output int count);
+    bit [31:0] earlier;
+    bit [31:0] later;
+    int number;
+    cfg_read(ADDRESS_ECC_CORRECTED, earlier);
+    single_request(0, set, tag, number);
+    cfg_read(ADDRESS_ECC_CORRECTED, later);
+    count = int'(later - earlier);
+  endtask
+
+  // A one-shot arming of way 2 is taken by line x, and ECC_INJECT is written again with the same
+  // value while x's report is on its way to the register file. Reads of ECC_INJECT at the same
+  // moments first find the cycle in which the report arrives, so that the run can count the writes
+  // that meet it. Line y must then take the new arming, and z must not.
+  task automatic inject_rearm();
+    bit [31:0] value;
+    bit [31:0] read_value;
+    bit armed_at [int];
+    int number;
+    int actual;
+    int meet_delay;
+    int met;
+    int x_count;
+    int y_count;
+    int z_count;
+    int set;
+    longint start;
+    note("ECC_INJECT written again as the report of the last line arrives: three ways");
+    set_way_count(3);
+    value = 32'h0001_0201;
+    set = 420;
+    write_after_edge(set, 24'h00F000, 0, number, start);
+    note($sformatf("a line write on an idle cluster is accepted %0d cycles after it is issued", write_accept_latency));
+    set++;
+    wait_responses();
+    wait_quiet(20);
+
+    // Find the delay at which a read sees the report's clearing first
+    for (int delay = 12; delay <= 20; delay++) begin
+      inject_arm(value);
+      access_after_write(set, 24'h00F000, delay, 0, 0, number, actual, read_value);
+      if (actual != delay)
+        fail($sformatf("ECC_INJECT read %0d cycles after the line was accepted, planned %0d", actual, delay));
+      armed_at[actual] = read_value[0];
+      note($sformatf("ECC_INJECT read %0d cycles after the line was accepted: ARM %0d", actual, read_value[0]));
+      set++;
+    end
+    meet_delay = -1;
+    foreach (armed_at[delay])
+      if (meet_delay < 0 && !armed_at[delay])
+        meet_delay = delay - 1;
+    foreach (armed_at[delay])
+      if (armed_at[delay] != (delay <= meet_delay))
+        fail($sformatf("ARM reads %0d %0d cycles after the line was accepted, but the report clears it after %0d",
+                       armed_at[delay], delay, meet_delay));
+    note($sformatf("the report of the line meets an access %0d cycles after the line was accepted", meet_delay));
+
+    // Write ECC_INJECT again 14 to 17 cycles after x was accepted
+    met = 0;
+    for (int delay = 14; delay <= 17; delay++) begin
+      inject_arm(value);
+      access_after_write(set, 24'h00F000, delay, 1, value, number, actual, read_value);
+      if (actual != delay)
+        fail($sformatf("ECC_INJECT written %0d cycles after line x was accepted, planned %0d", actual, delay));
+      if (actual == meet_delay)
+        met++;
+      single_request(1, set + 1, 24'h00F000, number);
+      single_request(1, set + 2, 24'h00F000, number);
+      inject_expect_used(value);
+      corrected_by_read(set, 24'h00F000, x_count);
+      corrected_by_read(set + 1, 24'h00F000, y_count);
+      corrected_by_read(set + 2, 24'h00F000, z_count);
+      note($sformatf("ECC_INJECT written again %0d cycles after x: x, y and z read with %0d, %0d and %0d corrected errors",
+                     actual, x_count, y_count, z_count));
+      if (actual >= meet_delay && x_count != 1)
+        fail($sformatf("line x, which took the arming before ECC_INJECT was written again %0d cycles after it, reads with %0d corrected errors, expected 1",
+                       actual, x_count));
+      if (y_count != 1)
+        fail($sformatf("line y after ECC_INJECT was written again %0d cycles after x reads with %0d corrected errors, expected 1",
+                       actual, y_count));
+      if (z_count != 0)
+        fail($sformatf("line z reads with %0d corrected errors, expected 0, since y took the one-shot arming",
+                       z_count));
+      set += 3;
+    end
+    note($sformatf("%0d of 4 writes of ECC_INJECT met the report of line x", met));
+    if (met == 0)
+      fail("no write of ECC_INJECT met the report of line x");
+    set_way_count(8);
+  endtask
+
+  // cfg_rst_n falls 1.0 to 4.0 ns after the cfg_clk edge that registers cfg_req of a write. The
+  // requester, reset with it, drops cfg_req and its write data, and keeps cfg_we and cfg_addr. The
+  // register must hold its old value or the written one.
+  task automatic cfg_reset_cut(bit [7:0] address, bit [31:0] mask, bit [31:0] old_value,
+                               bit [31:0] data, bit [31:0] reset_data, real delay,
+                               inout int before_access);
+    bit [31:0] value;
+    cfg_write(address, old_value);
+    fork
+      begin
+        bit [31:0] unused;
+        cfg_access(1, address, data, unused);
+      end
+    join_none
+    do begin
+      @(posedge cfg_clk);
+      #0.1;
+    end while (cfg_state != 1);
+    @(posedge cfg_clk);
+    #(delay);
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    cfg_wdata = reset_data;
+
+    // The clk side samples the request in a two-flop synchronizer, so no access can be
+    // performed within two clk cycles of the edge that registered it
+    if (delay < 2.0 * period_ns)
+      before_access++;
+    #(20.0);
+    cfg_rst_n = 1;
+    while (cfg_command)
+      @(posedge cfg_clk);
+    cfg_read(address, value);
+    note($sformatf("cfg reset %.2f ns after the edge that registered a write of %h: reads %h", delay,
+                   data & mask, value & mask));
+    if ((value & mask) != (old_value & mask) && (value & mask) != (data & mask))
+      fail($sformatf("register %h reads %h after a write of %h cut by cfg_rst_n %.2f ns after the edge that registered it, expected the old value %h or the written one",
+                     address, value & mask, data & mask, delay, old_value & mask));
+  endtask
+
+  task automatic cfg_reset_cuts_write();
+    int before_access;
+    note("cfg resets that cut a register write after the edge that registered it");
+    before_access = 0;
+    for (int step = 0; step <= 12; step++)
+      cfg_reset_cut(ADDRESS_T_ON, 32'h1FF, 32'h0F0, 32'h15A, 32'h0, 1.0 + 0.25 * step, before_access);
+    for (int step = 0; step < 4; step++) begin
+      cfg_reset_cut(ADDRESS_CTRL, 32'hF1, 32'h80, 32'h90, 32'h0, 1.0 + 0.5 * step, before_access);
+      expect_register(ADDRESS_WAY_STATUS, 32'hFFFF_FF0F, steady_way_status(8));
+    end
+    cfg_write(ADDRESS_CTRL, 32'h80);
+    note($sformatf("%0d of 17 cfg resets fell before the clk side could perform the cut write", before_access));
+    if (before_access == 0)
+      fail("no cfg reset fell before the clk side could perform the cut write");
   endtask
 
   // Fills for no waiting request
@@ -3079,7 +3374,8 @@ module llc_tb;
   bit run_finished = 0;
 
   function automatic bit known_run(string name);
-    return name inside {"workload", "latency", "collisions", "promotion", "evict", "adapt_drain", "adapt_count", "registers", "reset_clk", "reset_cfg", "stray", "random"};
+    return name inside {"workload", "latency", "collisions", "promotion", "evict", "adapt_drain", "adapt_count", "registers", "reset_clk", "reset_cfg", "stray", "random",
+                     "clk_reset_write", "inject_rearm", "cfg_reset_write"};
   endfunction
 
   initial begin
@@ -3174,6 +3470,31 @@ module llc_tb;
     wait (run_started);
     if (test_name == "random") begin
       run_random();
+      run_finished = 1;
+    end
+  end
+
+  // The three checks below also run inside reset_clk, registers and reset_cfg
+  initial begin
+    wait (run_started);
+    if (test_name == "clk_reset_write") begin
+      clk_reset_cuts_write();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "inject_rearm") begin
+      inject_rearm();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "cfg_reset_write") begin
+      cfg_reset_cuts_write();
       run_finished = 1;
     end
   end
