@@ -394,6 +394,11 @@ What no run covers
 - The exact way of a line within a level, and the round-robin bit's update
   rule, which the specification leaves open.
 - The saturation of the register counters, which no port can preload.
+- The bound on an injection report's round trip. An ``ECC_INJECT`` write
+  holds the arming off for 15 cycles and drops the reports that arrive then,
+  which rests on the 7-cycle trip to the farthest way and back counted in
+  the RTL. No assertion checks that bound, and the ``registers`` run meets
+  the collision at one timing only.
 
 Coverage
 ========
