@@ -617,6 +617,11 @@ A read hit is granted either straight from its status, in the cycle in which
 the controller's logic first sees it, or from its tracker entry, two cycles
 later for a level-0 SEND and three cycles later for a PROMOTE. A level-0 SEND
 from the status ranks below a SEND from an entry and above every other class.
+A level-0 SEND that is not granted from its status is registered and tried
+once more in the next cycle, below the selection and the try of a PROMOTE
+described below and above READ_LINE. The tracker takes that grant as a SEND
+from the entry, so the entry's candidate sits out the next cycle and the
+entry is never sent twice. If the try fails, the hit is sent from its entry.
 A PROMOTE from the status ranks below every class except INIT and COUNT,
 which instead give way in any cycle in which a hit status of levels 1 to 3 is
 seen. No other grant then waits for the status lookup of a fresh promotion. A
@@ -703,7 +708,7 @@ because its line lands a cycle later, as beat 1 leaves. At level 0 the SEND
 arrives four cycles after the hit read, so each register takes a line every
 four cycles and one way can feed that rate alone. The way leaves a cycle
 between two hit reads, since the SEND of the second could not be granted at
-its status and would then wait two cycles longer.
+its status.
 A tracker entry of such a hit is held from allocation until the level-3 status
 is seen, about ten cycles, so eight entries carry one line every two cycles.
 

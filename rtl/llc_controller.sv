@@ -104,6 +104,8 @@ module llc_controller
   candidate_t                                   cand_read_mem;
   candidate_t                                   cand_respond;
   logic                                         grant_send;
+  logic                                         send_retry_grant;
+  logic [ID_BITS-1:0]                           send_retry_entry;
   logic                                         grant_promote;
   logic                                         grant_promote_far;
   logic                                         grant_fill;
@@ -306,6 +308,8 @@ module llc_controller
     .cand_read_mem(cand_read_mem),
     .cand_respond(cand_respond),
     .grant_send(grant_send),
+    .send_retry_grant(send_retry_grant),
+    .send_retry_entry(send_retry_entry),
     .grant_promote(grant_promote),
     .grant_promote_far(grant_promote_far),
     .grant_fill(grant_fill),
@@ -371,6 +375,8 @@ module llc_controller
     .cand_read_mem(cand_read_mem),
     .cand_respond(cand_respond),
     .grant_send(grant_send),
+    .send_retry_grant(send_retry_grant),
+    .send_retry_entry(send_retry_entry),
     .grant_promote(grant_promote),
     .grant_promote_far(grant_promote_far),
     .grant_fill(grant_fill),

@@ -35,6 +35,8 @@ module llc_scheduler
   input  candidate_t                                cand_read_mem,
   input  candidate_t                                cand_respond,
   output logic                                      grant_send,
+  output logic                                      send_retry_grant,
+  output logic [ID_BITS-1:0]                        send_retry_entry,
   output logic                                      grant_promote,
   output logic                                      grant_promote_far,
   output logic                                      grant_fill,
@@ -242,6 +244,17 @@ module llc_scheduler
     return need;
   endfunction
 
+  // A level-0 read hit refused at its status, tried once more in the next
+  // cycle. The tracker has already moved its entry to the SEND phase, and is
+  // told of the grant as of a SEND from the entry.
+  typedef struct packed {
+    logic valid;
+    logic way;
+    logic buffer;
+    logic [ID_BITS-1:0] entry;
+  } send_retry_t;
+
+  send_retry_t                      send_retry_q;
   logic                             room_two;
 
   assign room_two = committed_q <= COUNT_BITS'(EGRESS_DEPTH - 2);
@@ -250,6 +263,8 @@ module llc_scheduler
   logic [WAYS-1:0]                  send_free;
   logic                             send_ok;
   need_t                            send_need;
+  logic                             send_retry_ok;
+  need_t                            send_retry_need;
   logic [1:0]                       fresh;
   logic [1:0]                       fresh_ok;
   need_t                            fresh_need [2];
@@ -269,6 +284,10 @@ module llc_scheduler
     send_need.west = west_pair(3);
     send_need.dout = at_way(cand_send.way, pair(3));
     send_ok = cand_send.valid && room_two && send_free[cand_send.way];
+    send_retry_need = '0;
+    send_retry_need.west = west_pair(3);
+    send_retry_need.dout = at_way({2'b00, send_retry_q.way}, pair(3));
+    send_retry_ok = send_retry_q.valid && room_two && send_free[{2'b00, send_retry_q.way}];
     for (int w = 0; w < 2; w++) begin
       need_t need;
       fresh[w] = search_read[w] && status[w].search_hit;
@@ -680,6 +699,7 @@ module llc_scheduler
 
   // Build the operation of every class
   op_t op_send;
+  op_t op_send_retry;
   op_t op_fast;
   op_t op_promote;
   op_t op_fill;
@@ -697,6 +717,10 @@ module llc_scheduler
     op_send.dir = DIR_WEST;
     op_send.dest_ctrl = 1'b1;
     op_fast = op_send;
+    op_send_retry = op_send;
+    op_send_retry.way_mask = WAYS'(1) << send_retry_q.way;
+    op_send_retry.buffer = {1'b0, send_retry_q.buffer};
+    op_send_retry.id = send_retry_q.entry;
     op_send.way_mask = WAYS'(1) << cand_send.way;
     op_send.buffer = {1'b0, cand_send.buffer};
     op_send.id = cand_send.entry;
@@ -909,10 +933,12 @@ module llc_scheduler
   end
 
   // Grant in priority order: a SEND from an entry, the fresh level-0 hits,
-  // the selection, the retry, READ_LINE, the victim, READ_MEM, a fresh
-  // promotion from levels 1 to 3, and INIT and COUNT, which also give way to
-  // any hit status of levels 1 to 3
+  // the selection, the retry, the level-0 hit retried from last cycle,
+  // READ_LINE, the victim, READ_MEM, a fresh promotion from levels 1 to 3,
+  // and INIT and COUNT, which also give way to any hit status of levels 1 to 3
   logic g_send;
+  logic g_send_retry;
+  logic send_retry_first;
   logic g_fast0;
   logic g_fast1;
   logic fast_any;
@@ -944,25 +970,33 @@ module llc_scheduler
     fast_any = g_fast0 || g_fast1;
     g_selection = selection_ok && !send_ok && !fast_any;
     g_retry = retry_ok && !send_ok && !fast_any && !selection_ok;
+    send_retry_first = send_retry_ok && !send_ok && !selection_ok && !retry_ok;
+    g_send_retry = send_retry_first && !fast_any;
     g_promote = g_selection && selection_q.class_onehot[CLASS_PROMOTE];
     g_fill = g_selection && selection_q.class_onehot[CLASS_FILL];
     g_write = g_selection && selection_q.class_onehot[CLASS_WRITE];
-    direct_free = !send_ok && !fast_any && !selection_ok && !retry_ok;
+    direct_free = !send_ok && !send_retry_first && !fast_any && !selection_ok && !retry_ok;
     g_read_line = direct_free && read_line_ok;
     g_victim = direct_free && !read_line_ok && victim_ok;
     g_read_mem = direct_free && !read_line_ok && !victim_ok && read_mem_ok;
     direct_any = read_line_ok || victim_ok || read_mem_ok;
-    far_fast = !send_ok && !selection_ok && !retry_ok && !direct_any && !fresh_ok[0] && !fresh_ok[1] && fresh_far_ok;
-    g_adapt = adapt_request && !send_ok && !selection_ok && !retry_ok && !direct_any && !fast_any && !far_hit_any;
+    far_fast = !send_ok && !send_retry_first && !selection_ok && !retry_ok && !direct_any && !fresh_ok[0] && !fresh_ok[1] && fresh_far_ok;
+    g_adapt = adapt_request && !send_ok && !send_retry_first && !selection_ok && !retry_ok && !direct_any && !fast_any && !far_hit_any;
   end
 
-  // Register the selection, and a fresh promotion that missed the slot
+  // Register the selection, a fresh promotion that missed the slot, and a
+  // fresh level-0 hit that missed it, way 0 first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       selection_q <= '0;
       retry_q <= '0;
       retried_q <= '0;
+      send_retry_q <= '0;
     end else begin
+      send_retry_q.valid <= (fresh[0] && !g_fast0) || (fresh[1] && !g_fast1);
+      send_retry_q.way <= !(fresh[0] && !g_fast0);
+      send_retry_q.buffer <= (fresh[0] && !g_fast0) ? status[0].search_buffer : status[1].search_buffer;
+      send_retry_q.entry <= (fresh[0] && !g_fast0) ? status[0].search_entry : status[1].search_entry;
       selection_q <= selection_d;
       retry_q <= retry_d;
       retry_q.valid <= far_hit_ready != '0 && !far_fast;
@@ -975,6 +1009,8 @@ module llc_scheduler
   assign far_grant = far_fast || g_retry;
   assign far_grant_entry = g_retry ? retry_q.entry : far_entry;
   assign grant_send = g_send;
+  assign send_retry_grant = g_send_retry;
+  assign send_retry_entry = send_retry_q.entry;
   assign grant_promote = g_promote;
   assign grant_promote_far = selection_q.promote_far;
   assign grant_fill = g_fill;
@@ -1022,6 +1058,7 @@ module llc_scheduler
   always_comb begin
     // No other class is granted in a cycle of a fresh level-0 hit
     op_d = fast_any ? op_fast : ({OP_T_BITS{g_send}} & op_send)
+      | ({OP_T_BITS{send_retry_first}} & op_send_retry)
       | ({OP_T_BITS{g_selection}} & op_selection)
       | ({OP_T_BITS{g_retry}} & op_retry)
       | ({OP_T_BITS{g_read_line}} & op_read_line)
@@ -1041,6 +1078,7 @@ module llc_scheduler
   always_comb begin
     need_new = fast_any ? (fresh_ok[0] ? fresh_need[0] : fresh_need[1])
       : ({$bits(need_t){g_send}} & send_need)
+      | ({$bits(need_t){send_retry_first}} & send_retry_need)
       | ({$bits(need_t){selection_ok && !send_ok}} & selection_q.need)
       | ({$bits(need_t){retry_ok && !send_ok && !selection_ok}} & retry_q.need)
       | ({$bits(need_t){g_victim}} & victim_need)
@@ -1090,9 +1128,12 @@ module llc_scheduler
       lookup_valid_q <= 1'b0;
       lookup_entry_q <= '0;
     end else begin
-      lookup_valid_q <= g_send || g_fast0 || g_fast1 || g_promote || g_retry || far_fast || g_fill;
+      lookup_valid_q <= g_send || g_send_retry || g_fast0 || g_fast1 || g_promote || g_retry || far_fast || g_fill;
       if (g_send) begin
         lookup_entry_q <= cand_send.entry;
+      end
+      if (g_send_retry) begin
+        lookup_entry_q <= send_retry_q.entry;
       end
       if (g_fast0) begin
         lookup_entry_q <= status[0].search_entry;
@@ -1175,7 +1216,7 @@ module llc_scheduler
       committed_base = committed_base + (respond_two ? COUNT_BITS'(2) : COUNT_BITS'(1));
     end
     committed_line = committed_base + COUNT_BITS'(2);
-    line_granted = g_send || g_fast0 || g_fast1 || (g_selection && selection_q.line) || g_retry || far_fast;
+    line_granted = g_send || g_send_retry || g_fast0 || g_fast1 || (g_selection && selection_q.line) || g_retry || far_fast;
   end
 
   always_ff @(posedge clk) begin
@@ -1260,7 +1301,7 @@ module llc_scheduler
   logic [3:0] grant_count;
 
   always_comb begin
-    grant_count = 4'(g_send) + 4'(g_fast0) + 4'(g_fast1) + 4'(g_promote) + 4'(g_retry) + 4'(far_fast) + 4'(g_fill)
+    grant_count = 4'(g_send) + 4'(g_send_retry) + 4'(g_fast0) + 4'(g_fast1) + 4'(g_promote) + 4'(g_retry) + 4'(far_fast) + 4'(g_fill)
       + 4'(g_write) + 4'(g_read_line) + 4'(g_victim) + 4'(g_read_mem) + 4'(g_adapt);
   end
 

@@ -62,6 +62,8 @@ module llc_tracker
 
   // Grants of the candidates
   input  logic                                      grant_send,
+  input  logic                                      send_retry_grant,
+  input  logic [ID_BITS-1:0]                        send_retry_entry,
   input  logic                                      grant_promote,
   input  logic                                      grant_promote_far,
   input  logic                                      grant_fill,
@@ -208,7 +210,7 @@ module llc_tracker
       granted_target_q <= '0;
       granted_slot_q <= '0;
     end else begin
-      granted_send_q <= {grant_send, cand_send.entry};
+      granted_send_q <= {grant_send || send_retry_grant, send_retry_grant ? send_retry_entry : cand_send.entry};
       granted_promote_q <= {grant_promote || far_grant, far_grant ? far_grant_entry : grant_entry};
       granted_fill_q <= {grant_fill, grant_entry};
       granted_write_q <= {grant_write, grant_entry};
@@ -802,7 +804,7 @@ module llc_tracker
       start_read_mem_q <= '0;
       start_respond_q <= '0;
     end else begin
-      cand_send <= grant_send ? '0 : pick(in_turn(request_send, start_send_q), view);
+      cand_send <= (grant_send || send_retry_grant) ? '0 : pick(in_turn(request_send, start_send_q), view);
       cand_promote_near <= (grant_promote && !grant_promote_far) ? '0 : pick(in_turn(request_promote_near, start_promote_near_q), view);
       cand_promote_far <= (grant_promote && grant_promote_far) ? '0 : pick(in_turn(request_promote_far, start_promote_far_q), view);
       cand_fill <= grant_fill ? '0 : pick(in_turn(request_fill, start_fill_q), view);
@@ -900,6 +902,23 @@ module llc_tracker
       end
     end
   end
+
+  // Check that a retried SEND finds its entry waiting for it and not yet sent
+  logic send_retry_waiting;
+
+  always_comb begin
+    send_retry_waiting = 1'b0;
+    for (int e = 0; e < T; e++) begin
+      if (send_retry_entry == ID_BITS'(e)) begin
+        send_retry_waiting = request_send[e];
+      end
+    end
+    if (cand_send.valid && cand_send.entry == send_retry_entry) begin
+      send_retry_waiting = 1'b0;
+    end
+  end
+
+  send_retry_once: assert property (@(posedge clk) disable iff (!rst_n) !send_retry_grant || send_retry_waiting);
 
   one_operation_per_set: assert property (@(posedge clk) disable iff (!rst_n) !issue_set_conflict);
   issue_without_credit: assert property (@(posedge clk) disable iff (!rst_n) !search_d.valid || credits_ok);
