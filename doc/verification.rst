@@ -461,7 +461,8 @@ or to preload a counter, since the sign-off design check fails any place
 where it does. ``ECC_INJECT`` now stores errors through the ports, so faults
 that act only on a stored error are caught. The survivors left change no port
 in any traffic that the interface allows, or only after more events than a
-run can send. The table lists such faults from these and earlier draws, so
+run can send, except the done matching of promotion slot 5, for which this is
+no longer shown. The table lists such faults from these and earlier draws, so
 that you do not spend time on them.
 
 ========================================== ==================================================
@@ -503,11 +504,11 @@ port's acknowledge synchronizer            at least two ``cfg_clk`` edges, and i
                                            first stage, which is reset, clears the second
                                            stage. The ``reset_cfg`` run checks the shortest
                                            such reset.
-Done matching of promotion slot 5 for way  Way 2 can hold its line of the promotion for at
-2 stuck at 1                               most four cycles after the line is complete, and a
-                                           search of the set that the fault frees reaches
-                                           way 2's tag macros in the fifth at the earliest.
-                                           The cycles are counted below.
+Done matching of promotion slot 5 for way  It shows only if a search of the set that it frees
+2 stuck at 1                               reads way 2's tag entry before way 2 has written
+                                           its line of the promotion. No run has made that
+                                           happen, but the count below no longer shows that
+                                           no traffic can.
 ========================================== ==================================================
 
 In the draw of 41a3166 the compare of promotion slot 5 with way 2 in the done
@@ -535,15 +536,21 @@ SWAP, READ_LINE or tag operation takes its macros, and a search takes the tag
 macros only in a cycle without a line write. The demoted line must therefore
 wait from ``g+8`` to ``g+11``, and way 2 must make a hit read in ``g+12``
 itself, five cycles in all. A hit read fills one of the way's two output line
-registers, which the SEND of its own promotion releases five cycles later at
-the earliest, so each register gives at most one hit read in those cycles.
+registers. The way frees the register in the cycle in which it sends the
+line's beat 0, four cycles after the hit read at the earliest, and a new hit read may take
+the register in that same cycle. One register can therefore serve hit reads
+in ``g+8`` and ``g+12`` and the other in ``g+10``. The way leaves a cycle
+between two hit reads, so hit reads take at most three of the five cycles.
 The swap buffer gives at most two more, the read and the tag write of a
 READ_LINE in mode INVALIDATE. Any other line that reaches way 2 forces the
 oldest line's write, and a line that waits ahead of the demoted line is forced
-from the cycle after the demoted line starts to arrive. At most four of the
-five cycles can be taken, so the first search of the set reads way 2's tag
-entry after the demoted line is written. When way 2 is the partner of a
-promotion out of level 2, the other write is the hit way's at level 2, which
+from the cycle after the demoted line starts to arrive. By this count all five
+cycles can be taken, so it no longer shows that the first search of the set
+reads way 2's tag entry after the demoted line is written. Whether the
+controller's reservations allow three such hit reads and a flush of way 2 in
+those cycles has not been settled. The fault is therefore a survivor with
+neither a test nor a proof that no test exists. When way 2 is the partner of
+a promotion out of level 2, the other write is the hit way's at level 2, which
 comes after way 2's own, so way 2 would have to hold its line even longer.
 
 Earlier attempts looked for such a search without finding one. A temporary
@@ -568,13 +575,13 @@ line. To check that
 the chasing reads see the fault once the timing allows it, a copy of the
 mutated RTL outside the repository was changed to hold each of way 2's lines
 of a promotion for a set number of cycles once it is complete. Held for five
-cycles, one more than the arbitration can give, the phase run alone from
+cycles, one more than the arbitration of that RTL could give, the phase run alone from
 reset failed on a read that missed and returned memory's stale line. Held for
 four, it passed. The unmutated RTL with the same change passed with holds of
 five and eight cycles. In the whole ``promotion`` run, where the phase follows
 the others, the held copy was caught only with a hold of seven cycles, by a
-hang, and passed with holds of five, six and eight. The fault therefore stays
-a survivor that no port-level test can catch, and the phase stays in the run
+hang, and passed with holds of five, six and eight. No run of the bench
+catches the fault, and the phase stays in the run
 as a test of reads queued behind promotions in the high slots.
 
 The run on cc931df leaves the same five survivors. Two more attempts were
