@@ -35,8 +35,8 @@ module llc_bank_arbiter (
   // Order the data macros. Every input here comes straight from flip-flops,
   // so that the macro controls settle early enough to cross the macro band.
   // Leave a cycle between hit reads. The second line's SEND could not be
-  // granted at its status, since the first line's beats take the way's dout_
-  // port then, and a SEND that misses its status waits two cycles longer.
+  // granted at its status, since the first line's beats hold the way's dout
+  // port then, and a SEND that misses its status waits for a later grant.
   assign hit_allowed = !op_read_request && !(write_forced && !tag_taken_by_op) && !hit_read_previous;
   assign hit_read = hit_allowed && head_wants_read && (|line_free);
   assign hit_register = !line_free[0];
