@@ -78,6 +78,10 @@ set cap_margin 10
 # since extraction delays their capture clocks beyond the estimate
 set macro_hold_uncertainty 35
 set hold_buffer_percent 50
+# The scan inputs' hold repair asks this much more (ps). In run bank-18 the
+# extracted clock reached the head of chain 6 17 ps later than the global
+# route's estimate, and scan_in[6] missed hold by 9.1 ps at SS.
+set scan_input_hold_margin 25
 
 # Detailed routing and fill
 set route_iterations 32

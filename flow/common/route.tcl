@@ -36,9 +36,17 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 # Keep the database when hold repair reaches its buffer limit, so that the
-# remaining misses can be read and the later stages still run
+# remaining misses can be read and the later stages still run. Move the
+# scan inputs' minimum arrival earlier for the repair alone, where the
+# block asks for more margin there.
+if {[info exists scan_input_hold_margin]} {
+  set_input_delay {*}$clock_arrival -min [expr {-$scan_input_hold_margin}] [get_ports {scan_in[*]}]
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
   puts "Hold repair stopped: $message"
+}
+if {[info exists scan_input_hold_margin]} {
+  set_input_delay {*}$clock_arrival -min 0 [get_ports {scan_in[*]}]
 }
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
