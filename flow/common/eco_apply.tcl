@@ -9,6 +9,9 @@ source flow/$block_name/setup.tcl
 # The swaps therefore go onto the database written before extraction.
 read_db $build_dir/final.odb
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set count 0
@@ -25,7 +28,7 @@ foreach line [split [read_file $report_dir/eco_vt.txt] "\n"] {
   $inst swapMaster $master
   incr count
 }
-puts "Applied $count swaps to SLVT"
+puts "Applied $count threshold-voltage swaps"
 
 # Write the database, the DEF for the stream-out and the netlist
 write_db $build_dir/final.odb
