@@ -4,45 +4,49 @@ bank,bench_hit_latency_level1_cycles,11
 bank,bench_hit_latency_level2_cycles,15
 bank,bench_hit_latency_level3_cycles,15
 bank,bench_hot_line_cycles_per_line,6.92
-bank,bench_level3_mixed_cycles_per_line,7.28
-bank,bench_promote_cycles_per_line,2.79
+bank,bench_level3_mixed_cycles_per_line,7.33
+bank,bench_one_way_cycles_per_line,2
+bank,bench_one_way_eight_ways_cycles_per_line,2
+bank,bench_promote_cycles_per_line,2.82
 bank,bench_read_hit_cycles_per_line,2
-bank,bench_workload_end_ns,4597
-bank,bench_workload_start_ns,3561
-bank,cell_area_um2,3997.12
+bank,bench_workload_end_ns,4621
+bank,bench_workload_start_ns,3585
+bank,cell_area_um2,4017.42
 bank,core_area_um2,31120.6
 bank,die_area_um2,31638.5
 bank,excepted_endpoints,0
 bank,exceptions,3
-bank,hold_slack_ns,0.001513
+bank,hold_slack_ns,0.00296
 bank,period_ns,1
-bank,power_mw,78.3769
-bank,setup_slack_ns,0.012694
-bank,synth_cells,17536
-bank,timed_endpoints,28811
-bank,wire_length_um,285053
+bank,power_mw,77.5294
+bank,setup_slack_ns,0.054585
+bank,synth_cells,17607
+bank,timed_endpoints,28990
+bank,wire_length_um,288503
 bank_eco,bench_hit_latency_level0_cycles,11
 bank_eco,bench_hit_latency_level1_cycles,11
 bank_eco,bench_hit_latency_level2_cycles,15
 bank_eco,bench_hit_latency_level3_cycles,15
 bank_eco,bench_hot_line_cycles_per_line,6.92
-bank_eco,bench_level3_mixed_cycles_per_line,7.28
-bank_eco,bench_promote_cycles_per_line,2.79
+bank_eco,bench_level3_mixed_cycles_per_line,7.33
+bank_eco,bench_one_way_cycles_per_line,2
+bank_eco,bench_one_way_eight_ways_cycles_per_line,2
+bank_eco,bench_promote_cycles_per_line,2.82
 bank_eco,bench_read_hit_cycles_per_line,2
-bank_eco,bench_workload_end_ns,4597
-bank_eco,bench_workload_start_ns,3561
-bank_eco,cell_area_um2,3997.12
+bank_eco,bench_workload_end_ns,4621
+bank_eco,bench_workload_start_ns,3585
+bank_eco,cell_area_um2,4017.42
 bank_eco,core_area_um2,31120.6
 bank_eco,die_area_um2,31638.5
 bank_eco,excepted_endpoints,0
 bank_eco,exceptions,3
-bank_eco,hold_slack_ns,0.001513
+bank_eco,hold_slack_ns,0.00296
 bank_eco,period_ns,0.952
-bank_eco,power_mw,80.2685
-bank_eco,setup_slack_ns,0.005329
-bank_eco,synth_cells,17536
-bank_eco,timed_endpoints,28811
-bank_eco,wire_length_um,285053
+bank_eco,power_mw,79.3797
+bank_eco,setup_slack_ns,0.007647
+bank_eco,synth_cells,17607
+bank_eco,timed_endpoints,28990
+bank_eco,wire_length_um,288503
 cluster,bench_hit_latency_level0_cycles,11
 cluster,bench_hit_latency_level1_cycles,11
 cluster,bench_hit_latency_level2_cycles,15

@@ -31,8 +31,8 @@ level into `build/handoff`, and the integration guide in `doc/` tells chip
 integration how to use them.
 
 The release goes out from the best routed databases, and it is signed off
-only in part. The bank passes its whole sign-off at 1.0 GHz and, after its
-ECO, at 1.05 GHz. The top is not signed off at either speed: it misses setup
+only in part. The release's bank passed its whole sign-off at 1.0 GHz and,
+after its ECO, at 1.05 GHz. The top is not signed off at either speed: it misses setup
 by about 350 ps at 1.0 GHz and by about 395 ps at 1.05 GHz, on paths that
 run from a way or a spine stage across up to 600 um of the spine to the
 controller or a far way.
@@ -69,8 +69,8 @@ analysis with the ways' current along their straps stands in for it
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
-| `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 29 checks | bank-15 and its whole `signoff run` bank-signoff-4, flow of `b821d0d`, repeated on a new machine as bank-16 and bank-signoff-5 |
-| `llc_bank` | ECO | 1.05 GHz | SIGNOFF PASS, 30 checks | bank-eco-2 and its whole `signoff run` bank-eco-signoff-1, `bcd8f9d`, repeated as bank-eco-3 and bank-eco-signoff-2, where the `record` check also runs |
+| `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 28 checks | bank-19 and its whole `signoff run` bank-signoff-7, commit `a3bfe65` |
+| `llc_bank` | ECO | 1.05 GHz | not signed off: the ECO round needs no swap, and the `frozen` check stops on a layout equal to the base's (pending row `bank_eco:frozen`, a `tool:` row) | bank-eco-5 and its whole `signoff run` bank-eco-signoff-3, commit `a3bfe65` |
 | `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop | route-4, synthesis to global route on `8dd767b`, detailed route and final stage on `f4da86b` |
 | `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run` | cluster-eco-2 on `6e97c27` |
 
@@ -83,15 +83,15 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 
 | Target | Limit | Base revision, 1.0 GHz | ECO revision, 1.05 GHz | Source |
 |---|---|---|---|---|
-| Read-hit throughput | 2.0 cycles per line | 2.00 | same RTL | bench run `workload` |
+| Read-hit throughput | 2.0 cycles per line | 2.00 alternating between the level-0 ways, and 2.00 from one way with 2 and with 8 ways enabled | same RTL | bench run `workload`, commit `758a7e9` |
 | Read hit to first beat, level 0 and level 3 | 11 and 15 cycles | 11 and 15 | same RTL | bench run `latency` |
-| Promoting read hits | plan 2.0 cycles per line | 2.80 over eight sets, 2.68 over 64 sets (2.79 and 2.64 in the sign-off bench) | same RTL | bench run `promotion`, commit `782c9ec` |
-| Bank setup and hold slack | 0 ps | +12.7 ps setup, +1.5 ps hold, both modes and corners | +5.3 ps setup at 0.952 ns, +1.5 ps hold | sign-off runs bank-signoff-4 and bank-eco-signoff-1 |
-| Bank static IR drop | 0.5% | 0.31% | 0.33% | same runs |
-| Bank power, typical corner | none | 78.4 mW | 80.3 mW at 0.952 ns | same runs |
-| Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,624 cells, 12 SLVT | 22 SLVT after 10 swaps (0.04% of instances) | `make figures` on bank-15, `scripts/eco_touched` on bank-eco-2 |
-| Bank utilization | 52%, synthesized cells and macros over the core | 52.1% at the floorplan, 55.9% routed | unchanged | run bank-14, floorplan report and `make figures` |
-| Bank scan | every flop, chains of about 600 at most | 5,057 flops in 10 chains of 505 and 506; all shift | all shift on the ECO netlist | run bank-14, `make scan` on bank-15 and bank-eco-2 |
+| Promoting read hits | plan 2.0 cycles per line | 2.81 over eight sets, 2.64 over 64 sets (2.82 over eight sets in the sign-off bench) | same RTL | bench run `promotion`, commit `758a7e9`, and run bank-signoff-6 |
+| Bank setup and hold slack | 0 ps | +54.6 ps setup, +3.0 ps hold, both modes and corners | +7.6 ps setup at 0.952 ns with no swap, +3.0 ps hold | sign-off runs bank-signoff-7 and bank-eco-signoff-3 |
+| Bank static IR drop | 0.5% | 0.31% | 0.33% | sign-off runs bank-signoff-7 and bank-eco-signoff-3 |
+| Bank power, typical corner | none | 77.5 mW | 79.4 mW at 0.952 ns | same runs |
+| Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,782 cells, no SLVT and one RVT hold swap | no swap | `scripts/eco_touched` on bank-19 and bank-eco-5 |
+| Bank utilization | 52%, synthesized cells and macros over the core | 52.0% of synthesized cells and macros, 52.2% with taps, at the floorplan | unchanged | run bank-19, floorplan log |
+| Bank scan | every flop, chains of about 600 at most | 5,094 flops in 10 chains of 509 and 510; all shift | the same netlist | run bank-19, `tests/scan/run bank` |
 | Top setup slack | 0 ps | -177.7 ps sign-off on 6,618 of 31,941 endpoints and -164.9 ps flow (route-10); -162.4 ps sign-off on route-9's repaired database; best -151.2 ps sign-off (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
 | Top hold slack | 0 ps | -19.0 ps sign-off at FF on 4 paths from `fill_hdr[5]` (route-10); +8.4 ps sign-off and +2.1 ps flat after the repair ECO on route-9 (final stage by hand) | -7.8 ps flow | same runs |
 | Top transitions and capacitance | 320 ps, Liberty's limits | 171 pins over at SS (route-10, worst 685.1 ps), mostly scan enable pins; 311 on route-9's repaired database; none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
@@ -104,7 +104,7 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlist; the scan exception proof passes | all 106 chains shift on route-4's ECO | run cluster-place-10, `make scan` and `make scan-exceptions` on route-6, cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
 | Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
-| ECO touch budget | 3% of each level's instances | none | bank 0.04%, top 2.05% | `scripts/eco_touched` |
+| ECO touch budget | 3% of each level's instances | none | bank 0 of 26,794 instances (bank-eco-5), top 2.05% (route-4's ECO) | `scripts/eco_touched` |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -117,9 +117,10 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. `make ir-spread` stands in for the check. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-10's global route, 9,216 endpoints fail at 0.952 ns with 23,049 cells on their paths (19.4% of its instances, against 3%). |
+| `bank_eco:frozen` | A `tool:` row. Run bank-19 meets 0.952 ns without a swap, so the ECO revision's database equals the base's byte for byte, and the `frozen` check stops with "frozen.start is the final layout itself". `scripts/eco_touched` stands in and counts no instance touched. |
 | `cluster:drc` | Not run on grid L. The last top DRC ran on route-6's GDS, before the flow built grid L, and grid L changed the via stacks and M6 pads where route-2 had its DRC markers. |
 | `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
-| `promote_throughput` | 2.80 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
+| `promote_throughput` | 2.81 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
 ## Status
 
@@ -135,13 +136,14 @@ after reset.
 The bank is carried to GDS and views. Its flow swaps every flip-flop for a
 scan flip-flop, stitches ten chains by location, builds the clock tree with
 hold repair, routes on M1 to M5 without a router violation, fills, extracts,
-mends its last setup miss by a threshold-voltage ECO on the extracted
-database, streams out, and writes the abstract and one Liberty view per
-corner, each in a session of its own. Its whole `signoff run` passes every
-check at 1.0 GHz (record "Bank sign-off, second pass", repeated on the
-rebuilt bank-15 in run bank-signoff-4). The ECO revision swaps 10 cells to
-SLVT and passes its whole `signoff run` at 1.05 GHz (record "Bank rebuild,
-sign-off and ECO from scratch").
+mends its last setup and hold misses by threshold-voltage swaps on the
+extracted database, streams out, and writes the abstract and one Liberty view
+per corner, each in a session of its own. On the present RTL, run bank-19
+passes its whole `signoff run` at 1.0 GHz (run bank-signoff-7, record "Bank,
+read hits streamed from one way"). It also meets 0.952 ns without a swap, so
+its ECO revision is the base layout itself. That revision passes every check
+of its `signoff run` but `frozen`, which stops on a layout equal to the base's
+(pending row `bank_eco:frozen`).
 
 The top builds against the routed bank's views. Run route-6 carried it from
 synthesis to GDS. Its clock stage mends the register inputs that hold
@@ -172,19 +174,28 @@ domain's synchronous reset from its synchronizer at the west edge to the
 last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and
 the next ones miss by about 145 ps.
 
-## RTL freeze
+## RTL
 
-The RTL's logic is frozen at commit `63d3203`. Commits `8318908` and `7e8e7d1`
-added two assertions for the top's reset exceptions and nothing else. The
-top's synthesis wrote the same netlist from both as from the frozen RTL. Runs
-bank-15 and route-7 carry it to GDS at both levels. The top's remaining
-setup, hold, transition and DRC misses lie in its wiring, buffering, clock
-arrivals and power grid, and its IR drop in the grid. The read-hit latencies already equal their limits of 11
-and 15 cycles, so the spine cannot take another register stage.
-Further work towards sign-off changes the floorplan, the flow and the ECO
-scripts, and leaves the RTL as it is. The top's planned size is 53,000 cells
-of its own, corrected at freeze from the first synthesis and the routed
-netlist, and its 60,081 synthesized cells pass the size check.
+The RTL's logic was frozen at commit `63d3203` until four defects were found
+at the ports, and it is now that of commit `758a7e9`. These changes went in:
+
+| Defect | Change | Commits |
+|---|---|---|
+| One way streamed level-0 read hits at 2.50 cycles per line | The bank frees an output line register at beat 0 and leaves a cycle between hit reads, and the scheduler tries a refused level-0 SEND again in the next cycle | `774a438`, `7c17f53` |
+| A `clk` reset cut the register handshake, so `cfg_ack` fell with `cfg_req` high and the access ran twice | The handshake's `clk` side has no `clk` reset | `41c2f20` |
+| An `ECC_INJECT` write that met the last arming's report stayed armed for good | Each write holds the arming off for 15 cycles and drops the reports that arrive then | `b523cb0` |
+| A write cut by `cfg_rst_n` took the requester's reset data | The port captures `cfg_we`, `cfg_addr` and `cfg_wdata` with the request on `cfg_clk` | `bd859fc` |
+
+Each has a check in the bench that fails on the old RTL (verification
+document, section "Runs"). Run bank-19 carries the new bank RTL through its
+whole sign-off (record "Bank, read hits streamed from one way"). The top
+from the new RTL of both levels, run route-12, has not yet been routed or
+signed off (record "Cluster top, the new RTL and its bank"). Every top figure
+in the tables above comes from the old RTL, and so does the top's layout.
+
+The read-hit latencies equal their limits of 11 and 15 cycles, so the spine
+cannot take another register stage. The top's planned size is 53,000 cells
+of its own, corrected from the first synthesis and the routed netlist.
 
 The measured areas from `make figures` on the final databases of runs
 bank-15 and route-6 are:
