@@ -614,6 +614,76 @@ their record checks compare against.
      - passed
      - 3,997
      - `bank_rebuild.rst <bank_rebuild.rst>`_
+   * - bank-17
+     - bank
+     - the RTL that frees an output line register at beat 0, to GDS and views
+     - +37.2 placed, +21.7 after the tree, +10.1 final
+     - 0
+     - +7.8 after the tree, +1.3 final
+     - 0
+     - 0 router violations
+     - 4,107
+     - `bank_throughput.rst <bank_throughput.rst>`_
+   * - bank-signoff-6
+     - bank
+     - whole sign-off run with ``--record`` on bank-17: 27 passed, die area goal failed (31,700.1 um2)
+     - +10.6 signed
+     - 0
+     - +1.3 signed
+     - 0
+     - passed
+     - 4,057
+     - `bank_throughput.rst <bank_throughput.rst>`_
+   * - bank-18
+     - bank
+     - the die rounded to the nearest row, to GDS; hold missed on a scan input
+     - +80.9 placed, +21.6 after the tree, +46.9 final
+     - 0
+     - -9.1 final at SS
+     - 0
+     - 0 router violations
+     - 4,067
+     - `bank_throughput.rst <bank_throughput.rst>`_
+   * - bank-19
+     - bank
+     - 25 ps more hold at the scan inputs in the route's repair, and RVT hold swaps in the final stage, to GDS and views
+     - +80.9 placed, +21.6 after the tree, +54.6 final
+     - 0
+     - -3.5 final before the swap, +3.1 after
+     - 0
+     - 0 router violations
+     - 4,068
+     - `bank_throughput.rst <bank_throughput.rst>`_
+   * - bank-signoff-7
+     - bank
+     - whole sign-off run with ``--record`` on bank-19: SIGNOFF PASS, 28 checks
+     - +54.6 signed
+     - 0
+     - +3.0 signed
+     - 0
+     - passed
+     - 4,017
+     - `bank_throughput.rst <bank_throughput.rst>`_
+   * - bank-eco-5
+     - bank
+     - speed-grade ECO round 1 at 0.952 ns on bank-19: no failing path and no swap
+     - +7.6 (round's timing)
+     - 0
+     - +3.1 (round's timing)
+     - not run
+     - see the sign-off row
+     - not read
+     - `bank_throughput.rst <bank_throughput.rst>`_
+   * - bank-eco-signoff-3
+     - bank
+     - whole sign-off run of the ECO revision with ``--record`` on bank-eco-5: every check passed but ``frozen``, which stopped on a layout equal to the base's
+     - +7.6 signed at 0.952 ns
+     - 0
+     - +3.0 signed
+     - 0
+     - passed
+     - 4,017
+     - `bank_throughput.rst <bank_throughput.rst>`_
    * - route-4
      - cluster
      - synthesis to global route, with hold mended at the pins and the ways' grid halo at 0.81 um
@@ -724,6 +794,16 @@ their record checks compare against.
      - 0 router violations; the repair's route stopped once on DRT-1231, and its second call stayed at 6,999 violations
      - 17,142
      - `cluster_route11.rst <cluster_route11.rst>`_
+   * - route-12
+     - cluster
+     - the RTL with the four port defects mended, against bank-19: synthesis to the clock stage, where the session ended
+     - -17.7 placed
+     - -21.7 placed
+     - -33.0 placed
+     - not run
+     - not run
+     - 14,210 placed
+     - `cluster_route12.rst <cluster_route12.rst>`_
    * - ir-grid-study
      - cluster
      - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun

@@ -1,0 +1,60 @@
+========================================
+Cluster top, the new RTL and its bank
+========================================
+
+Run route-12 builds the top with ``make cluster THREADS=8`` on commit
+``a3bfe65``, against run bank-19. It is the first top from the RTL that
+mends the four defects listed in the README's section "RTL". The flow is
+route-11's, with one change that this run is the first to use. When the
+repair's detailed route stops on a pin without an access point (DRT-1231),
+``flow/cluster/route_repair_run`` starts the repair again in a new session
+with that pin's net destroyed before the route, up to four attempts.
+
+The run reached the clock stage's hold repair, where the session's end
+stopped it. ``make cluster`` restarts it from the clock stage if the build
+folder is kept, and from synthesis if it is not.
+
+Synthesis and placement
+=======================
+
+The register port's captured copy of ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` adds 41 flops to ``llc_regs``, and the scheduler's retry
+register a few cells to the controller. The top's own logic comes to 60,225
+cells, against 60,081 before::
+
+    module             cells   flops   icg buffers   area um2
+    llc_controller     30185    7626    24    2766     4412.4
+    llc_regs            1524     288     2     155      202.2
+    own logic          60225   14406    60    7362     8559.3
+
+Placement ends close to route-11::
+
+    place        wns    -17.7 ps  tns      -21.7 ps  hold   -33.0 ps  instances  92599  cell area 14209.5 um2  utilization  79.8%
+
+=================================== ============ ============
+Figure                              Route-11     Route-12
+=================================== ============ ============
+Own cells at synthesis              60,081       60,225
+Setup and hold after placement (ps) -16.8, -27.5 -17.7, -33.0
+Instances after placement           92,472       92,599
+=================================== ============ ============
+
+The clock stage
+===============
+
+The tree was built and its repair had started when the session ended. The
+built tree reads::
+
+    cts_built    wns    -95.2 ps  tns   -35607.7 ps  hold  -158.2 ps  instances  93661  cell area 14436.5 um2  utilization  79.9%
+
+Hold repair then found 22,623 endpoints with hold misses, the worst
+-156.2 ps at ``u_memif/line_data_q[28]_reg/D``. No later figure of the stage
+was written.
+
+What failed or went unchecked
+=============================
+
+The run has no route, final stage, GDS or sign-off, and the top's DRC on grid
+L has not run. The retry of the repair's route after a router stop has not
+run on a design. Every top figure in the README that names an earlier run
+comes from the old RTL.
