@@ -796,13 +796,13 @@ their record checks compare against.
      - `cluster_route11.rst <cluster_route11.rst>`_
    * - route-12
      - cluster
-     - the RTL with the four port defects mended, against bank-19: synthesis to the clock stage, where the session ended
-     - -17.7 placed
-     - -21.7 placed
-     - -33.0 placed
+     - the RTL with the four port defects mended, against bank-19: synthesis through the clock stage, stopped in global route at the session's end
+     - -17.7 placed, -95.5 after the tree
+     - -21.7 placed, -35,839 after the tree
+     - -33.0 placed, -34.1 after the tree
      - not run
      - not run
-     - 14,210 placed
+     - 17,144
      - `cluster_route12.rst <cluster_route12.rst>`_
    * - ir-grid-study
      - cluster

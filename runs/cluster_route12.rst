@@ -10,9 +10,9 @@ repair's detailed route stops on a pin without an access point (DRT-1231),
 ``flow/cluster/route_repair_run`` starts the repair again in a new session
 with that pin's net destroyed before the route, up to four attempts.
 
-The run reached the clock stage's hold repair, where the session's end
-stopped it. ``make cluster`` restarts it from the clock stage if the build
-folder is kept, and from synthesis if it is not.
+The run finished its clock stage and was in global routing when the
+session's end stopped it. ``make cluster`` restarts it from global routing if
+the build folder is kept, and from synthesis if it is not.
 
 Synthesis and placement
 =======================
@@ -42,14 +42,22 @@ Instances after placement           92,472       92,599
 The clock stage
 ===============
 
-The tree was built and its repair had started when the session ended. The
-built tree reads::
+The clock stage took 2,565 s on 8 threads. Its hold loop mended 4,136
+register inputs with 4,943 ``HB4xp67`` cells, and the stage ends close to
+route-11::
 
     cts_built    wns    -95.2 ps  tns   -35607.7 ps  hold  -158.2 ps  instances  93661  cell area 14436.5 um2  utilization  79.9%
+    cts          wns    -95.5 ps  tns   -35839.2 ps  hold   -34.1 ps  instances 118855  cell area 17144.3 um2  utilization  80.7%
 
-Hold repair then found 22,623 endpoints with hold misses, the worst
--156.2 ps at ``u_memif/line_data_q[28]_reg/D``. No later figure of the stage
-was written.
+======================================= ============ ============
+Figure                                  Route-11     Route-12
+======================================= ============ ============
+Setup and hold after the tree (ps)      -81.6, -36.2 -95.5, -34.1
+Instances after the tree                118,390      118,855
+Hold cells of the clock stage's loop    4,876        4,943
+======================================= ============ ============
+
+The global route had started when the session ended.
 
 What failed or went unchecked
 =============================
