@@ -796,11 +796,11 @@ their record checks compare against.
      - `cluster_route11.rst <cluster_route11.rst>`_
    * - route-12
      - cluster
-     - the RTL with the four port defects mended, against bank-19: synthesis through the clock stage, stopped in global route at the session's end
-     - -17.7 placed, -95.5 after the tree
-     - -21.7 placed, -35,839 after the tree
-     - -33.0 placed, -34.1 after the tree
-     - not run
+     - the RTL with the four port defects mended, against bank-19: synthesis through global route, stopped in detailed route at the session's end
+     - -17.7 placed, -95.5 after the tree, -338.0 routed globally
+     - -21.7 placed, -35,839 after the tree, -790,899 routed globally
+     - -33.0 placed, -34.1 after the tree, -43.4 routed globally
+     - 0
      - not run
      - 17,144
      - `cluster_route12.rst <cluster_route12.rst>`_
