@@ -1328,9 +1328,9 @@ module llc_tb;
       void'(issue(0, line_address(base_set + i % 64, base_tag + 24'(i % 64)), '0));
     wait_responses();
     measured = stream_rate(first, 100, 1100);
-    $display("FIGURE %s %0.2f", figure, measured);
+    $display("FIGURE %s %0.3f", figure, measured);
     if (measured > LIMIT_CYCLES_PER_LINE)
-      fail($sformatf("%s: %0.2f cycles per line, limit %0.1f", figure, measured,
+      fail($sformatf("%s: %0.3f cycles per line, limit %0.1f", figure, measured,
                      LIMIT_CYCLES_PER_LINE));
   endtask
 
@@ -1384,9 +1384,9 @@ module llc_tb;
     measured = cycles_per_line(first, last);
     $display("FIGURE workload_start_ns %0.1f", real'(start_cycle) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", real'(cycle) * period_ns);
-    $display("FIGURE read_hit_cycles_per_line %0.2f", measured);
+    $display("FIGURE read_hit_cycles_per_line %0.3f", measured);
     if (measured > LIMIT_CYCLES_PER_LINE)
-      fail($sformatf("%0.2f cycles per line, limit %0.1f", measured, LIMIT_CYCLES_PER_LINE));
+      fail($sformatf("%0.3f cycles per line, limit %0.1f", measured, LIMIT_CYCLES_PER_LINE));
 
     // Fill 64 empty sets at two ways, where the first line of a set lands in way 0
     set_way_count(2);
@@ -1454,9 +1454,9 @@ module llc_tb;
     last = records.size() - 1;
     wait_responses();
     measured = cycles_per_line(first, last);
-    $display("FIGURE hot_line_cycles_per_line %0.2f", measured);
+    $display("FIGURE hot_line_cycles_per_line %0.3f", measured);
     if (measured > 8.0)
-      fail($sformatf("hot line: %0.2f cycles per line, more than 8", measured));
+      fail($sformatf("hot line: %0.3f cycles per line, more than 8", measured));
 
     note("one line at level 0: 96 mixed reads and writes");
     seq_walk(41, 24'h000410);
@@ -1605,7 +1605,7 @@ module llc_tb;
     wait_responses();
     window_close("eight sets");
     measured = cycles_per_line(first, last);
-    $display("FIGURE promote_cycles_per_line %0.2f", measured);
+    $display("FIGURE promote_cycles_per_line %0.3f", measured);
 
     note("write hits at level 0 mixed with promoting reads from level 1");
     for (int line = 0; line < 4; line++) begin
@@ -1952,7 +1952,7 @@ module llc_tb;
     if (total != 512)
       fail($sformatf("spread: the interval counted %0d hits, expected the 512 reads of the stream", total));
     // Print the figure as a note, since a FIGURE line that the sign-off record does not hold fails it
-    note($sformatf("spread: %0.2f cycles per line, from the first beat 0 to the last beat 1", measured));
+    note($sformatf("spread: %0.3f cycles per line, from the first beat 0 to the last beat 1", measured));
   endtask
 
   // Misses with dirty victims, memory stalls and delayed fills
@@ -2013,7 +2013,7 @@ module llc_tb;
     last = records.size() - 1;
     wait_responses();
     measured = cycles_per_line(first, last);
-    $display("FIGURE level3_mixed_cycles_per_line %0.2f", measured);
+    $display("FIGURE level3_mixed_cycles_per_line %0.3f", measured);
     evict_stall_pct = 0;
     final_sweep();
   endtask

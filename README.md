@@ -119,7 +119,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-10's global route, 9,216 endpoints fail at 0.952 ns with 23,049 cells on their paths (19.4% of its instances, against 3%). |
 | `bank_eco:frozen` | A `tool:` row. Run bank-19 meets 0.952 ns without a swap, so the ECO revision's database equals the base's byte for byte, and the `frozen` check stops with "frozen.start is the final layout itself". `scripts/eco_touched` stands in and counts no instance touched. |
 | `cluster:drc` | Not run on grid L. The last top DRC ran on route-6's GDS, before the flow built grid L, and grid L changed the via stacks and M6 pads where route-2 had its DRC markers. |
-| `cluster:mutants` | 25 of 30 caught against 26. The five survivors change no port in any traffic that the interface allows. |
+| `cluster:mutants` | 25 of 30 caught against 26. Four of the five survivors change no port in any traffic that the interface allows. The fifth, the done matching of promotion slot 5, has neither a test nor a proof that no test exists, since the bank's present timing no longer rules it out. |
 | `promote_throughput` | 2.81 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
 ## Status
