@@ -11,9 +11,9 @@ farthest enabled level and switches far ways off when they earn too few hits.
 The mesh link passes through the cluster with two register stages in each
 direction.
 
-![The routed cluster](runs/img/cluster_route10_final.png)
+![The routed cluster](runs/img/cluster_route12_final.png)
 
-The picture shows the cluster after the final stage of run route-10, with
+The picture shows the cluster after the final stage of run route-12, with
 north up and the clock and mesh pins on the west edge. The
 eight ways stand in two rows of four, with the spine between the rows, the
 controller column in the west and the memory interface column in the east.
@@ -62,7 +62,11 @@ on a pin without an access point, and the second route in the same session
 stayed at 6,999 violations, so the run was stopped without a sign-off. Its extracted route shows the memif
 tap's registers 30 ps after the mean at SS, which leaves 490 memif inputs
 short of hold and the link's westbound path at -68.1 ps before the clock
-balance (record "Cluster top, hold on branches and a late memif"). The IR check reads 6.36% on
+balance (record "Cluster top, hold on branches and a late memif"). Run
+route-12 is the first top on the RTL with the four port defects mended and
+the present bank, bank-19. It reaches GDS with a clean route and misses
+setup by 224.9 ps and hold by 7.5 ps at sign-off, with 260 transition
+misses (record "Cluster top, the new RTL and its bank"). The IR check reads 6.36% on
 grid L because it lumps each way at its centre, and the project's own
 analysis with the ways' current along their straps stands in for it
 (pending row `cluster:ir`).
@@ -71,7 +75,7 @@ analysis with the ways' current along their straps stands in for it
 |---|---|---|---|---|
 | `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 28 checks | bank-19 and its whole `signoff run` bank-signoff-7, commit `a3bfe65` |
 | `llc_bank` | ECO | 1.05 GHz | not signed off: the ECO round needs no swap, and the `frozen` check stops on a layout equal to the base's (pending row `bank_eco:frozen`, a `tool:` row) | bank-eco-5 and its whole `signoff run` bank-eco-signoff-3, commit `a3bfe65` |
-| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop | route-4, synthesis to global route on `8dd767b`, detailed route and final stage on `f4da86b` |
+| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop | route-12, synthesis to global route on `a3bfe65`, detailed route to GDS on `9ea6a30` with the same flow files |
 | `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run` | cluster-eco-2 on `6e97c27` |
 
 ## Targets and results
@@ -92,13 +96,13 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,782 cells, no SLVT and one RVT hold swap | no swap | `scripts/eco_touched` on bank-19 and bank-eco-5 |
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.0% of synthesized cells and macros, 52.2% with taps, at the floorplan | unchanged | run bank-19, floorplan log |
 | Bank scan | every flop, chains of about 600 at most | 5,094 flops in 10 chains of 509 and 510; all shift | the same netlist | run bank-19, `tests/scan/run bank` |
-| Top setup slack | 0 ps | -177.7 ps sign-off on 6,618 of 31,941 endpoints and -164.9 ps flow (route-10); -162.4 ps sign-off on route-9's repaired database; best -151.2 ps sign-off (route-7) | -271.6 ps flow (6,725 endpoints) at 0.952 ns, no sign-off; on route-4 -394.2 ps flow and sign-off | runs route-6 and cluster-eco-3, `signoff --only slack`; cluster-eco-2 |
-| Top hold slack | 0 ps | -19.0 ps sign-off at FF on 4 paths from `fill_hdr[5]` (route-10); +8.4 ps sign-off and +2.1 ps flat after the repair ECO on route-9 (final stage by hand) | -7.8 ps flow | same runs |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 171 pins over at SS (route-10, worst 685.1 ps), mostly scan enable pins; 311 on route-9's repaired database; none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-6 and cluster-eco-2 |
-| Top clock taps at SS | balanced | level taps 0 and 3 55 ps after the registers' mean, the others within 26 ps, since the balance cost setup and was undone | unchanged | run route-6 |
+| Top setup slack | 0 ps | -224.9 ps sign-off on 7,253 of 32,048 endpoints and -212.0 ps flow (route-12); best -151.2 ps sign-off (route-7, on the RTL before the four port defects were mended) | -271.6 ps flow (6,725 endpoints) at 0.952 ns on route-6, no sign-off; on route-4 -394.2 ps flow and sign-off | `signoff --only slack` on route-12 and route-7; cluster-eco-3 and cluster-eco-2 |
+| Top hold slack | 0 ps | -7.5 ps sign-off at FF on 7 paths from `fill_hdr[5]` into `memif` (route-12) | -7.8 ps flow | `signoff --only slack` on route-12; cluster-eco-3 |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 260 pins over at SS (route-12, worst 540.9 ps), of them 107 scan enable pins, 57 link D pins and 24 link repeater inputs; none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-12 and cluster-eco-2 |
+| Top clock taps at SS | balanced | level taps 0 and 1 69 and 71 ps after the registers' mean and level 3 40 ps after it, the others within 9 ps, since the balance cost the link at 952 ps and was undone (route-12) | unchanged | run route-12, final stage log |
 | Top DRC, kit deck | no rule beyond a stock block's | not run on grid L, which the flow has built since route-9; route-6's older grid had no judged marker | not run | `signoff --only drc` on route-6 |
-| Top routing | 0 overflow, 0 router violations | 0 and 0 after nine passes, and 0 after the repair ECO's route (route-10) | no net routed again | runs route-10 and cluster-eco-3 |
-| Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 99,108 cells with buffers, 2,965 SLVT (3.0%) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) | `make figures`, `scripts/eco_touched` on route-6 and cluster-eco-3 |
+| Top routing | 0 overflow, 0 router violations | 0 and 0 after ten passes, and 0 after the repair ECO's route of 665 nets (route-12) | no net routed again | runs route-12 and cluster-eco-3 |
+| Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 103,844 cells with buffers, 2,680 SLVT (2.6%) (route-12) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) on route-6 | `make figures` on route-12, `scripts/eco_touched` on cluster-eco-3 |
 | Top static IR drop | 2.5% | 6.36% on VDD and 6.19% on VSS in the check, which lumps each way at its centre; 1.69% and 1.84% in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-9, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` and `scripts/ir_spread` on route-9, cluster-eco-2 |
 | Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 76.4 ps at SS (47 of 5,484 over) and 58.1 ps at TT with the taps balanced, inside the controller's tap; clock slew 124.7 ps at TT on 23 of 14,353 pins (route-9 after the repair) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-9 and cluster-eco-2 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlist; the scan exception proof passes | all 106 chains shift on route-4's ECO | run cluster-place-10, `make scan` and `make scan-exceptions` on route-6, cluster-eco-2 |
@@ -110,13 +114,13 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 | Pending row | Best figure and what limits it |
 |---|---|
-| `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, the best so far, against 223.6 ps in route-6 and 346.0 ps in route-4. Route-10, the first run whose own final stage reads the repaired route, misses by 177.7 ps, with level 0's tap 79 ps late after the guard undid the clock balance. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
-| `cluster:slack` | -177.7 ps setup at SS on 6,618 endpoints and -19.0 ps hold at FF on 4 paths from `fill_hdr[5]` into `memif` (route-10). Route-9's repaired database read -162.4 ps with hold met. The hold misses have no setup slack for a hold cell. |
+| `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, the best so far, against 223.6 ps in route-6 and 346.0 ps in route-4. Route-10, the first run whose own final stage reads the repaired route, misses by 177.7 ps, with level 0's tap 79 ps late after the guard undid the clock balance. Route-12, the first top on the RTL with the four port defects mended, misses by 224.9 ps, from way 3's read data across the spine to the controller, with level taps 0 and 1 about 70 ps late after the guard undid the balance. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
+| `cluster:slack` | -224.9 ps setup at SS on 7,253 endpoints and -7.5 ps hold at FF on 7 paths from `fill_hdr[5]` into `memif` (route-12). Route-9's repaired database read -162.4 ps with hold met, on the RTL before the port mends. The hold misses have no setup slack for a hold cell. |
 | `flat_timing` | -197.0 ps setup and -19.1 ps hold at FF on route-10's netlists, 19.3 ps worse than sign-off in setup and equal in hold. Route-9's repaired netlists read -178.1 ps with hold met. Flat timing left the clocks ideal from commit `f1f7df4` to `32602ca`, and a session with an ideal clock now fails. |
-| `cluster:electrical` | 171 pins over the transition limit at SS (route-10), mostly scan enable pins and 33 link repeater inputs. Route-10's extra repeater at each link bit's far end cleared the second stages' D pins but cost the link 96 ps, so the flow now keeps only the moved first repeater, and about 66 D pins are expected to miss again. |
+| `cluster:electrical` | 260 pins over the transition limit at SS (route-12), 107 of them scan enable pins, 57 the link's second stages' D pins and 24 link repeater inputs. Route-10's extra repeater at each link bit's far end cleared those D pins but cost the link 96 ps, so the flow leaves it out. |
 | `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. `make ir-spread` stands in for the check. |
-| `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-10's global route, 9,216 endpoints fail at 0.952 ns with 23,049 cells on their paths (19.4% of its instances, against 3%). |
+| `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-12's global route, 9,242 endpoints fail at 0.952 ns with 23,236 cells on their paths (19.5% of its instances, against 3%). |
 | `bank_eco:frozen` | A `tool:` row. Run bank-19 meets 0.952 ns without a swap, so the ECO revision's database equals the base's byte for byte, and the `frozen` check stops with "frozen.start is the final layout itself". `scripts/eco_touched` stands in and counts no instance touched. |
 | `cluster:drc` | Not run on grid L. The last top DRC ran on route-6's GDS, before the flow built grid L, and grid L changed the via stacks and M6 pads where route-2 had its DRC markers. |
 | `cluster:mutants` | 25 of 30 caught against 26. Four of the five survivors change no port in any traffic that the interface allows. The fifth, the done matching of promotion slot 5, has neither a test nor a proof that no test exists, since the bank's present timing no longer rules it out. |
@@ -188,22 +192,23 @@ at the ports, and it is now that of commit `758a7e9`. These changes went in:
 
 Each has a check in the bench that fails on the old RTL (verification
 document, section "Runs"). Run bank-19 carries the new bank RTL through its
-whole sign-off (record "Bank, read hits streamed from one way"). The top
-from the new RTL of both levels, run route-12, has not yet been routed or
-signed off (record "Cluster top, the new RTL and its bank"). Every top figure
-in the tables above comes from the old RTL, and so does the top's layout.
+whole sign-off (record "Bank, read hits streamed from one way"). Run route-12
+carries the new RTL of both levels through the top's layout to GDS, and its
+sign-off of slack and electrical misses as the tables above give (record
+"Cluster top, the new RTL and its bank"). Top figures in the tables that
+name an earlier run come from the old RTL.
 
 The read-hit latencies equal their limits of 11 and 15 cycles, so the spine
 cannot take another register stage. The top's planned size is 53,000 cells
 of its own, corrected from the first synthesis and the routed netlist.
 
 The measured areas from `make figures` on the final databases of runs
-bank-15 and route-6 are:
+bank-19 and route-12 are:
 
 | Level | Cell area (um2) | Macro area (um2) | Die (um) | Die area (um2) |
 |---|---|---|---|---|
-| `llc_bank` | 3,997.1 | 13,390.4 | 228.42 x 138.51 | 31,638.5 |
-| `llc_cluster` | 16,227.6 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
+| `llc_bank` | 4,017.4 | 13,390.4 | 228.42 x 138.51 | 31,638.5 |
+| `llc_cluster` | 16,761.7 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
 
 ## Using the repository
 
