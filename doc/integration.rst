@@ -264,15 +264,15 @@ Steps rerun only when the content of their inputs changes. When you copy a
 level's folder, check it with ``sha256sum -c MANIFEST`` in that folder.
 
 The base revision's views took these times on two cores, from the final
-databases of runs bank-15 and route-4.
+databases of runs bank-19 and route-12.
 
 ====================== ============== ====================
 Step                   ``llc_bank``   ``llc_cluster``
 ====================== ============== ====================
-Liberty, each corner   25 to 33 s     109 to 116 s
-SDC, each mode         49 to 52 s     130 to 134 s
-abstract               5 s            22 s
-GDS                    copied         62 s
+Liberty, each corner   25 to 30 s     128 to 148 s
+SDC, each mode         32 to 35 s     165 to 186 s
+abstract               7 s            25 s
+GDS                    copied         70 s
 ====================== ============== ====================
 
 How each view is made
@@ -285,7 +285,7 @@ bank eight times, every way lies inside the die and the DEF reader found the
 bank's abstract for every way. In run route-2, the base revision's cluster GDS had
 the same cells, the same count of shapes on every layer of each cell and
 the same cell boxes as the GDS of the cluster's own flow. That comparison
-was not repeated for run route-4, and no layout XOR of the two was run. The SRAM macros (``fakeram_256x128``,
+was not repeated for runs route-4 or route-12, and no layout XOR of the two was run. The SRAM macros (``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeram7_256x34``) are empty cells in both, because
 the kit's SRAMs have no layout. Your assembly must accept them as black
 boxes.
@@ -316,8 +316,8 @@ their comments, so take the reason for each exception from ``sdc/bank.sdc``
 or ``sdc/cluster.sdc``, which the file's second line names. Both of the base
 revision's cluster SDC files from run route-2 were read in OpenSTA against
 the hand-off netlist of the cluster and the bank's slow view, and every
-object that they name was found. That read was not repeated for run
-route-4.
+object that they name was found. That read was not repeated for runs
+route-4 or route-12.
 
 Corners and modes
 -----------------
@@ -355,16 +355,16 @@ and write-data bits that the cluster never reads or drives at a constant 0
 Each Liberty view carries the shortest and the longest delay of the routed
 clock tree from each clock pin, as the timer found them in that view's
 session. Balance the chip's ``clk`` to the cluster with the cluster's
-figures, which the base views of runs bank-15 and route-4 give in ps as
+figures, which the base views of runs bank-19 and route-12 give in ps as
 follows. Each range runs from the lowest to the highest of the view's
 rising and falling, shortest and longest delays.
 
 =============== ============ ============ ============
 Clock           slow         typical      fast
 =============== ============ ============ ============
-cluster ``clk`` 697 to 999   547 to 734   487 to 647
-``cfg_clk``     47 to 58     37 to 44     32 to 37
-bank ``clk``    273 to 363   199 to 273   157 to 220
+cluster ``clk`` 794 to 1092  563 to 707   402 to 563
+``cfg_clk``     102 to 123   78 to 90     65 to 72
+bank ``clk``    272 to 369   199 to 273   158 to 224
 =============== ============ ============ ============
 
 The way's abstract

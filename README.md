@@ -103,9 +103,9 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Top DRC, kit deck | no rule beyond a stock block's | not run on grid L, which the flow has built since route-9; route-6's older grid had no judged marker | not run | `signoff --only drc` on route-6 |
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after ten passes, and 0 after the repair ECO's route of 665 nets (route-12) | no net routed again | runs route-12 and cluster-eco-3 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 103,844 cells with buffers, 2,680 SLVT (2.6%) (route-12) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) on route-6 | `make figures` on route-12, `scripts/eco_touched` on cluster-eco-3 |
-| Top static IR drop | 2.5% | 6.36% on VDD and 6.19% on VSS in the check, which lumps each way at its centre; 1.69% and 1.84% in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-9, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only ir` and `scripts/ir_spread` on route-9, cluster-eco-2 |
+| Top static IR drop | 2.5% | 6.29% on VDD and 6.12% on VSS in the check, which lumps each way at its centre; 1.33% and 1.77% at the worst top cells in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-12, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only power,ir` and `scripts/ir_spread` on route-12, cluster-eco-2 |
 | Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 76.4 ps at SS (47 of 5,484 over) and 58.1 ps at TT with the taps balanced, inside the controller's tap; clock slew 124.7 ps at TT on 23 of 14,353 pins (route-9 after the repair) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-9 and cluster-eco-2 |
-| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,185 flops in 26 chains; all 106 chains shift on the final netlist; the scan exception proof passes | all 106 chains shift on route-4's ECO | run cluster-place-10, `make scan` and `make scan-exceptions` on route-6, cluster-eco-2 |
+| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,238 flops in 26 chains (route-12); all 106 chains shift on route-12's final netlists; the scan exception proof passes on them | all 106 chains shift on route-4's ECO | `tests/scan/run cluster` and `make scan-exceptions` on route-12, cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
 | Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
 | ECO touch budget | 3% of each level's instances | none | bank 0 of 26,794 instances (bank-eco-5), top 2.05% (route-4's ECO) | `scripts/eco_touched` |
@@ -116,10 +116,10 @@ Every open item stands in `signoff/pending` with its figure and cause.
 |---|---|
 | `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, the best so far, against 223.6 ps in route-6 and 346.0 ps in route-4. Route-10, the first run whose own final stage reads the repaired route, misses by 177.7 ps, with level 0's tap 79 ps late after the guard undid the clock balance. Route-12, the first top on the RTL with the four port defects mended, misses by 224.9 ps, from way 3's read data across the spine to the controller, with level taps 0 and 1 about 70 ps late after the guard undid the balance. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
 | `cluster:slack` | -224.9 ps setup at SS on 7,253 endpoints and -7.5 ps hold at FF on 7 paths from `fill_hdr[5]` into `memif` (route-12). Route-9's repaired database read -162.4 ps with hold met, on the RTL before the port mends. The hold misses have no setup slack for a hold cell. |
-| `flat_timing` | -197.0 ps setup and -19.1 ps hold at FF on route-10's netlists, 19.3 ps worse than sign-off in setup and equal in hold. Route-9's repaired netlists read -178.1 ps with hold met. Flat timing left the clocks ideal from commit `f1f7df4` to `32602ca`, and a session with an ideal clock now fails. |
+| `flat_timing` | -217.2 ps setup at SS and -12.3 ps hold at FF on route-12's netlists. The hold miss runs from a way's status register into the spine, 4.8 ps worse than sign-off's worst, which times the way by its Liberty view. Flat setup is 7.7 ps better than sign-off's. |
 | `cluster:electrical` | 260 pins over the transition limit at SS (route-12), 107 of them scan enable pins, 57 the link's second stages' D pins and 24 link repeater inputs. Route-10's extra repeater at each link bit's far end cleared those D pins but cost the link 96 ps, so the flow leaves it out. |
 | `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
-| `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On grid L the check reads 6.36% on VDD and 6.19% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduces both figures with the ways lumped, and with each way's current spread along its straps it reads 1.69% and 1.84%, and 1.50% and 1.87% at the ways with the bank's own drop. `make ir-spread` stands in for the check. |
+| `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On route-12's grid L the check reads 6.29% on VDD and 6.12% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduced both figures with the ways lumped on route-9, and with each way's current spread along its straps it reads 1.33% and 1.77% at the worst top cells, and 1.50% and 1.87% at the ways with the bank's own drop (route-12). `make ir-spread` stands in for the check. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-12's global route, 9,242 endpoints fail at 0.952 ns with 23,236 cells on their paths (19.5% of its instances, against 3%). |
 | `bank_eco:frozen` | A `tool:` row. Run bank-19 meets 0.952 ns without a swap, so the ECO revision's database equals the base's byte for byte, and the `frozen` check stops with "frozen.start is the final layout itself". `scripts/eco_touched` stands in and counts no instance touched. |
 | `cluster:drc` | Not run on grid L. The last top DRC ran on route-6's GDS, before the flow built grid L, and grid L changed the via stacks and M6 pads where route-2 had its DRC markers. |
