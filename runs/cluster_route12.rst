@@ -174,3 +174,65 @@ repeater was dropped.
      - 171, 131 and 125
      - 260, 199 and 199
 
+The clock, DRC and IR checks ran each with its own output folder, and the
+power check with the IR check::
+
+    signoff run signoff/cluster.toml --only clocks --out build/signoff/cluster-route12-clocks -j 2
+    signoff run signoff/cluster.toml --only drc --out build/signoff/cluster-route12-drc -j 7
+    signoff run signoff/cluster.toml --only power,ir --out build/signoff/cluster -j 6
+
+The DRC is the first on a GDS with grid L. The deck judged no marker in the
+687 of the die's 3,434 windows that it ran on, and its only failing item
+was the pending row ``cluster:drc``, which had nothing left under it::
+
+    drc_violations 0
+    note: the deck ran on 687 of the die's 3434 windows; --seed draws others
+    note: 241277 markers lie in 17 rules that stock blocks break too, and are not judged
+    fail pending/*: nothing fails under the pending row cluster:drc: remove the row
+
+The clock check reads the port registers' spread and the clock slew close
+to route-9's, since the final stage left the level taps unbalanced::
+
+    fail port_skew/func/SS/clk: 0.081113 ns (at most 0.05), u_controller/u_tracker.tag_q[13]_reg/CLK at 0.8439, mean 0.925; 46 of 5480 port registers over
+    fail slew/func/TT: 133.97 ps (at most 60), u_spine/bank_rst_n[3]_reg/CLK; 42 of 14406 pins over
+
+The IR check still puts each way's current on one node at its centre and
+reads 6.29% on VDD and 6.12% on VSS. ``scripts/ir_spread`` with each way's
+current along its straps reads::
+
+    VDD  ways   1.190% (with the bank's 0.31%: 1.500%)  top cells   1.329% at clkbuf_leaf_8_clock_tap_controller_net_regs  pass
+    VSS  ways   1.564% (with the bank's 0.31%: 1.874%)  top cells   1.766% at link_repeater1367  pass
+
+Flat timing, scan and hand-off views
+====================================
+
+``make flat-timing`` (``scripts/flat_timing`` on three threads) on the final
+netlists and parasitics of both levels gives::
+
+    func   slow  setup    -217.2 ps  tns    -399759.1 ps  hold      -4.9 ps  fail ( negative setup slack; negative hold slack;)
+    shift  slow  setup      46.1 ps  tns          0.0 ps  hold      13.5 ps  pass
+    func   fast  setup     124.5 ps  tns          0.0 ps  hold     -12.3 ps  fail ( negative hold slack;)
+    shift  fast  setup     231.1 ps  tns          0.0 ps  hold      -7.7 ps  fail ( negative hold slack;)
+
+Flat setup is 7.7 ps better than sign-off's. The flat hold miss at FF runs
+from ``u_way5/sts_status[0]_reg`` inside the way to
+``u_spine/ctrl_way_status[235]_reg``, 4.8 ps worse than sign-off's worst,
+which times the way by its Liberty view. The next flat misses are sign-off's
+paths from ``fill_hdr[5]``.
+
+``tests/scan/run cluster`` shifted all 106 chains of the final netlists,
+and ``make scan-exceptions`` passed on them. ``make handoff-base`` wrote
+the base revision's views of bank-19 and route-12 on two threads.
+
+What failed or went unchecked
+=============================
+
+Setup misses by 224.9 ps at sign-off, 47.2 ps more than route-10's on the
+old RTL. Hold misses by 7.5 ps on the paths from ``fill_hdr[5]``, whose
+setup slack stops the repair from adding hold cells. The transitions, the
+clock spread and slew, and the IR check (a ``tool:`` row) miss as listed.
+The DRC ran on a fifth of the die's windows, as the check draws them. No
+whole ``signoff run`` of the top has been made on this run, so the design,
+bench, coverage, mutant, gate simulation, equivalence and LVS checks have
+not run on it. The cause of the 47 ps between route-10 and route-12 has not
+been traced beyond the worst path.

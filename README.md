@@ -37,46 +37,32 @@ by about 350 ps at 1.0 GHz and by about 395 ps at 1.05 GHz, on paths that
 run from a way or a spine stage across up to 600 um of the spine to the
 controller or a far way.
 
-Main has moved on since release 1.0. Its flow fences the spine's stage
-registers and level cells and spreads them at the regions' edges, its
-functional constraints drop setup through the ways' scan pins, and its
-final stage keeps the clock balance only where it does not cost setup. Run
-route-6 built the top with these changes, on commit `3277048`. Run route-7
-added the reset exceptions and a clock balance guard that weighs both modes,
-TNS, the 0.952 ns period and the link, and its figures stand in the table
-below where it names them. The flow now builds the power grid L of the
-record "Cluster top, power grid for the IR limit". Run route-9 routed it,
-and its final stage and sign-off of slack and electrical come from the
-routed database. The flow now also repairs transitions and hold on the
-extracted wires of the route before the final stage (stage `6_repair`),
-which route-9 ran to a clean route. A final stage by hand on the repaired
-database passes hold at sign-off and misses setup by 162.4 ps. Run route-10
-is the first whose own final stage reads the repaired route, with the
-clock stage's hold loop in ps and a link repeater added at each bit's far
-end. It reaches GDS and misses setup by 177.7 ps and hold by 19.0 ps at
-sign-off, with 171 transition misses. Its far-end link repeater cost the
-link 96 ps, and the flow now leaves it out. Run route-11 builds that flow,
-with hold cells now also placed on a hold path's branch where the register
-pin has no setup slack for one. Its repair stage's detailed route stopped
-on a pin without an access point, and the second route in the same session
-stayed at 6,999 violations, so the run was stopped without a sign-off. Its extracted route shows the memif
-tap's registers 30 ps after the mean at SS, which leaves 490 memif inputs
-short of hold and the link's westbound path at -68.1 ps before the clock
-balance (record "Cluster top, hold on branches and a late memif"). Run
-route-12 is the first top on the RTL with the four port defects mended and
-the present bank, bank-19. It reaches GDS with a clean route and misses
+Main has moved on since release 1.0. Its RTL mends four port defects
+(section "RTL"). Its flow fences the spine's stage registers and level
+cells and spreads them at the regions' edges, and its functional
+constraints drop setup through the ways' scan pins. It builds the power
+grid L of the record "Cluster top, power grid for the IR limit". It repairs
+transitions and hold on the extracted route before the final stage (stage
+`6_repair`) and starts that repair's route again in a new session when the
+router stops on a pin without an access point. The final stage keeps a
+round of the clock balance only where it costs nothing in setup, hold, TNS,
+the 0.952 ns period or the link.
+
+Run route-12 built the top with this flow and RTL against bank-19. It
+reaches GDS with a clean route and a DRC with no judged marker. It misses
 setup by 224.9 ps and hold by 7.5 ps at sign-off, with 260 transition
-misses (record "Cluster top, the new RTL and its bank"). The IR check reads 6.36% on
-grid L because it lumps each way at its centre, and the project's own
-analysis with the ways' current along their straps stands in for it
+misses (record "Cluster top, the new RTL and its bank"). The table of runs
+in `runs/` lists every earlier run with its record. The IR check reads
+6.29% on grid L because it lumps each way at its centre, and the project's
+own analysis with the ways' current along their straps stands in for it
 (pending row `cluster:ir`).
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
 | `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 28 checks | bank-19 and its whole `signoff run` bank-signoff-7, commit `a3bfe65` |
 | `llc_bank` | ECO | 1.05 GHz | not signed off: the ECO round needs no swap, and the `frozen` check stops on a layout equal to the base's (pending row `bank_eco:frozen`, a `tool:` row) | bank-eco-5 and its whole `signoff run` bank-eco-signoff-3, commit `a3bfe65` |
-| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop | route-12, synthesis to global route on `a3bfe65`, detailed route to GDS on `9ea6a30` with the same flow files |
-| `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run` | cluster-eco-2 on `6e97c27` |
+| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop (a `tool:` row); DRC passes | route-12, synthesis to global route on `a3bfe65`, detailed route to GDS on `9ea6a30` with the same flow files |
+| `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run`; not rebuilt on route-12, so its layout carries the RTL before the four port mends | cluster-eco-2 on `6e97c27`, from route-4 |
 
 ## Targets and results
 
@@ -100,11 +86,11 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Top hold slack | 0 ps | -7.5 ps sign-off at FF on 7 paths from `fill_hdr[5]` into `memif` (route-12) | -7.8 ps flow | `signoff --only slack` on route-12; cluster-eco-3 |
 | Top transitions and capacitance | 320 ps, Liberty's limits | 260 pins over at SS (route-12, worst 540.9 ps), of them 107 scan enable pins, 57 link D pins and 24 link repeater inputs; none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-12 and cluster-eco-2 |
 | Top clock taps at SS | balanced | level taps 0 and 1 69 and 71 ps after the registers' mean and level 3 40 ps after it, the others within 9 ps, since the balance cost the link at 952 ps and was undone (route-12) | unchanged | run route-12, final stage log |
-| Top DRC, kit deck | no rule beyond a stock block's | not run on grid L, which the flow has built since route-9; route-6's older grid had no judged marker | not run | `signoff --only drc` on route-6 |
+| Top DRC, kit deck | no rule beyond a stock block's | no judged marker in the check's 687 of 3,434 windows on grid L; 241,277 markers in 17 rules that stock blocks break too are not judged (route-12) | not run | `signoff --only drc` on route-12 |
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after ten passes, and 0 after the repair ECO's route of 665 nets (route-12) | no net routed again | runs route-12 and cluster-eco-3 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 103,844 cells with buffers, 2,680 SLVT (2.6%) (route-12) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) on route-6 | `make figures` on route-12, `scripts/eco_touched` on cluster-eco-3 |
 | Top static IR drop | 2.5% | 6.29% on VDD and 6.12% on VSS in the check, which lumps each way at its centre; 1.33% and 1.77% at the worst top cells in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-12, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only power,ir` and `scripts/ir_spread` on route-12, cluster-eco-2 |
-| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 76.4 ps at SS (47 of 5,484 over) and 58.1 ps at TT with the taps balanced, inside the controller's tap; clock slew 124.7 ps at TT on 23 of 14,353 pins (route-9 after the repair) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-9 and cluster-eco-2 |
+| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 81.1 ps at SS and 60.9 ps at TT (46 of 5,480 over at each), inside the controller's tap; clock slew 134.0 ps at TT on 42 of 14,406 pins at the spine's way reset and enable flops (route-12) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-12 and cluster-eco-2 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,238 flops in 26 chains (route-12); all 106 chains shift on route-12's final netlists; the scan exception proof passes on them | all 106 chains shift on route-4's ECO | `tests/scan/run cluster` and `make scan-exceptions` on route-12, cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
 | Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
@@ -118,11 +104,10 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | `cluster:slack` | -224.9 ps setup at SS on 7,253 endpoints and -7.5 ps hold at FF on 7 paths from `fill_hdr[5]` into `memif` (route-12). Route-9's repaired database read -162.4 ps with hold met, on the RTL before the port mends. The hold misses have no setup slack for a hold cell. |
 | `flat_timing` | -217.2 ps setup at SS and -12.3 ps hold at FF on route-12's netlists. The hold miss runs from a way's status register into the spine, 4.8 ps worse than sign-off's worst, which times the way by its Liberty view. Flat setup is 7.7 ps better than sign-off's. |
 | `cluster:electrical` | 260 pins over the transition limit at SS (route-12), 107 of them scan enable pins, 57 the link's second stages' D pins and 24 link repeater inputs. Route-10's extra repeater at each link bit's far end cleared those D pins but cost the link 96 ps, so the flow leaves it out. |
-| `cluster:clocks` | Port registers up to 76.4 ps from the mean at SS (47 over) and a clock slew of 124.7 ps at TT on 23 pins, on route-9's repaired database with every tap within 3.3 ps of the mean. The misses lie inside the controller's tap and at the spine's way enable flops. Four attempts are recorded. |
+| `cluster:clocks` | Port registers up to 81.1 ps from the mean at SS (46 over) and a clock slew of 134.0 ps at TT on 42 pins, on route-12, whose final stage undid the level taps' balance because it cost the link at 0.952 ns. Route-9's repaired database, with every tap within 3.3 ps of the mean, read 76.4 ps and 124.7 ps. The misses lie inside the controller's tap and at the spine's way reset and enable flops. Four attempts are recorded. |
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On route-12's grid L the check reads 6.29% on VDD and 6.12% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduced both figures with the ways lumped on route-9, and with each way's current spread along its straps it reads 1.33% and 1.77% at the worst top cells, and 1.50% and 1.87% at the ways with the bank's own drop (route-12). `make ir-spread` stands in for the check. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-12's global route, 9,242 endpoints fail at 0.952 ns with 23,236 cells on their paths (19.5% of its instances, against 3%). |
 | `bank_eco:frozen` | A `tool:` row. Run bank-19 meets 0.952 ns without a swap, so the ECO revision's database equals the base's byte for byte, and the `frozen` check stops with "frozen.start is the final layout itself". `scripts/eco_touched` stands in and counts no instance touched. |
-| `cluster:drc` | Not run on grid L. The last top DRC ran on route-6's GDS, before the flow built grid L, and grid L changed the via stacks and M6 pads where route-2 had its DRC markers. |
 | `cluster:mutants` | 25 of 30 caught against 26. Four of the five survivors change no port in any traffic that the interface allows. The fifth, the done matching of promotion slot 5, has neither a test nor a proof that no test exists, since the bank's present timing no longer rules it out. |
 | `promote_throughput` | 2.81 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
@@ -149,34 +134,29 @@ its ECO revision is the base layout itself. That revision passes every check
 of its `signoff run` but `frozen`, which stops on a layout equal to the base's
 (pending row `bank_eco:frozen`).
 
-The top builds against the routed bank's views. Run route-6 carried it from
-synthesis to GDS. Its clock stage mends the register inputs that hold
-repair leaves (record "Cluster top, hold at the pins and the clock at
-global route"). Its detailed route ended without a violation, and its final
-stage fills, extracts and swaps the LVT cells of the failing paths to SLVT.
-It then balances the clock taps by the threshold voltage of their own cells
-and keeps a round only where it does not cost setup. In route-4 that
-balance took the taps' spread at SS from 101.1 to 9.1 ps and gained 17 ps
-(record "Cluster top, detailed route and clock balance"), and in route-6
-its first round cost 36 ps and was undone. Hold is nearly met at -7.9 ps at
-sign-off, and its DRC judged no marker on the grid of that run. The ECO round at 0.952 ns swaps 2,000
-cells of route-6 and leaves -271.6 ps.
+The top builds against the routed bank's views. Run route-12 carried it
+from synthesis to GDS on the present RTL. Its clock stage mends the register
+inputs that hold repair leaves (record "Cluster top, hold at the pins and
+the clock at global route"). Its detailed route ended without a violation.
+A repair ECO on the extracted route then mends transitions and hold, and
+the final stage fills, extracts and swaps the LVT cells of the failing
+paths to SLVT. It then balances the clock taps by the threshold voltage of
+their own cells and keeps a round only where it costs neither setup, hold
+nor the link. In route-12 the level taps' round cost the link at 0.952 ns
+and was undone. Hold misses by 7.5 ps at sign-off, and the DRC judges no
+marker on grid L.
 
 The top's worst paths ran across the spine in one cycle. The specification
 gives each chain one register stage between levels 1 and 2, and the untimed
 placer put those stage registers up to 350 um east of the middle channel.
 The placement step now fences them at the middle channel, with each level's
 decode, tap and merge cells in that level's column (design review, section
-"Review of the spine regions and the clock balance by threshold voltage").
-The first run with those regions, route-5, did not finish its detailed
-route, because the placer piled each level's chain cells against the edges
-of its column. The step now spreads the cells within 10 um of each edge over
-30 um. Run route-6 then routed without a violation and misses setup by
-223.6 ps at sign-off, against 358.8 ps for route-4 (record "Cluster top,
-spine regions spread at their edges"). Its worst paths carry the clock
-domain's synchronous reset from its synchronizer at the west edge to the
-last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and
-the next ones miss by about 145 ps.
+"Review of the spine regions and the clock balance by threshold voltage"),
+and spreads the cells within 10 um of each region's edge over 30 um (record
+"Cluster top, spine regions spread at their edges"). In route-12 the worst
+paths run from a way's read data across the spine to the controller. The
+way's clock-to-output takes 521 ps of the cycle and two SLVT repeaters on
+the spine about 314 ps (record "Cluster top, the new RTL and its bank").
 
 ## RTL
 
