@@ -463,27 +463,29 @@ this table, moved with the copy.
 Figures of each revision
 ========================
 
-Every check of the base revision's bank passes at 1.0 GHz, and every check
-of the ECO revision's bank passes at 1.05 GHz. The base top misses setup,
-hold, transitions and IR drop, so the base is not signed off, and its views
-are those of the top's best routed database (run route-4). The ECO
-revision's top comes from one ECO round on that database, which leaves
+Every check of the base revision's bank passes at 1.0 GHz. The ECO
+revision's bank meets 1.05 GHz without a swap, so its layout is the base's,
+and its sign-off stops in the ``frozen`` check, which cannot judge an
+unchanged layout (pending row ``bank_eco:frozen``). The base top misses
+setup, hold, transitions, clock skew and IR drop, so the base is not signed
+off. Its views come from run route-12, the top's latest routed database
+and the first on the present RTL. The ECO revision's top has not been built
+on route-12. Its figures below come from one ECO round on run route-4's
+database, on the RTL before the four port defects were mended, which left
 setup 394.2 ps short at 0.952 ns (record "Cluster top timing ECO to 1.05
-GHz, round 1 on run route-4"). Its whole sign-off has not run.
+GHz, round 1 on run route-4").
 
-The bank's figures come from the whole sign-off run on the database of run
-bank-14 (record "Bank sign-off, second pass"), which run bank-signoff-4
-repeated on the rebuilt bank-15, and the ECO's from the whole sign-off run
-of the ECO revision (run bank-eco-signoff-1, record "Bank rebuild, sign-off
-and ECO from scratch"). The top's come from the final stage of run route-4
-(record "Cluster top, detailed route and clock balance"), from ``signoff
-run --only`` of the checks named in each row on its final database and
-GDS, and from ``make flat-timing`` on the final netlists and parasitics of
-both levels. No whole ``signoff run`` of the top has been made on route-4.
-Slack is at the slow corner for setup and at the fast corner for hold
-unless a corner is named. A figure marked "estimate" rests on the SRAMs'
-typical-only Liberty, or at the top on a model of each way, as the notes
-below the table say.
+The bank's figures come from the whole sign-off run bank-signoff-7 on the
+database of run bank-19 (record "Bank, read hits streamed from one way"),
+and the ECO's from the whole sign-off run bank-eco-signoff-3 on bank-eco-5.
+The top's come from the final stage of run route-12 (record "Cluster top,
+the new RTL and its bank"), from ``signoff run --only`` of the checks named
+in each row on its final database and GDS, and from ``make flat-timing`` on
+the final netlists and parasitics of both levels. No whole ``signoff run``
+of the top has been made on route-12. Slack is at the slow corner for setup
+and at the fast corner for hold unless a corner is named. A figure marked
+"estimate" rests on the SRAMs' typical-only Liberty, or at the top on a
+model of each way, as the notes below the table say.
 
 .. list-table::
    :header-rows: 1
@@ -496,104 +498,106 @@ below the table say.
      - ECO, 1.05 GHz
    * - Bank setup slack, both modes
      - 0 ps
-     - +12.7 ps, estimate (1)
-     - bank sign-off, bank-14
-     - +5.3 ps at 0.952 ns, estimate (1)
+     - +54.6 ps, estimate (1)
+     - bank-signoff-7, bank-19
+     - +7.6 ps at 0.952 ns, estimate (1)
    * - Bank hold slack, both modes
      - 0 ps
-     - +1.5 ps, estimate (1)
-     - bank sign-off, bank-14
-     - +1.5 ps, estimate (1)
+     - +3.0 ps, estimate (1)
+     - bank-signoff-7, bank-19
+     - +3.0 ps, estimate (1)
    * - Bank static IR drop
      - 0.5%
-     - 0.31% on VDD, 0.24% on VSS, estimate (2)
-     - bank sign-off, bank-14
+     - 0.31%, estimate (2)
+     - bank-signoff-7, bank-19
      - 0.33%, estimate (2)
    * - Bank power, typical corner
      - none
-     - 78.4 mW, estimate (2)
-     - bank sign-off, bank-14
-     - 80.3 mW at 0.952 ns, estimate (2)
+     - 77.5 mW, estimate (2)
+     - bank-signoff-7, bank-19
+     - 79.4 mW at 0.952 ns, estimate (2)
    * - Bank DRC, LVS and routing
      - no marker beyond a stock block's
      - all pass, no router violation
-     - bank sign-off, bank-14
+     - bank-signoff-7, bank-19
      - all pass, no router violation
    * - Bank cells and SLVT
      - 44,000 cells, 25% SLVT
-     - 26,624 cells, 12 SLVT
-     - bank-14
-     - 26,624 cells, 22 SLVT (10 swapped)
+     - 26,782 cells, no SLVT, one RVT hold swap
+     - bank-19
+     - the base's cells, no swap
    * - Bank verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks (bank-signoff-4); the first run's verdict
-       was FAIL only on three pending rows with no miss left under them
-     - bank sign-off, bank-14
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks
+     - bank-signoff-7, bank-19
+     - not signed off: 28 checks pass and ``frozen`` stops on a layout
+       equal to the base's
    * - Top setup slack, func
      - 0 ps
-     - -358.8 ps at sign-off (6,124 of 32,181 endpoints), -346.0 ps in the
-       final stage, -349.7 ps flat, estimate (1, 3)
-     - ``--only slack``, route-4
+     - -224.9 ps at sign-off (7,253 of 32,048 endpoints), -212.0 ps in the
+       final stage, -217.2 ps flat, estimate (1, 3)
+     - ``--only slack``, route-12
      - -394.2 ps at sign-off (7,683 endpoints) and in the ECO round,
-       -397.9 ps flat, at 0.952 ns, estimate (1)
+       -397.9 ps flat, at 0.952 ns, on route-4, estimate (1)
    * - Top hold slack
      - 0 ps
-     - -8.0 ps at sign-off in both modes (27 endpoints), -8.8 ps flat,
+     - -7.5 ps at sign-off in both modes (7 endpoints), -12.3 ps flat,
        estimate (1, 3)
-     - ``--only slack``, route-4
-     - -8.0 ps at sign-off (27 endpoints), -8.8 ps flat, estimate (1)
+     - ``--only slack``, route-12
+     - -8.0 ps at sign-off (27 endpoints), -8.8 ps flat, on route-4,
+       estimate (1)
    * - Top transitions and capacitance
      - 320 ps, Liberty's limits
-     - 2,174 pins over the transition limit at SS, the worst 658 ps at scan
-       enable pins in ``u_regs``, and one pin over its capacitance limit
-     - ``--only electrical``, route-4
+     - 260 pins over the transition limit at SS, the worst 541 ps, and none
+       over its capacitance limit
+     - ``--only electrical``, route-12
      - 2,152 pins over the transition limit at SS, one over its
-       capacitance limit
+       capacitance limit, on route-4
    * - Top port registers from the mean clock arrival, clock slew
      - 50 ps, 60 ps at TT
-     - 79.7 ps at SS (46 of 5,481 port registers over) and 58.1 ps at
-       TT, and a clock slew of 137.3 ps at TT on 192 of 14,353 pins
-     - ``--only clocks``, route-4
-     - 79.7 ps at SS against 47.6 ps at 0.952 ns (58 over), and the
-       base's clock slew
+     - 81.1 ps at SS and 60.9 ps at TT (46 of 5,480 port registers over at
+       each), and a clock slew of 134.0 ps at TT on 42 of 14,406 pins
+     - ``--only clocks``, route-12
+     - 79.7 ps at SS against 47.6 ps at 0.952 ns (58 over), on route-4
    * - Top static IR drop
      - 2.5%
-     - 17.5% on VDD and 13.1% on VSS, the worst points at the ways,
-       estimate (2, 3)
-     - ``--only ir``, route-4
-     - 17.9% on VDD and 13.5% on VSS, estimate (2, 3)
+     - 6.29% on VDD and 6.12% on VSS in the check, at way centres; 1.87% at
+       the ways with each way's current along its straps, estimate (2, 3)
+     - ``--only power,ir`` and ``scripts/ir_spread``, route-12
+     - 17.9% on VDD and 13.5% on VSS in the check on route-4, estimate
+       (2, 3)
    * - Top DRC
      - no rule beyond a stock block's
      - no judged marker in the check's 687 of 3,434 windows
-     - ``--only drc``, route-4
+     - ``--only drc``, route-12
      - not run
    * - Top routing
      - no overflow, no router violation
-     - neither, and no antenna violation
-     - route-4
+     - neither, in the flow's detailed route and its repair route
+     - route-12
      - no net routed again
    * - Top cells and SLVT
      - 25% SLVT
-     - 97,566 cells, 1,917 SLVT (2.0%)
-     - ``make figures``, route-4
-     - 3,917 SLVT (4.0%)
+     - 103,844 cells, 2,680 SLVT (2.6%)
+     - ``make figures``, route-12
+     - 3,917 SLVT (4.0%) on route-4
    * - Top scan shift
      - every chain
      - all 106 chains shift on the final netlists
-     - ``make scan``, route-4
-     - all 106 chains shift
+     - ``tests/scan/run cluster``, route-12
+     - all 106 chains shift on route-4
    * - Top verdict
      - SIGNOFF PASS
-     - not signed off. The last whole run, on route-2, ended SIGNOFF FAIL.
-     - top sign-off, route-2
+     - not signed off. On route-12 the checks run by group pass but for
+       slack, electrical, clocks, IR drop and mutants. The last whole run,
+       on route-2, ended SIGNOFF FAIL.
+     - ``--only`` runs, route-12
      - no whole run
    * - Instances touched by the ECO rounds
      - 3% of each level's
-     - none. The final stages swapped 12 bank cells and 1,921 top cells,
-       which is no ECO round.
-     - bank-15, route-4
-     - bank 10 (0.04%), top 2,000 (2.05%)
+     - none
+     - bank-19, route-12
+     - bank none (bank-eco-5), top 2,000 (2.05%) on route-4
 
 Notes on the estimates:
 
@@ -656,15 +660,15 @@ which load their reset values in the first cycle after it. Keep both in
 your chip timing if it reads the cluster's netlist. The section "Reset
 exceptions" of the verification document gives the assertions behind them.
 
-The lengths below are those of the bank's runs bank-14 and bank-15 and of
-the top's run route-4, read from each level's chain report.
+The lengths below are those of the bank's run bank-19 and of the top's run
+route-12, read from each level's chain report.
 
 =============================== ===================================================
 Chains                          Length at the ports
 =============================== ===================================================
-way chains, ports 0 to 79       507 or 508, with the bank's chains of 505 and 506
-top ``clk`` chains, 80 to 104   565 to 567
-top ``cfg_clk`` chain, 105      36
+way chains, ports 0 to 79       511 or 512, with the bank's chains of 509 and 510
+top ``clk`` chains, 80 to 104   565 to 568
+top ``cfg_clk`` chain, 105      75
 =============================== ===================================================
 
 Every scan flip-flop has only an inverted output. The data inverts at every

@@ -463,6 +463,15 @@ bank      all modules    19 of 30            28 of 30            not run        
 bank      control logic  19 of 20            19 of 20            not run             not run             14
 ========= ============== =================== =================== =================== =================== ======
 
+On the RTL and bench of 6b3a98f, which hold the mends of the four port
+defects, ``signoff --only mutants`` catches 24 of 30 faults over all
+modules in the cluster draw and 17 of 20 in control logic. Its six
+survivors are ``uncorrectable_count[29]``, ``line_tag[15]`` of way 0,
+``way_reset_release``, a done matching in the promotion table's
+``hit_done``, the COUNT_CARRY constant and the reset of the second stage of
+the register port's acknowledge synchronizer. Each is listed in the table
+of survivors below.
+
 The bank level passes. Its survivors are the second input line slot
 (``load_second_from_incoming``), the DROP flag of an output line register
 (``drop_line_flag``) and, in control logic, the read term of the data macro
@@ -472,7 +481,7 @@ the second output register, a double check-bit error carried by a promotion, a
 tag double error whose syndrome has the shape of one check bit, and single
 errors in victims that leave through the swap buffer.
 
-The cluster level misses the bar by one fault. The whole run catches the two
+On the RTL and bench of cc931df the cluster level missed the bar by one fault. The whole run catches the two
 survivors of ECC logic from the run on the bench of 131ecd2 (the corrected
 flag of word 2 of way 0's swap buffer and way 3's injection decode), both in
 the ``registers`` run. Its five survivors are ``uncorrectable_count[29]``,

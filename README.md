@@ -93,7 +93,7 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 81.1 ps at SS and 60.9 ps at TT (46 of 5,480 over at each), inside the controller's tap; clock slew 134.0 ps at TT on 42 of 14,406 pins at the spine's way reset and enable flops (route-12) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-12 and cluster-eco-2 |
 | Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,238 flops in 26 chains (route-12); all 106 chains shift on route-12's final netlists; the scan exception proof passes on them | all 106 chains shift on route-4's ECO | `tests/scan/run cluster` and `make scan-exceptions` on route-12, cluster-eco-2 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
-| Mutants caught, all modules and control logic | 85% and 70% | top 83% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `cc931df`, bank on `41a3166` |
+| Mutants caught, all modules and control logic | 85% and 70% | top 80% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `6b3a98f`, bank on `41a3166` |
 | ECO touch budget | 3% of each level's instances | none | bank 0 of 26,794 instances (bank-eco-5), top 2.05% (route-4's ECO) | `scripts/eco_touched` |
 
 Every open item stands in `signoff/pending` with its figure and cause.
@@ -108,7 +108,7 @@ Every open item stands in `signoff/pending` with its figure and cause.
 | `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On route-12's grid L the check reads 6.29% on VDD and 6.12% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduced both figures with the ways lumped on route-9, and with each way's current spread along its straps it reads 1.33% and 1.77% at the worst top cells, and 1.50% and 1.87% at the ways with the bank's own drop (route-12). `make ir-spread` stands in for the check. |
 | `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-12's global route, 9,242 endpoints fail at 0.952 ns with 23,236 cells on their paths (19.5% of its instances, against 3%). |
 | `bank_eco:frozen` | A `tool:` row. Run bank-19 meets 0.952 ns without a swap, so the ECO revision's database equals the base's byte for byte, and the `frozen` check stops with "frozen.start is the final layout itself". `scripts/eco_touched` stands in and counts no instance touched. |
-| `cluster:mutants` | 25 of 30 caught against 26. Four of the five survivors change no port in any traffic that the interface allows. The fifth, the done matching of promotion slot 5, has neither a test nor a proof that no test exists, since the bank's present timing no longer rules it out. |
+| `cluster:mutants` | 24 of 30 caught against 26 on the present RTL and bench. Five of the six survivors change no port in any traffic that the interface allows, or only after more events than a run can send. The sixth, a done matching in the promotion table, has neither a test nor a proof that no test exists, since the bank's present timing no longer rules it out. |
 | `promote_throughput` | 2.81 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
 ## Status
