@@ -796,12 +796,12 @@ their record checks compare against.
      - `cluster_route11.rst <cluster_route11.rst>`_
    * - route-12
      - cluster
-     - the RTL with the four port defects mended, against bank-19: synthesis to GDS, restarted at the detailed route; sign-off of slack and electrical
+     - the RTL with the four port defects mended, against bank-19: synthesis to GDS, restarted at the detailed route; sign-off of every check but gate simulation and the project checks, by group
      - -17.7 placed, -95.5 after the tree, -338.0 routed globally, -324.7 extracted, -212.0 final, -224.9 sign-off
      - -21.7 placed, -35,839 after the tree, -790,899 routed globally, -765,167 extracted, -338,163 final
      - -33.0 placed, -34.1 after the tree, -43.4 routed globally, -42.8 extracted, -7.4 final, -7.5 sign-off
      - 0
-     - 0 router violations, 0 after the repair
+     - 0 router violations, 0 after the repair; DRC no judged marker in 687 windows
      - 17,208
      - `cluster_route12.rst <cluster_route12.rst>`_
    * - ir-grid-study

@@ -110,9 +110,10 @@ the column taps'::
     Balance round 1: costs link, so its 70 swaps of the level taps are undone
     final        wns   -212.0 ps  tns  -338163.3 ps  hold    -7.4 ps  instances 2203486  cell area 17208.4 um2  utilization  80.7%
 
-The worst path after the final stage is route-10's, from way 3's
-``dout_beat[337]`` across the spine to the controller's ``mrsp_data[79]_reg``.
-Its two wire repeaters, already SLVT, take 314.2 ps.
+The worst path after the final stage runs, like route-10's, from a way's
+read data across the spine, here from way 3's ``dout_beat[337]`` to the
+controller's ``mrsp_data[79]_reg``. Its two wire repeaters, already SLVT,
+take 314.2 ps.
 
 .. image:: img/cluster_route12_final.png
    :alt: Route-12 after the final stage
