@@ -573,7 +573,7 @@ model of each way, as the notes below the table say.
      - not run
    * - Top routing
      - no overflow, no router violation
-     - neither, in the flow's detailed route and its repair route
+     - neither, and the routing check passes
      - route-12
      - no net routed again
    * - Top cells and SLVT
@@ -588,7 +588,7 @@ model of each way, as the notes below the table say.
      - all 106 chains shift on route-4
    * - Top verdict
      - SIGNOFF PASS
-     - not signed off. On route-12 the checks run by group pass but for
+     - not signed off. On route-12 every check run by group passes but
        slack, electrical, clocks, IR drop and mutants. The last whole run,
        on route-2, ended SIGNOFF FAIL.
      - ``--only`` runs, route-12

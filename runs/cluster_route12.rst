@@ -225,15 +225,64 @@ paths from ``fill_hdr[5]``.
 and ``make scan-exceptions`` passed on them. ``make handoff-base`` wrote
 the base revision's views of bank-19 and route-12 on two threads.
 
+Other checks by group
+=====================
+
+The remaining checks ran by group, each with its own output folder, on the
+same database, GDS and netlists::
+
+    signoff run signoff/cluster.toml --only size,rtl,structure,crossings,placement,macros,grid,routing,antenna,corners,parasitics,sdc,constrained,exceptions,levels --out build/signoff/cluster-route12-layout -j 4
+    signoff run signoff/cluster.toml --only lvs,equiv --out build/signoff/cluster-route12-lvs -j 8
+    signoff run signoff/cluster.toml --only design,bench,coverage,mutants --out build/signoff/cluster-rtl -j 10
+    signoff run signoff/cluster.toml --only gatesim --out build/signoff/cluster-gatesim -j 4
+    signoff run signoff/cluster.toml --only bench,size,goals,faults --out build/signoff/cluster-goals -j 4
+
+============ ======================================================================
+Check        Result
+============ ======================================================================
+size         PASS, 2 of 2 items
+rtl          PASS, 6 of 6 items
+structure    PASS, 7 of 7 items
+crossings    PASS, 10 of 10 items
+placement    PASS, 4 of 4 items
+macros       PASS, 7 of 7 items
+grid         PASS, 7 of 7 items
+corners      PASS, 11 of 11 items
+parasitics   PASS, 3 of 3 items
+antenna      N/A, the kit has no antenna rules
+routing      PASS, 6 of 6 items
+sdc          PASS, 23 of 23 items
+constrained  PASS, 19 of 19 items
+exceptions   PASS, 3 of 3 items
+levels       PASS, 1 of 1 item
+lvs          PASS, 7 of 7 items
+equiv        PASS, 6 of 6 items
+design       PASS, 14 of 14 items
+bench        PASS, 16 of 16 items
+coverage     PASS, 3 of 3 items
+gatesim      PASS, 24 of 24 items
+power        PASS, 4 of 4 items, 656.9 mW
+mutants      OPEN, 24 of 30 caught over all modules (80%, at least 85), 17 of 20 in control logic
+goals        3 of 4 items pass; the group had no check that measures the die area
+faults       N/A, no fault is listed
+============ ======================================================================
+
+The mutant draw on the present RTL has six survivors, one more than the
+draw on cc931df. The new one is the reset of the second stage of the
+register port's acknowledge synchronizer, which the verification
+document's table of survivors already lists. ``make figures`` gives the die
+area as 337,866.0 um2 against the goal of 348,000.
+
 What failed or went unchecked
 =============================
 
 Setup misses by 224.9 ps at sign-off, 47.2 ps more than route-10's on the
-old RTL. Hold misses by 7.5 ps on the paths from ``fill_hdr[5]``, whose
+old RTL, and the cause of the difference has not been traced beyond the
+worst path. Hold misses by 7.5 ps on the paths from ``fill_hdr[5]``, whose
 setup slack stops the repair from adding hold cells. The transitions, the
-clock spread and slew, and the IR check (a ``tool:`` row) miss as listed.
-The DRC ran on a fifth of the die's windows, as the check draws them. No
-whole ``signoff run`` of the top has been made on this run, so the design,
-bench, coverage, mutant, gate simulation, equivalence and LVS checks have
-not run on it. The cause of the 47 ps between route-10 and route-12 has not
-been traced beyond the worst path.
+clock spread and slew, the IR check (a ``tool:`` row) and the mutants miss
+as listed. The DRC ran on a fifth of the die's windows, as the check draws
+them. The checks ran by group, not as one whole ``signoff run``, so no
+verdict of the whole exists for this run. The ``frozen``, ``rebuilt`` and
+``record`` checks did not run, and ``runs/signoff.csv`` still holds
+route-2's figures for the top.

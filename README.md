@@ -61,7 +61,7 @@ own analysis with the ways' current along their straps stands in for it
 |---|---|---|---|---|
 | `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 28 checks | bank-19 and its whole `signoff run` bank-signoff-7, commit `a3bfe65` |
 | `llc_bank` | ECO | 1.05 GHz | not signed off: the ECO round needs no swap, and the `frozen` check stops on a layout equal to the base's (pending row `bank_eco:frozen`, a `tool:` row) | bank-eco-5 and its whole `signoff run` bank-eco-signoff-3, commit `a3bfe65` |
-| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop (a `tool:` row); DRC passes | route-12, synthesis to global route on `a3bfe65`, detailed route to GDS on `9ea6a30` with the same flow files |
+| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop (a `tool:` row) and mutants miss; every other check run by group passes, DRC, LVS, equivalence and gate simulation among them | route-12, synthesis to global route on `a3bfe65`, detailed route to GDS on `9ea6a30` with the same flow files |
 | `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run`; not rebuilt on route-12, so its layout carries the RTL before the four port mends | cluster-eco-2 on `6e97c27`, from route-4 |
 
 ## Targets and results
