@@ -34,7 +34,11 @@ Clocks
 ``cfg_clk`` is asynchronous to ``clk``, and the cluster synchronizes every
 signal that crosses between them. ``cfg_clk`` may stop while ``clk`` runs. An
 access whose request was registered before it stopped is still performed, and
-its acknowledge and any later access wait until ``cfg_clk`` runs again. Every port of the cluster is timed against
+its acknowledge and any later access wait until ``cfg_clk`` runs again.
+``cfg_clk`` need not run during ``cfg_rst_n``. While ``cfg_rst_n`` is low, and
+after it until two ``cfg_clk`` edges have passed, no request reaches the
+``clk`` side, so a power-up with ``cfg_clk`` stopped performs no access until
+a ``cfg_clk`` edge registers a request. Every port of the cluster is timed against
 the clock that it belongs to as it arrives at the cluster's pin, so give the
 cluster ``clk`` itself and not the data clock that it is divided from. The
 link ports of neighbouring clusters meet in one cycle, so deliver ``clk`` to
@@ -57,8 +61,8 @@ Resets
        invalidated.
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - Only the register port's handshake is reset. The configuration keeps
-       its values.
+     - Only the register port's handshake is reset, also with ``cfg_clk``
+       stopped. The configuration keeps its values.
 
 Both resets are asynchronous and active low, and each has its own
 synchronizer inside the cluster. When ``rst_n`` falls, every ``valid`` and

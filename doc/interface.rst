@@ -385,7 +385,10 @@ if no reset had come, also while ``rst_n`` is low or the init walker runs,
 and falls after ``cfg_req`` has fallen.
 
 When ``cfg_rst_n`` falls, only the register port's handshake is reset.
-``cfg_ack`` falls, and the registers keep their values. A write that was in
+``cfg_ack`` falls, and the registers keep their values. The reset acts at
+once, also with ``cfg_clk`` stopped. From two ``clk`` cycles after its fall,
+no access is performed until a ``cfg_clk`` edge after the reset registers a
+new request. A write that was in
 progress either takes effect with the data captured with its request or has
 no effect, whatever the requester drives after the reset. The requester,
 reset with it, waits for ``cfg_ack`` to be low before its next request. The

@@ -82,8 +82,13 @@ configuration registers live in the ``clk`` domain and keep their values.
 The ``cfg_clk`` side captures the write flag, address and write data at the
 edge that registers a new request, and the ``clk`` side performs the access
 from that copy, so a requester in reset cannot change a write that is on its
-way. The ``clk`` side of the handshake, the request's synchronizer and the
-served flag, has no reset and follows the request, so a reset of ``clk`` alone
+way. The request enters its synchronizer through a gate with the
+synchronized ``cfg_clk`` reset, which asserts at once and releases two
+``cfg_clk`` edges after the request flip-flop has been cleared. So no request
+reaches the ``clk`` side while ``cfg_rst_n`` is low or before a ``cfg_clk``
+edge has registered one, also when ``cfg_clk`` is stopped from power-up. The
+``clk`` side of the handshake, the request's synchronizer and the served
+flag, has no reset and follows the gated request, so a reset of ``clk`` alone
 never ends a handshake whose acknowledge is on its way or high.
 
 After the ``clk`` reset the init walker writes every tag entry of every way

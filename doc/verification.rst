@@ -45,9 +45,10 @@ write replacing the stored word, and adds ``tb/cells/asap7_cells.v``. It prints
 each run's figures and verdict and ends with ``N passed, N failed``. You can
 pick runs by name, for example ``tb/run_bench latency reset_clk``, and you can
 point it at other RTL with ``LLC_BENCH_RTL``. The sign-off command takes at
-most twelve runs, so three checks of the register port run inside other runs
+most twelve runs, so four checks of the register port run inside other runs
 and also alone under their own names: ``clk_reset_write`` in ``reset_clk``,
-``inject_rearm`` in ``registers`` and ``cfg_reset_write`` in ``reset_cfg``
+``inject_rearm`` in ``registers``, and ``cfg_reset_write`` and
+``cfg_stopped_power_up`` in ``reset_cfg``
 (for example ``tb/run_bench inject_rearm``). A run's log is in
 ``build/bench/logs/``. To build elsewhere, for example in a private folder while
 others use ``build/bench/``, set ``LLC_BENCH_BUILD`` to the folder, and
@@ -255,7 +256,13 @@ Run               What it does                                                De
                   or ``CTRL``, with the requester's write data going to 0,
                   and checks that the register holds its old or its written
                   value. It counts the resets that fell before the ``clk``
-                  side could perform the write.
+                  side could perform the write. After that it stops
+                  ``cfg_clk`` and resets both domains, with the request
+                  flip-flop and the captured access forced to a write of
+                  ``T_OFF``, as a power-up may leave them. It releases both
+                  resets and runs the init walker with ``cfg_clk`` still
+                  stopped, then starts ``cfg_clk`` and checks that every
+                  register reads its reset value.
 ``stray``         Sends stray fills with nothing waiting, between the fills
                   of 40 misses and after a ``clk`` reset, and checks
                   ``FILL_DROPPED``. Between the last two it holds

@@ -75,14 +75,23 @@ module llc_regs (
     end
   end
 
+  // Gate the request with the synchronized cfg_clk reset, which asserts at
+  // once and releases two cfg_clk edges after the request has been cleared.
+  // A request flop that kept its power-up value while cfg_clk was stopped
+  // then never reaches the clk side. The two inputs never change at the
+  // same edge, so the gate cannot glitch into the synchronizer.
+  logic request_live;
+
+  assign request_live = request && cfg_rst_n;
+
   // Keep the clk side of the handshake out of the clk reset, so that a
   // reset of clk alone never ends a handshake whose acknowledge is still
-  // on its way. Both flops follow the request, which cfg_rst_n clears, and
-  // are low three clk cycles after it.
+  // on its way. Both flops follow the gated request, which is low while
+  // cfg_rst_n is low, and are low three clk cycles after it falls.
   llc_sync u_request_sync (
     .clk(clk),
     .rst_n(1'b1),
-    .d(request),
+    .d(request_live),
     .q(request_sync)
   );
 

@@ -185,6 +185,14 @@ set request_register [get_cells -hierarchical -filter {full_name =~ u_regs?reque
 set_max_delay $crossing_bound -ignore_clock_latency -from $request_register -to [get_clocks clk]
 set_false_path -hold -from $request_register -to [get_clocks clk]
 
+# Synchronized cfg_clk reset into the clk domain, through the gate on the
+# request. It falls at once and rises two cfg_clk edges after the request
+# has been cleared, so the gate only ever passes a fall and only the wire
+# delay is bounded.
+set cfg_reset_register [get_cells -hierarchical -filter {full_name =~ u_cfg_reset_sync?u_second}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $cfg_reset_register -to [get_clocks clk]
+set_false_path -hold -from $cfg_reset_register -to [get_clocks clk]
+
 # Acknowledge into the cfg_clk domain, sampled by its synchronizer
 set served_register [get_cells -hierarchical -filter {full_name =~ u_regs?served_reg}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $served_register -to [get_clocks cfg_clk]

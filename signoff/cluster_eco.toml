@@ -97,11 +97,14 @@ gds = "build/bank_eco/final.gds"
 lib = { slow = "build/cluster_eco/bank_views/llc_bank_slow.lib", typical = "build/cluster_eco/bank_views/llc_bank_typical.lib", fast = "build/cluster_eco/bank_views/llc_bank_fast.lib" }
 
 # Register port handshake: the request and served levels each cross in a
-# two-flop synchronizer
+# two-flop synchronizer. The request passes a gate with the synchronized
+# cfg_clk reset on its way, so that a request flop that kept its power-up
+# value while cfg_clk was stopped never reaches the clk side.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request_reg", "u_regs.served_reg"]
-reason = "the register port's request level crosses to clk and its served level back to cfg_clk, each in an llc_sync two-flop synchronizer"
+gated_by = ["u_cfg_reset_sync.u_second"]
+reason = "the register port's request level crosses to clk and its served level back to cfg_clk, each in an llc_sync two-flop synchronizer, and the request is gated by the cfg_clk reset synchronizer's output, which falls at once and rises only after the request has been cleared"
 
 [[crossing]]
 scheme = "reset"
@@ -112,6 +115,13 @@ reason = "rst_n is an asynchronous input that asserts the clk domain's reset syn
 scheme = "reset"
 from = ["cfg_rst_n"]
 reason = "cfg_rst_n is an asynchronous input that asserts the cfg_clk domain's reset synchronizer at once and releases it on its second edge"
+
+# Synchronized cfg_clk reset into the request's synchronizer, through the
+# gate on the request
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset_sync.u_second"]
+reason = "the cfg_clk reset synchronizer's output gates the request into its clk synchronizer; it falls at once with cfg_rst_n and rises two cfg_clk edges after the request flop has been cleared, so only a fall reaches the synchronizer"
 
 # Captured access of the register port. The clk side reads these registers
 # in the access cycle, and the register address also selects the read word

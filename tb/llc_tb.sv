@@ -170,12 +170,16 @@ module llc_tb;
     end
   end
 
-  // Start the register clock out of phase with clk, as it is asynchronous
+  // Start the register clock out of phase with clk, as it is asynchronous.
+  // A run may stop it low with cfg_clock_stopped, and it then resumes in phase.
+  bit cfg_clock_stopped = 0;
+
   initial begin
     #1.37;
     forever begin
       #5.0;
-      cfg_clk = ~cfg_clk;
+      if (cfg_clk || !cfg_clock_stopped)
+        cfg_clk = ~cfg_clk;
     end
   end
 
@@ -2947,6 +2951,7 @@ module llc_tb;
     evict_stall_pct = 0;
     final_sweep();
     cfg_reset_cuts_write();
+    cfg_stopped_power_up();
   endtask
 
   // Read a register, pulse cfg_rst_n in the cycle after the requester saw cfg_ack, then read another
@@ -3239,6 +3244,52 @@ module llc_tb;
       fail("no cfg reset fell before the clk side could perform the cut write");
   endtask
 
+  // Both resets come and go while cfg_clk is stopped, as at a power-up with cfg_clk off. The request
+  // flop and the captured access are forced to a write of T_OFF, a state that a power-up may leave
+  // and no cfg_clk edge clears. No access may be performed before a cfg_clk edge registers a request,
+  // so every register must read its reset value once cfg_clk runs.
+  task automatic cfg_stopped_power_up();
+    note("both resets with cfg_clk stopped and the request flop high, as after a power-up");
+    while (cfg_command)
+      @(posedge cfg_clk);
+    wait_responses();
+    wait_quiet();
+
+    // Stop cfg_clk and reset the register port
+    @(negedge cfg_clk);
+    cfg_clock_stopped = 1;
+    #(2.3);
+    cfg_rst_n = 0;
+    force dut.u_regs.request = 1'b1;
+    force dut.u_regs.captured_write = 1'b1;
+    force dut.u_regs.captured_address = ADDRESS_T_OFF;
+    force dut.u_regs.captured_data = 32'h0000_01E0;
+    #(0.5);
+    release dut.u_regs.request;
+    release dut.u_regs.captured_write;
+    release dut.u_regs.captured_address;
+    release dut.u_regs.captured_data;
+
+    // Reset the clk domain, then release the port with cfg_clk still stopped
+    reset_clk_domain(11.0);
+    wait_cycles(3);
+    cfg_rst_n = 1;
+    wait_ready(5000);
+    wait_cycles(600);
+
+    // Run cfg_clk again and read the registers that a write would change
+    note("cfg_clk runs again, reading the registers");
+    cfg_clock_stopped = 0;
+
+    // Let the requester take its own reset at the first edges, which would abandon a posted read
+    repeat (4)
+      @(posedge cfg_clk);
+    expect_register(ADDRESS_T_OFF, 32'h1FF, 32'h008);
+    expect_register(ADDRESS_T_ON, 32'h1FF, 32'h020);
+    expect_register(ADDRESS_INTERVAL, 32'h001F_FFFF, 32'h1_0000);
+    expect_register(ADDRESS_CTRL, 32'hF1, 32'h80);
+  endtask
+
   // Fills for no waiting request
   task automatic offer_stray(bit [4:0] tag);
     fill_item item;
@@ -3375,7 +3426,7 @@ module llc_tb;
 
   function automatic bit known_run(string name);
     return name inside {"workload", "latency", "collisions", "promotion", "evict", "adapt_drain", "adapt_count", "registers", "reset_clk", "reset_cfg", "stray", "random",
-                     "clk_reset_write", "inject_rearm", "cfg_reset_write"};
+                     "clk_reset_write", "inject_rearm", "cfg_reset_write", "cfg_stopped_power_up"};
   endfunction
 
   initial begin
@@ -3474,7 +3525,7 @@ module llc_tb;
     end
   end
 
-  // The three checks below also run inside reset_clk, registers and reset_cfg
+  // The four checks below also run inside reset_clk, registers and reset_cfg
   initial begin
     wait (run_started);
     if (test_name == "clk_reset_write") begin
@@ -3495,6 +3546,14 @@ module llc_tb;
     wait (run_started);
     if (test_name == "cfg_reset_write") begin
       cfg_reset_cuts_write();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "cfg_stopped_power_up") begin
+      cfg_stopped_power_up();
       run_finished = 1;
     end
   end
