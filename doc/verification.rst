@@ -256,13 +256,13 @@ Run               What it does                                                De
                   or ``CTRL``, with the requester's write data going to 0,
                   and checks that the register holds its old or its written
                   value. It counts the resets that fell before the ``clk``
-                  side could perform the write. After that it stops
-                  ``cfg_clk`` and resets both domains, with the request
-                  flip-flop and the captured access forced to a write of
-                  ``T_OFF``, as a power-up may leave them. It releases both
-                  resets and runs the init walker with ``cfg_clk`` still
-                  stopped, then starts ``cfg_clk`` and checks that every
-                  register reads its reset value.
+                  side could perform the write. After that it registers a
+                  write of ``T_OFF`` while ``rst_n`` is low, stops
+                  ``cfg_clk`` and pulses ``cfg_rst_n``, which leaves the
+                  request flip-flop high as a power-up with ``cfg_clk``
+                  stopped may. It runs the init walker and 600 more cycles
+                  with ``cfg_clk`` still stopped, then starts ``cfg_clk``
+                  and checks that every register reads its reset value.
 ``stray``         Sends stray fills with nothing waiting, between the fills
                   of 40 misses and after a ``clk`` reset, and checks
                   ``FILL_DROPPED``. Between the last two it holds

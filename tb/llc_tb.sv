@@ -3244,40 +3244,50 @@ module llc_tb;
       fail("no cfg reset fell before the clk side could perform the cut write");
   endtask
 
-  // Both resets come and go while cfg_clk is stopped, as at a power-up with cfg_clk off. The request
-  // flop and the captured access are forced to a write of T_OFF, a state that a power-up may leave
-  // and no cfg_clk edge clears. No access may be performed before a cfg_clk edge registers a request,
-  // so every register must read its reset value once cfg_clk runs.
+  // A write of T_OFF is registered while the clk domain is in reset, so that its access waits. Then
+  // cfg_clk stops and cfg_rst_n comes and goes, which leaves the request flop high with no cfg_clk
+  // edge to clear it, as a power-up with cfg_clk stopped may leave it. No access may be performed
+  // before a cfg_clk edge after the reset registers a request, so T_OFF must keep its reset value.
   task automatic cfg_stopped_power_up();
-    note("both resets with cfg_clk stopped and the request flop high, as after a power-up");
+    note("a write registered in a clk reset, then a cfg reset with cfg_clk stopped");
     while (cfg_command)
       @(posedge cfg_clk);
     wait_responses();
     wait_quiet();
 
-    // Stop cfg_clk and reset the register port
-    @(negedge cfg_clk);
-    cfg_clock_stopped = 1;
-    #(2.3);
-    cfg_rst_n = 0;
-    force dut.u_regs.request = 1'b1;
-    force dut.u_regs.captured_write = 1'b1;
-    force dut.u_regs.captured_address = ADDRESS_T_OFF;
-    force dut.u_regs.captured_data = 32'h0000_01E0;
-    #(0.5);
-    release dut.u_regs.request;
-    release dut.u_regs.captured_write;
-    release dut.u_regs.captured_address;
-    release dut.u_regs.captured_data;
+    // Hold the clk domain in reset while the write's request is registered
+    fork
+      reset_clk_domain(60.0);
+    join_none
+    #(1.0);
+    fork
+      begin
+        bit [31:0] unused;
+        cfg_access(1, ADDRESS_T_OFF, 32'h0000_01E0, unused);
+      end
+    join_none
+    do begin
+      @(posedge cfg_clk);
+      #0.1;
+    end while (cfg_state != 1);
+    @(posedge cfg_clk);
+    #(1.0);
 
-    // Reset the clk domain, then release the port with cfg_clk still stopped
-    reset_clk_domain(11.0);
+    // Stop cfg_clk low and reset the port and the requester with it
+    cfg_clock_stopped = 1;
+    #(6.0);
+    if (rst_n !== 1'b0)
+      fail("rst_n rose before the cfg reset, so the cut write could be performed");
+    cfg_rst_n = 0;
+    cfg_req = 0;
+    cfg_wdata = 32'h0;
+    wait (rst_n === 1'b1);
     wait_cycles(3);
     cfg_rst_n = 1;
     wait_ready(5000);
     wait_cycles(600);
 
-    // Run cfg_clk again and read the registers that a write would change
+    // Run cfg_clk again and read the registers that the write would change
     note("cfg_clk runs again, reading the registers");
     cfg_clock_stopped = 0;
 
