@@ -467,6 +467,15 @@ this table, moved with the copy.
 Figures of each revision
 ========================
 
+The table below gives the figures of runs route-12 and, for the ECO
+revision, route-4. The top was laid out again as run route-13 on the
+present RTL, and its ECO round cluster-eco-4 was built from it. Their
+figures are in the records "Cluster top, the register port's reset gate"
+and "Cluster top timing ECO to 1.05 GHz, round 1 on run route-13", and the
+table has not yet been rewritten for them. The base hand-off views come
+from route-13. The ECO revision's views were not rebuilt from
+cluster-eco-4.
+
 Every check of the base revision's bank passes at 1.0 GHz. The ECO
 revision's bank meets 1.05 GHz without a swap, so its layout is the base's,
 and its sign-off stops in the ``frozen`` check, which cannot judge an

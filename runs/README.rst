@@ -804,6 +804,26 @@ their record checks compare against.
      - 0 router violations, 0 after the repair; DRC no judged marker in 687 windows
      - 17,208
      - `cluster_route12.rst <cluster_route12.rst>`_
+   * - route-13
+     - cluster
+     - the register port's reset gate, against bank-19: synthesis to GDS, then a whole sign-off run
+     - -17.2 placed, -113.6 after the tree, -290.3 routed globally, -269.5 extracted, -143.7 final, -156.5 sign-off
+     - -65.4 placed, -42,608 after the tree, -647,780 routed globally, -780,558 extracted, -240,327 final
+     - -34.1 placed, -43.8 after the tree, -26.6 routed globally, -13.2 extracted, -5.1 final, -3.8 sign-off
+     - 0
+     - 0 router violations, 0 after the repair; the DRC check passes
+     - 17,210
+     - `cluster_route13.rst <cluster_route13.rst>`_
+   * - cluster-eco-4
+     - cluster
+     - ECO round 1 at 952 ps on route-13's final database, 2,000 Vt swaps
+     - -191.7 base, -191.8 ECO (at 952 ps)
+     - -542,980 base, -439,817 ECO
+     - -5.1 base, -4.9 ECO at FF
+     - 0
+     - not run
+     - not read
+     - `cluster_eco_route13.rst <cluster_eco_route13.rst>`_
    * - ir-grid-study
      - cluster
      - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun

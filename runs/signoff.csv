@@ -51,22 +51,24 @@ cluster,bench_hit_latency_level0_cycles,11
 cluster,bench_hit_latency_level1_cycles,11
 cluster,bench_hit_latency_level2_cycles,15
 cluster,bench_hit_latency_level3_cycles,15
-cluster,bench_hot_line_cycles_per_line,6.92
-cluster,bench_level3_mixed_cycles_per_line,7.28
-cluster,bench_promote_cycles_per_line,2.79
+cluster,bench_hot_line_cycles_per_line,6.922
+cluster,bench_level3_mixed_cycles_per_line,7.328
+cluster,bench_one_way_cycles_per_line,2
+cluster,bench_one_way_eight_ways_cycles_per_line,2
+cluster,bench_promote_cycles_per_line,2.82
 cluster,bench_read_hit_cycles_per_line,2
-cluster,bench_workload_end_ns,4597
-cluster,bench_workload_start_ns,3561
-cluster,cell_area_um2,15233.1
+cluster,bench_workload_end_ns,4621
+cluster,bench_workload_start_ns,3585
+cluster,cell_area_um2,16763.5
 cluster,core_area_um2,334971
 cluster,die_area_um2,337866
-cluster,excepted_endpoints,572
-cluster,exceptions,13
-cluster,hold_slack_ns,-0.090048
+cluster,excepted_endpoints,3356
+cluster,exceptions,20
+cluster,hold_slack_ns,-0.003761
 cluster,max_delays_ns,1
+cluster,multicycles,3
 cluster,period_ns,1
-cluster,power_mw,676.422
-cluster,setup_slack_ns,-0.298003
-cluster,synth_cells,60081
-cluster,timed_endpoints,81370
-cluster,wire_length_um,3.27106e+06
+cluster,setup_slack_ns,-0.156523
+cluster,synth_cells,60478
+cluster,timed_endpoints,81398
+cluster,wire_length_um,3.30795e+06

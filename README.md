@@ -11,9 +11,9 @@ farthest enabled level and switches far ways off when they earn too few hits.
 The mesh link passes through the cluster with two register stages in each
 direction.
 
-![The routed cluster](runs/img/cluster_route12_final.png)
+![The routed cluster](runs/img/cluster_route13_final.png)
 
-The picture shows the cluster after the final stage of run route-12, with
+The picture shows the cluster after the final stage of run route-13, with
 north up and the clock and mesh pins on the west edge. The
 eight ways stand in two rows of four, with the spine between the rows, the
 controller column in the west and the memory interface column in the east.
@@ -37,7 +37,7 @@ by about 350 ps at 1.0 GHz and by about 395 ps at 1.05 GHz, on paths that
 run from a way or a spine stage across up to 600 um of the spine to the
 controller or a far way.
 
-Main has moved on since release 1.0. Its RTL mends four port defects
+Main has moved on since release 1.0. Its RTL mends five port defects
 (section "RTL"). Its flow fences the spine's stage registers and level
 cells and spreads them at the regions' edges, and its functional
 constraints drop setup through the ways' scan pins. It builds the power
@@ -48,21 +48,22 @@ router stops on a pin without an access point. The final stage keeps a
 round of the clock balance only where it costs nothing in setup, hold, TNS,
 the 0.952 ns period or the link.
 
-Run route-12 built the top with this flow and RTL against bank-19. It
-reaches GDS with a clean route and a DRC with no judged marker. It misses
-setup by 224.9 ps and hold by 7.5 ps at sign-off, with 260 transition
-misses (record "Cluster top, the new RTL and its bank"). The table of runs
-in `runs/` lists every earlier run with its record. The IR check reads
-6.29% on grid L because it lumps each way at its centre, and the project's
-own analysis with the ways' current along their straps stands in for it
-(pending row `cluster:ir`).
+Run route-13 built the top with this flow and RTL against bank-19. It
+reaches GDS with a clean route, and its whole `signoff run` ends SIGNOFF
+FAIL. Setup misses by 156.5 ps and hold by 3.8 ps, with 225 transition
+misses and the clock figures over their limits. DRC, LVS, equivalence,
+routing, crossings and the constraint checks pass (record "Cluster top,
+the register port's reset gate"). The table of runs in `runs/` lists every
+earlier run with its record. The IR check lumps each way at its centre,
+and the project's own analysis with the ways' current along their straps
+stands in for it (pending row `cluster:ir`). It was not run on route-13.
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
 | `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 28 checks | bank-19 and its whole `signoff run` bank-signoff-7, commit `a3bfe65` |
 | `llc_bank` | ECO | 1.05 GHz | not signed off: the ECO round needs no swap, and the `frozen` check stops on a layout equal to the base's (pending row `bank_eco:frozen`, a `tool:` row) | bank-eco-5 and its whole `signoff run` bank-eco-signoff-3, commit `a3bfe65` |
-| `llc_cluster` | base | 1.0 GHz | not signed off: setup, hold, transitions, clock skew and slew, IR drop (a `tool:` row) and mutants miss; every other check run by group passes, DRC, LVS, equivalence and gate simulation among them | route-12, synthesis to global route on `a3bfe65`, detailed route to GDS on `9ea6a30` with the same flow files |
-| `llc_cluster` | ECO | 1.05 GHz | not signed off: setup at 0.952 ns, and no whole `signoff run`; not rebuilt on route-12, so its layout carries the RTL before the four port mends | cluster-eco-2 on `6e97c27`, from route-4 |
+| `llc_cluster` | base | 1.0 GHz | not signed off: the whole run misses setup, hold, transitions, clock skew and slew and mutants, `levels` needs the bank's whole run again, and power and IR drop did not run because that commit's bench could not build for them | route-13 and its whole `signoff run` on `c3c0a0d`; design, bench, coverage, gate simulation and mutants again on `d0e2afa` |
+| `llc_cluster` | ECO | 1.05 GHz | not signed off: setup misses 0.952 ns by 191.8 ps after 2,000 Vt swaps (1.92% of instances); its whole `signoff run` did not finish, and 12 checks had passed when it stopped, `frozen` among them | cluster-eco-4 on `d0e2afa`, from route-13 |
 
 ## Targets and results
 
@@ -82,19 +83,19 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,782 cells, no SLVT and one RVT hold swap | no swap | `scripts/eco_touched` on bank-19 and bank-eco-5 |
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.0% of synthesized cells and macros, 52.2% with taps, at the floorplan | unchanged | run bank-19, floorplan log |
 | Bank scan | every flop, chains of about 600 at most | 5,094 flops in 10 chains of 509 and 510; all shift | the same netlist | run bank-19, `tests/scan/run bank` |
-| Top setup slack | 0 ps | -224.9 ps sign-off on 7,253 of 32,048 endpoints and -212.0 ps flow (route-12); best -151.2 ps sign-off (route-7, on the RTL before the four port defects were mended) | -271.6 ps flow (6,725 endpoints) at 0.952 ns on route-6, no sign-off; on route-4 -394.2 ps flow and sign-off | `signoff --only slack` on route-12 and route-7; cluster-eco-3 and cluster-eco-2 |
-| Top hold slack | 0 ps | -7.5 ps sign-off at FF on 7 paths from `fill_hdr[5]` into `memif` (route-12) | -7.8 ps flow | `signoff --only slack` on route-12; cluster-eco-3 |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 260 pins over at SS (route-12, worst 540.9 ps), of them 107 scan enable pins, 57 link D pins and 24 link repeater inputs; none over its capacitance limit | not run on route-6; 2,152 pins over on route-4 | `signoff --only electrical` on route-12 and cluster-eco-2 |
-| Top clock taps at SS | balanced | level taps 0 and 1 69 and 71 ps after the registers' mean and level 3 40 ps after it, the others within 9 ps, since the balance cost the link at 952 ps and was undone (route-12) | unchanged | run route-12, final stage log |
-| Top DRC, kit deck | no rule beyond a stock block's | no judged marker in the check's 687 of 3,434 windows on grid L; 241,277 markers in 17 rules that stock blocks break too are not judged (route-12) | not run | `signoff --only drc` on route-12 |
-| Top routing | 0 overflow, 0 router violations | 0 and 0 after ten passes, and 0 after the repair ECO's route of 665 nets (route-12) | no net routed again | runs route-12 and cluster-eco-3 |
-| Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 103,844 cells with buffers, 2,680 SLVT (2.6%) (route-12) | 4,965 SLVT (5.0%) after 2,000 swaps (2.02% of instances) on route-6 | `make figures` on route-12, `scripts/eco_touched` on cluster-eco-3 |
-| Top static IR drop | 2.5% | 6.29% on VDD and 6.12% on VSS in the check, which lumps each way at its centre; 1.33% and 1.77% at the worst top cells in the project's analysis with each way's current along its straps, 1.87% at the ways with the bank's own drop (route-12, grid L) | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only power,ir` and `scripts/ir_spread` on route-12, cluster-eco-2 |
-| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 81.1 ps at SS and 60.9 ps at TT (46 of 5,480 over at each), inside the controller's tap; clock slew 134.0 ps at TT on 42 of 14,406 pins at the spine's way reset and enable flops (route-12) | 79.7 ps at SS against 47.6 ps on route-4 | `signoff --only clocks` on route-12 and cluster-eco-2 |
-| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,238 flops in 26 chains (route-12); all 106 chains shift on route-12's final netlists; the scan exception proof passes on them | all 106 chains shift on route-4's ECO | `tests/scan/run cluster` and `make scan-exceptions` on route-12, cluster-eco-2 |
+| Top setup slack | 0 ps | -156.5 ps sign-off on 6,410 of 32,048 endpoints and -143.7 ps flow (route-13) | -191.8 ps flow (7,910 endpoints) at 0.952 ns after the ECO round on route-13, no sign-off figure yet | whole `signoff run` on route-13; cluster-eco-4 |
+| Top hold slack | 0 ps | -3.8 ps sign-off at FF on 4 paths from `evict_ready` into `memif` (route-13) | -4.9 ps flow at FF | whole `signoff run` on route-13; cluster-eco-4 |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 225 pins over at SS, 165 at TT and 173 at FF (route-13, worst 579.8 ps) | not run | whole `signoff run` on route-13 |
+| Top clock taps at SS | balanced | level taps 0, 1, 2 and 3 59, 42, 18 and 68 ps after the registers' mean, since the balance cost the westbound link at 952 ps and was undone (route-13) | unchanged | run route-13, final stage log |
+| Top DRC, kit deck | no rule beyond a stock block's | the DRC check passes (route-13) | not run | whole `signoff run` on route-13 |
+| Top routing | 0 overflow, 0 router violations | 0 and 0 after eight passes, and 0 after the repair ECO's route of 655 nets (route-13) | no net routed again | runs route-13 and cluster-eco-4 |
+| Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 104,225 cells with buffers, 2,900 SLVT (2.8%) (route-13) | 4,900 SLVT (4.70%) after 2,000 swaps (1.92% of instances) | `make figures` on route-13, `scripts/eco_touched` on cluster-eco-4 |
+| Top static IR drop | 2.5% | not measured on route-13, whose whole run could not build its activity bench; on route-12, 6.29% on VDD and 6.12% on VSS in the check, which lumps each way at its centre, and 1.87% at the ways with each way's current along its straps | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only power,ir` and `scripts/ir_spread` on route-12, cluster-eco-2 |
+| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 77.1 ps at SS and 57.6 ps at TT (46 and 35 of 5,480 over), clock slew 124.0 ps at TT on 38 pins at the spine's way reset and enable flops (route-13) | not run | whole `signoff run` on route-13 |
+| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,238 flops in 26 chains; all 106 chains shift on route-13's final netlists; the scan exception proof passes on them | not run on cluster-eco-4 | `tests/scan/run cluster` and `make scan-exceptions` on route-13 |
 | Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
 | Mutants caught, all modules and control logic | 85% and 70% | top 80% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `6b3a98f`, bank on `41a3166` |
-| ECO touch budget | 3% of each level's instances | none | bank 0 of 26,794 instances (bank-eco-5), top 2.05% (route-4's ECO) | `scripts/eco_touched` |
+| ECO touch budget | 3% of each level's instances | none | bank 0 of 26,794 instances (bank-eco-5), top 2,000 of 104,233 (1.92%, cluster-eco-4) | `scripts/eco_touched` |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -160,8 +161,8 @@ the spine about 314 ps (record "Cluster top, the new RTL and its bank").
 
 ## RTL
 
-The RTL's logic was frozen at commit `63d3203` until four defects were found
-at the ports, and it is now that of commit `758a7e9`. These changes went in:
+The RTL's logic was frozen at commit `63d3203` until five defects were found
+at the ports, and it is now that of commit `c3c0a0d`. These changes went in:
 
 | Defect | Change | Commits |
 |---|---|---|
@@ -169,6 +170,7 @@ at the ports, and it is now that of commit `758a7e9`. These changes went in:
 | A `clk` reset cut the register handshake, so `cfg_ack` fell with `cfg_req` high and the access ran twice | The handshake's `clk` side has no `clk` reset | `41c2f20` |
 | An `ECC_INJECT` write that met the last arming's report stayed armed for good | Each write holds the arming off for 15 cycles and drops the reports that arrive then | `b523cb0` |
 | A write cut by `cfg_rst_n` took the requester's reset data | The port captures `cfg_we`, `cfg_addr` and `cfg_wdata` with the request on `cfg_clk` | `bd859fc` |
+| After a power-up with `cfg_clk` stopped, the register file performed an access that no request asked for | The request reaches its `clk` synchronizer through a gate with the synchronized `cfg_clk` reset | `c3c0a0d` |
 
 Each has a check in the bench that fails on the old RTL (verification
 document, section "Runs"). Run bank-19 carries the new bank RTL through its
@@ -246,3 +248,33 @@ example under `/var/cache`.
 | `doc/` | Specification, interface, floorplan, integration notes, design review, verification and models |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `designs/` | The design descriptions that `signoff` reads for each level |
+
+### Studies outside the build
+
+The scripts in `flow/studies/` ran on earlier databases and are kept for
+their records. No make target and no CI step runs them. Each runs at the
+commit that last changed it, with the flow and databases of that commit. The
+ECO and metal edits among them, `route_eco.tcl` and `clock_edits/`, are not
+needed by the present layout. `ir_spread.tcl` is the exception: `make
+ir-spread` runs it on the present top.
+
+| Script | Record | Commit |
+|---|---|---|
+| `clock_alone_balance.tcl` | "Cluster top, hold at the pins and the clock at global route" | `507024b` |
+| `clock_edits/` | "Cluster top, hold at the pins and the clock at global route" | `078777b` |
+| `clock_first.tcl` | "Cluster top, hold at the pins and the clock at global route" | `507024b` |
+| `clock_latency.tcl` | "Cluster clock tree on the routed bank" | `80c311e` |
+| `clock_routed.tcl` | "Cluster top, first detailed route" | `f137018` |
+| `clock_variants.tcl` | "Cluster top, hold at the pins and the clock at global route" | `078777b` |
+| `grt_variants.tcl` | "Cluster top, spine wires by layer" | `80c311e` |
+| `hold_misses.tcl` | "Cluster clock tree on the routed bank" | `80c311e` |
+| `ir_regrid.tcl` | "Cluster top, IR drop" | `bc16f96` |
+| `long_net_incremental.tcl` | "Cluster top, clock estimate, hold and transitions" | `d89fc88` |
+| `long_net_layers.tcl` | "Cluster top, first detailed route" | `f137018` |
+| `prebuffer.tcl` | none | `80c311e` |
+| `route_eco.tcl` | "Cluster top, timing ECO on the routed top" | `590cbb8` |
+| `spine_edge_counts.tcl` | design review, section "Review of the spread at the spine's region edges, the setup guard of the clock balance and the power grid for the IR limit" | `81624f8` |
+| `spine_paths.tcl` | "Cluster top, placement of the spine's chains" | `49ca4f6` |
+| `spine_placement.tcl` | "Cluster top, placement of the spine's chains" | `d20b8ba` |
+| `tap_latency.tcl` | "Cluster top, clock estimate, hold and transitions" | `507024b` |
+| `tap_rebalance.tcl` | "Cluster top, hold at the pins and the clock at global route" | `507024b` |
