@@ -8,8 +8,8 @@ that decided something. Slack is the worst setup slack at the slow corner
 clocks until a clock tree is built. Hold is the worst hold slack, at the same
 corner before the tree and at the fast corner after it. Area is the
 standard-cell area without macros. ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote for the bank and for its ECO revision, which
-their record checks compare against.
+the latest whole ``signoff run --record`` of each level and revision wrote,
+which their record checks compare against.
 
 .. list-table::
    :header-rows: 1
@@ -824,6 +824,26 @@ their record checks compare against.
      - not run
      - not read
      - `cluster_eco_route13.rst <cluster_eco_route13.rst>`_
+   * - bank-signoff-8
+     - bank
+     - whole sign-off run with ``--record`` on bank-19 and the RTL of ``d0e2afa``, whose register port the bank's design description lists: SIGNOFF PASS, 28 checks
+     - +54.6 signed
+     - 0
+     - +3.0 signed
+     - 0
+     - passed
+     - 4,017
+     - `cluster_route13.rst <cluster_route13.rst>`_
+   * - bank-eco-signoff-4
+     - bank
+     - whole sign-off run of the ECO revision with ``--record`` on bank-eco-5 and the RTL of ``d0e2afa``: every check passed but ``frozen``, which stopped on a layout equal to the base's
+     - +7.6 signed at 0.952 ns
+     - 0
+     - +3.0 signed
+     - 0
+     - passed
+     - 4,017
+     - `cluster_route13.rst <cluster_route13.rst>`_
    * - ir-grid-study
      - cluster
      - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun

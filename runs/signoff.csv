@@ -3,8 +3,8 @@ bank,bench_hit_latency_level0_cycles,11
 bank,bench_hit_latency_level1_cycles,11
 bank,bench_hit_latency_level2_cycles,15
 bank,bench_hit_latency_level3_cycles,15
-bank,bench_hot_line_cycles_per_line,6.92
-bank,bench_level3_mixed_cycles_per_line,7.33
+bank,bench_hot_line_cycles_per_line,6.922
+bank,bench_level3_mixed_cycles_per_line,7.328
 bank,bench_one_way_cycles_per_line,2
 bank,bench_one_way_eight_ways_cycles_per_line,2
 bank,bench_promote_cycles_per_line,2.82
@@ -27,8 +27,8 @@ bank_eco,bench_hit_latency_level0_cycles,11
 bank_eco,bench_hit_latency_level1_cycles,11
 bank_eco,bench_hit_latency_level2_cycles,15
 bank_eco,bench_hit_latency_level3_cycles,15
-bank_eco,bench_hot_line_cycles_per_line,6.92
-bank_eco,bench_level3_mixed_cycles_per_line,7.33
+bank_eco,bench_hot_line_cycles_per_line,6.922
+bank_eco,bench_level3_mixed_cycles_per_line,7.328
 bank_eco,bench_one_way_cycles_per_line,2
 bank_eco,bench_one_way_eight_ways_cycles_per_line,2
 bank_eco,bench_promote_cycles_per_line,2.82
