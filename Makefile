@@ -83,8 +83,8 @@ signoff: bank
 	signoff run signoff/bank.toml --out build/signoff/bank -j $(THREADS) || status=1; \
 	signoff run signoff/cluster.toml --out build/signoff/cluster -j $(THREADS) || status=1; \
 	scripts/ir_spread || status=1; \
-	IR_OUT=build/ir_spread_eco IR_ODB=build/cluster_eco/final.odb IR_POWER=build/signoff/cluster_eco/power/instances.tsv \
-	  IR_BANK_ODB=build/bank_eco/final.odb scripts/ir_spread || status=1; \
 	signoff run signoff/bank_eco.toml --out build/signoff/bank_eco -j $(THREADS) || status=1; \
 	signoff run signoff/cluster_eco.toml --out build/signoff/cluster_eco -j $(THREADS) || status=1; \
+	IR_OUT=build/ir_spread_eco IR_ODB=build/cluster_eco/final.odb IR_POWER=build/signoff/cluster_eco/power/instances.tsv \
+	  IR_BANK_ODB=build/bank_eco/final.odb IR_BANK_REPORT=build/signoff/bank_eco/report.json scripts/ir_spread || status=1; \
 	exit $$status

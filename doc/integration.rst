@@ -268,15 +268,15 @@ Steps rerun only when the content of their inputs changes. When you copy a
 level's folder, check it with ``sha256sum -c MANIFEST`` in that folder.
 
 The base revision's views took these times on two cores, from the final
-databases of runs bank-19 and route-12.
+databases of runs bank-19 and route-13.
 
 ====================== ============== ====================
 Step                   ``llc_bank``   ``llc_cluster``
 ====================== ============== ====================
-Liberty, each corner   25 to 30 s     128 to 148 s
-SDC, each mode         32 to 35 s     165 to 186 s
-abstract               7 s            25 s
-GDS                    copied         70 s
+Liberty, each corner   23 to 25 s     127 to 161 s
+SDC, each mode         30 to 38 s     189 to 202 s
+abstract               4 s            24 s
+GDS                    copied         75 s
 ====================== ============== ====================
 
 How each view is made
@@ -289,7 +289,7 @@ bank eight times, every way lies inside the die and the DEF reader found the
 bank's abstract for every way. In run route-2, the base revision's cluster GDS had
 the same cells, the same count of shapes on every layer of each cell and
 the same cell boxes as the GDS of the cluster's own flow. That comparison
-was not repeated for runs route-4 or route-12, and no layout XOR of the two was run. The SRAM macros (``fakeram_256x128``,
+was not repeated for runs route-4, route-12 or route-13, and no layout XOR of the two was run. The SRAM macros (``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeram7_256x34``) are empty cells in both, because
 the kit's SRAMs have no layout. Your assembly must accept them as black
 boxes.
@@ -321,7 +321,7 @@ or ``sdc/cluster.sdc``, which the file's second line names. Both of the base
 revision's cluster SDC files from run route-2 were read in OpenSTA against
 the hand-off netlist of the cluster and the bank's slow view, and every
 object that they name was found. That read was not repeated for runs
-route-4 or route-12.
+route-4, route-12 or route-13.
 
 Corners and modes
 -----------------
@@ -359,15 +359,16 @@ and write-data bits that the cluster never reads or drives at a constant 0
 Each Liberty view carries the shortest and the longest delay of the routed
 clock tree from each clock pin, as the timer found them in that view's
 session. Balance the chip's ``clk`` to the cluster with the cluster's
-figures, which the base views of runs bank-19 and route-12 give in ps as
-follows. Each range runs from the lowest to the highest of the view's
+figures, which the base views of runs bank-19 and route-13 give in ps as
+follows. The ECO revision's views give the same figures, since its round
+swaps no clock cell. Each range runs from the lowest to the highest of the view's
 rising and falling, shortest and longest delays.
 
 =============== ============ ============ ============
 Clock           slow         typical      fast
 =============== ============ ============ ============
-cluster ``clk`` 794 to 1092  563 to 707   402 to 563
-``cfg_clk``     102 to 123   78 to 90     65 to 72
+cluster ``clk`` 805 to 1068  594 to 803   478 to 628
+``cfg_clk``     101 to 124   78 to 91     65 to 74
 bank ``clk``    272 to 369   199 to 273   158 to 224
 =============== ============ ============ ============
 

@@ -129,13 +129,13 @@ hold repair, routes on M1 to M5 without a router violation, fills, extracts,
 mends its last setup and hold misses by threshold-voltage swaps on the
 extracted database, streams out, and writes the abstract and one Liberty view
 per corner, each in a session of its own. On the present RTL, run bank-19
-passes its whole `signoff run` at 1.0 GHz (run bank-signoff-7, record "Bank,
-read hits streamed from one way"). It also meets 0.952 ns without a swap, so
+passes its whole `signoff run` at 1.0 GHz (run bank-signoff-8, record
+"Cluster top, the register port's reset gate"). It also meets 0.952 ns without a swap, so
 its ECO revision is the base layout itself. That revision passes every check
 of its `signoff run` but `frozen`, which stops on a layout equal to the base's
 (pending row `bank_eco:frozen`).
 
-The top builds against the routed bank's views. Run route-12 carried it
+The top builds against the routed bank's views. Run route-13 carried it
 from synthesis to GDS on the present RTL. Its clock stage mends the register
 inputs that hold repair leaves (record "Cluster top, hold at the pins and
 the clock at global route"). Its detailed route ended without a violation.
@@ -143,9 +143,9 @@ A repair ECO on the extracted route then mends transitions and hold, and
 the final stage fills, extracts and swaps the LVT cells of the failing
 paths to SLVT. It then balances the clock taps by the threshold voltage of
 their own cells and keeps a round only where it costs neither setup, hold
-nor the link. In route-12 the level taps' round cost the link at 0.952 ns
-and was undone. Hold misses by 7.5 ps at sign-off, and the DRC judges no
-marker on grid L.
+nor the link. In route-13 the level taps' round cost the link at 0.952 ns
+and was undone. Hold misses by 3.8 ps at sign-off, and the DRC check passes
+on grid L.
 
 The top's worst paths ran across the spine in one cycle. The specification
 gives each chain one register stage between levels 1 and 2, and the untimed
@@ -154,10 +154,10 @@ The placement step now fences them at the middle channel, with each level's
 decode, tap and merge cells in that level's column (design review, section
 "Review of the spine regions and the clock balance by threshold voltage"),
 and spreads the cells within 10 um of each region's edge over 30 um (record
-"Cluster top, spine regions spread at their edges"). In route-12 the worst
-paths run from a way's read data across the spine to the controller. The
-way's clock-to-output takes 521 ps of the cycle and two SLVT repeaters on
-the spine about 314 ps (record "Cluster top, the new RTL and its bank").
+"Cluster top, spine regions spread at their edges"). In route-13 the worst
+paths run from way 6's send path across the spine into way 7's input
+registers. In flat timing the spine's logic takes 741 ps of that path and
+the hold buffers at way 7's input 150 ps (`make flat-timing` on route-13).
 
 ## RTL
 
@@ -174,23 +174,23 @@ at the ports, and it is now that of commit `c3c0a0d`. These changes went in:
 
 Each has a check in the bench that fails on the old RTL (verification
 document, section "Runs"). Run bank-19 carries the new bank RTL through its
-whole sign-off (record "Bank, read hits streamed from one way"). Run route-12
-carries the new RTL of both levels through the top's layout to GDS, and its
-sign-off of slack and electrical misses as the tables above give (record
-"Cluster top, the new RTL and its bank"). Top figures in the tables that
-name an earlier run come from the old RTL.
+whole sign-off (record "Bank, read hits streamed from one way"). Run route-13
+carries the RTL of all five mends through the top's layout to GDS, and its
+sign-off misses as the tables above give (record "Cluster top, the register
+port's reset gate"). Top figures in the tables that name an earlier run come
+from the old RTL.
 
 The read-hit latencies equal their limits of 11 and 15 cycles, so the spine
 cannot take another register stage. The top's planned size is 53,000 cells
 of its own, corrected from the first synthesis and the routed netlist.
 
 The measured areas from `make figures` on the final databases of runs
-bank-19 and route-12 are:
+bank-19 and route-13 are:
 
 | Level | Cell area (um2) | Macro area (um2) | Die (um) | Die area (um2) |
 |---|---|---|---|---|
 | `llc_bank` | 4,017.4 | 13,390.4 | 228.42 x 138.51 | 31,638.5 |
-| `llc_cluster` | 16,761.7 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
+| `llc_cluster` | 16,763.5 | 253,107.6 (eight ways) | 1,006.72 x 335.61 | 337,866.0 |
 
 ## Using the repository
 
