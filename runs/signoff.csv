@@ -72,3 +72,29 @@ cluster,setup_slack_ns,-0.156523
 cluster,synth_cells,60478
 cluster,timed_endpoints,81398
 cluster,wire_length_um,3.30795e+06
+cluster_eco,bench_hit_latency_level0_cycles,11
+cluster_eco,bench_hit_latency_level1_cycles,11
+cluster_eco,bench_hit_latency_level2_cycles,15
+cluster_eco,bench_hit_latency_level3_cycles,15
+cluster_eco,bench_hot_line_cycles_per_line,6.922
+cluster_eco,bench_level3_mixed_cycles_per_line,7.328
+cluster_eco,bench_one_way_cycles_per_line,2
+cluster_eco,bench_one_way_eight_ways_cycles_per_line,2
+cluster_eco,bench_promote_cycles_per_line,2.82
+cluster_eco,bench_read_hit_cycles_per_line,2
+cluster_eco,bench_workload_end_ns,4621
+cluster_eco,bench_workload_start_ns,3585
+cluster_eco,cell_area_um2,16763.5
+cluster_eco,core_area_um2,334971
+cluster_eco,die_area_um2,337866
+cluster_eco,excepted_endpoints,3356
+cluster_eco,exceptions,20
+cluster_eco,hold_slack_ns,-0.003622
+cluster_eco,max_delays_ns,1
+cluster_eco,multicycles,3
+cluster_eco,period_ns,0.952
+cluster_eco,power_mw,673.703
+cluster_eco,setup_slack_ns,-0.191778
+cluster_eco,synth_cells,60478
+cluster_eco,timed_endpoints,81398
+cluster_eco,wire_length_um,3.30795e+06
