@@ -105,8 +105,8 @@ threads.
      - -191.7 (8,393 endpoints, round's timing)
      - -191.8 (7,857 endpoints, sign-off)
    * - TNS, SS func (ps)
-     - -542,980
-     - -439,817
+     - -542,980 (round's timing)
+     - -439,817 (round's timing), 432 ns in all at sign-off
    * - Hold, FF (ps)
      - -5.1 (round's timing)
      - -3.6 (sign-off)
