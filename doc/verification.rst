@@ -477,7 +477,9 @@ survivors are ``uncorrectable_count[29]``, ``line_tag[15]`` of way 0,
 ``way_reset_release``, a done matching in the promotion table's
 ``hit_done``, the COUNT_CARRY constant and the reset of the second stage of
 the register port's acknowledge synchronizer. Each is listed in the table
-of survivors below.
+of survivors below. The whole sign-off runs of both top revisions, on the
+RTL and bench of d0e2afa, catch the same 24 of 30 and 17 of 20 and leave
+the same six survivors.
 
 The bank level passes. Its survivors are the second input line slot
 (``load_second_from_incoming``), the DROP flag of an output line register
