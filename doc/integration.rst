@@ -468,38 +468,28 @@ this table, moved with the copy.
 Figures of each revision
 ========================
 
-The table below gives the figures of runs route-12 and, for the ECO
-revision, route-4. The top was laid out again as run route-13 on the
-present RTL, and its ECO round cluster-eco-4 was built from it. Their
-figures are in the records "Cluster top, the register port's reset gate"
-and "Cluster top timing ECO to 1.05 GHz, round 1 on run route-13", and the
-table has not yet been rewritten for them. The base hand-off views come
-from route-13. The ECO revision's views were not rebuilt from
-cluster-eco-4.
+The table below gives the figures of run route-13 for the base revision and
+of its ECO round cluster-eco-4 for the ECO revision, with the bank's runs
+bank-19 and bank-eco-5 in every way. Both revisions' hand-off views come
+from these databases.
 
 Every check of the base revision's bank passes at 1.0 GHz. The ECO
 revision's bank meets 1.05 GHz without a swap, so its layout is the base's,
 and its sign-off stops in the ``frozen`` check, which cannot judge an
-unchanged layout (pending row ``bank_eco:frozen``). The base top misses
-setup, hold, transitions, clock skew and IR drop, so the base is not signed
-off. Its views come from run route-12, the top's latest routed database
-and the first on the present RTL. The ECO revision's top has not been built
-on route-12. Its figures below come from one ECO round on run route-4's
-database, on the RTL before the four port defects were mended, which left
-setup 394.2 ps short at 0.952 ns (record "Cluster top timing ECO to 1.05
-GHz, round 1 on run route-4").
+unchanged layout (pending row ``bank_eco:frozen``). Neither top is signed
+off. Both miss setup, hold, transitions and the clock figures, and the IR
+check reads a drop above the limit at the ways' centres.
 
-The bank's figures come from the whole sign-off run bank-signoff-7 on the
-database of run bank-19 (record "Bank, read hits streamed from one way"),
-and the ECO's from the whole sign-off run bank-eco-signoff-3 on bank-eco-5.
-The top's come from the final stage of run route-12 (record "Cluster top,
-the new RTL and its bank"), from ``signoff run --only`` of the checks named
-in each row on its final database and GDS, and from ``make flat-timing`` on
-the final netlists and parasitics of both levels. No whole ``signoff run``
-of the top has been made on route-12. Slack is at the slow corner for setup
-and at the fast corner for hold unless a corner is named. A figure marked
-"estimate" rests on the SRAMs' typical-only Liberty, or at the top on a
-model of each way, as the notes below the table say.
+The bank's figures come from the whole sign-off runs bank-signoff-8 on the
+database of run bank-19 and bank-eco-signoff-4 on bank-eco-5. The top's come
+from the whole sign-off runs of route-13 and cluster-eco-4 (records "Cluster
+top, the register port's reset gate" and "Cluster top timing ECO to 1.05
+GHz, round 1 on run route-13"), from ``make flat-timing`` on the final
+netlists and parasitics of both levels, and from ``scripts/ir_spread``.
+Slack is at the slow corner for setup and at the fast corner for hold unless
+a corner is named. A figure marked "estimate" rests on the SRAMs'
+typical-only Liberty, or at the top on a model of each way, as the notes
+below the table say.
 
 .. list-table::
    :header-rows: 1
@@ -513,27 +503,27 @@ model of each way, as the notes below the table say.
    * - Bank setup slack, both modes
      - 0 ps
      - +54.6 ps, estimate (1)
-     - bank-signoff-7, bank-19
+     - bank-signoff-8, bank-19
      - +7.6 ps at 0.952 ns, estimate (1)
    * - Bank hold slack, both modes
      - 0 ps
      - +3.0 ps, estimate (1)
-     - bank-signoff-7, bank-19
+     - bank-signoff-8, bank-19
      - +3.0 ps, estimate (1)
    * - Bank static IR drop
      - 0.5%
      - 0.31%, estimate (2)
-     - bank-signoff-7, bank-19
+     - bank-signoff-8, bank-19
      - 0.33%, estimate (2)
    * - Bank power, typical corner
      - none
      - 77.5 mW, estimate (2)
-     - bank-signoff-7, bank-19
+     - bank-signoff-8, bank-19
      - 79.4 mW at 0.952 ns, estimate (2)
    * - Bank DRC, LVS and routing
      - no marker beyond a stock block's
      - all pass, no router violation
-     - bank-signoff-7, bank-19
+     - bank-signoff-8, bank-19
      - all pass, no router violation
    * - Bank cells and SLVT
      - 44,000 cells, 25% SLVT
@@ -543,75 +533,78 @@ model of each way, as the notes below the table say.
    * - Bank verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks
-     - bank-signoff-7, bank-19
-     - not signed off: 28 checks pass and ``frozen`` stops on a layout
-       equal to the base's
+     - bank-signoff-8, bank-19
+     - not signed off: 28 checks pass and ``frozen`` stops on a layout equal to
+       the base's
    * - Top setup slack, func
      - 0 ps
-     - -224.9 ps at sign-off (7,253 of 32,048 endpoints), -212.0 ps in the
-       final stage, -217.2 ps flat, estimate (1, 3)
-     - ``--only slack``, route-12
-     - -394.2 ps at sign-off (7,683 endpoints) and in the ECO round,
-       -397.9 ps flat, at 0.952 ns, on route-4, estimate (1)
+     - -156.5 ps at sign-off (6,410 of 32,048 endpoints), -143.7 ps in the final
+       stage, -176.8 ps flat, estimate (1, 3)
+     - whole run, route-13
+     - -191.8 ps at sign-off at 0.952 ns (7,857 endpoints) and -8.4 ps at TT on
+       3 endpoints, -224.9 ps flat, estimate (1)
    * - Top hold slack
      - 0 ps
-     - -7.5 ps at sign-off in both modes (7 endpoints), -12.3 ps flat,
-       estimate (1, 3)
-     - ``--only slack``, route-12
-     - -8.0 ps at sign-off (27 endpoints), -8.8 ps flat, on route-4,
-       estimate (1)
+     - -3.8 ps at sign-off in both modes (4 endpoints), -3.7 ps flat, estimate
+       (1, 3)
+     - whole run, route-13
+     - -3.6 ps at sign-off (4 endpoints), -3.6 ps flat, estimate (1)
    * - Top transitions and capacitance
      - 320 ps, Liberty's limits
-     - 260 pins over the transition limit at SS, the worst 541 ps, and none
-       over its capacitance limit
-     - ``--only electrical``, route-12
-     - 2,152 pins over the transition limit at SS, one over its
-       capacitance limit, on route-4
+     - 225 pins over the transition limit at SS, the worst 580 ps, and none over
+       its capacitance limit
+     - whole run, route-13
+     - the base's 225 pins, since the round keeps every wire and buffer
    * - Top port registers from the mean clock arrival, clock slew
      - 50 ps, 60 ps at TT
-     - 81.1 ps at SS and 60.9 ps at TT (46 of 5,480 port registers over at
-       each), and a clock slew of 134.0 ps at TT on 42 of 14,406 pins
-     - ``--only clocks``, route-12
-     - 79.7 ps at SS against 47.6 ps at 0.952 ns (58 over), on route-4
+     - 77.1 ps at SS and 57.6 ps at TT (46 and 35 of 5,480 port registers over),
+       and a clock slew of 124.0 ps at TT on 38 of 14,406 pins
+     - whole run, route-13
+     - 77.1 ps at SS against 47.6 ps at 0.952 ns (46 over), and the base's clock
+       slew
    * - Top static IR drop
      - 2.5%
-     - 6.29% on VDD and 6.12% on VSS in the check, at way centres; 1.87% at
-       the ways with each way's current along its straps, estimate (2, 3)
-     - ``--only power,ir`` and ``scripts/ir_spread``, route-12
-     - 17.9% on VDD and 13.5% on VSS in the check on route-4, estimate
-       (2, 3)
-   * - Top DRC
+     - 6.29% on VDD and 6.12% on VSS in the check, at way centres; 1.87%
+       at the ways with each way's current along its straps, estimate (2, 3)
+     - whole run and ``scripts/ir_spread``, route-13
+     - 6.44% on VDD and 6.27% on VSS in the check, at way centres; 1.89% at the
+       ways with each way's current along its straps, estimate (2, 3)
+   * - Top power, typical corner
+     - none
+     - 657.0 mW, estimate (2)
+     - whole run, route-13
+     - 673.7 mW at 0.952 ns, estimate (2)
+   * - Top DRC and LVS
      - no rule beyond a stock block's
-     - no judged marker in the check's 687 of 3,434 windows
-     - ``--only drc``, route-12
-     - not run
+     - both pass, DRC with no judged marker in the check's 687 of 3,434 windows
+     - whole run, route-13
+     - both pass
    * - Top routing
      - no overflow, no router violation
      - neither, and the routing check passes
-     - route-12
-     - no net routed again
+     - route-13
+     - no net routed again, and the routing check passes
    * - Top cells and SLVT
      - 25% SLVT
-     - 103,844 cells, 2,680 SLVT (2.6%)
-     - ``make figures``, route-12
-     - 3,917 SLVT (4.0%) on route-4
+     - 104,225 cells, 2,900 SLVT (2.8%)
+     - ``make figures``, route-13
+     - 4,900 SLVT (4.70%)
    * - Top scan shift
      - every chain
      - all 106 chains shift on the final netlists
-     - ``tests/scan/run cluster``, route-12
-     - all 106 chains shift on route-4
+     - ``tests/scan/run cluster``, route-13
+     - all 106 chains shift
    * - Top verdict
      - SIGNOFF PASS
-     - not signed off. On route-12 every check run by group passes but
-       slack, electrical, clocks, IR drop and mutants. The last whole run,
-       on route-2, ended SIGNOFF FAIL.
-     - ``--only`` runs, route-12
-     - no whole run
+     - SIGNOFF FAIL: 23 checks pass, and setup, hold, transitions, clocks, IR drop and mutants miss; ``levels`` passes and failed only on a stale pending row, since removed
+     - whole run, route-13
+     - SIGNOFF FAIL: 24 checks pass, and setup, hold, transitions, clocks, IR
+       drop and mutants miss
    * - Instances touched by the ECO rounds
      - 3% of each level's
      - none
-     - bank-19, route-12
-     - bank none (bank-eco-5), top 2,000 (2.05%) on route-4
+     - bank-19, route-13
+     - bank none (bank-eco-5), top 2,000 (1.92%, cluster-eco-4)
 
 Notes on the estimates:
 

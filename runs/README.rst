@@ -844,6 +844,26 @@ which their record checks compare against.
      - passed
      - 4,017
      - `cluster_route13.rst <cluster_route13.rst>`_
+   * - route-13-signoff
+     - cluster
+     - whole sign-off run with ``--record`` on route-13 and the RTL of ``d0e2afa``: SIGNOFF FAIL, 23 checks pass, setup, hold, transitions, clocks, IR drop and mutants miss, and ``levels`` passes but fails on a stale pending row
+     - -156.5 sign-off
+     - 277.8 ns in all
+     - -3.8 sign-off
+     - 0
+     - DRC and LVS pass
+     - 16,763
+     - `cluster_route13.rst <cluster_route13.rst>`_
+   * - cluster-eco-4-signoff
+     - cluster
+     - whole sign-off run of the ECO revision with ``--record`` on cluster-eco-4 and the RTL of ``d0e2afa``: SIGNOFF FAIL, 24 checks pass, and setup, hold, transitions, clocks, IR drop and mutants miss, with ``levels`` open
+     - -191.8 sign-off at 0.952 ns
+     - 432 ns in all
+     - -3.6 sign-off
+     - 0
+     - DRC and LVS pass
+     - 16,763
+     - `cluster_eco_route13.rst <cluster_eco_route13.rst>`_
    * - ir-grid-study
      - cluster
      - study: nine grids rebuilt on route-4's final database and analysed for IR drop with the ways' current spread and lumped; grid K, 1.19% on VDD and 1.56% on VSS at the ways spread, goes into the flow unrun

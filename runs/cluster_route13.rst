@@ -134,11 +134,54 @@ its whole run again. Power and IR drop were not measured on route-13.
 104,225 cells with 2,900 SLVT (2.8%) and 16,763.5 um2 of cell area.
 ``make handoff-base`` rebuilt the base views on two threads.
 
+Second whole run
+----------------
+
+The bank's whole runs were made again on the RTL of ``d0e2afa``, so that
+``levels`` reads them as current. Run bank-signoff-8 passed all 28 checks
+with the figures of bank-signoff-7 (+54.6 ps setup, +3.0 ps hold, 77.5 mW),
+and run bank-eco-signoff-4 passed 28 checks and stopped in ``frozen`` as
+before. The top's whole run was then made again on the same database::
+
+    signoff run signoff/cluster.toml --out build/signoff/cluster --record -j 8
+
+Its first attempt was killed by the kernel for lack of memory 37 minutes in,
+while the ECO revision's whole run shared the machine, and the second ran
+alongside the ECO run's last hour. It ended ``SIGNOFF FAIL`` with 23 checks
+passed in 9,237 s. Design (14 of 14), gate simulation, power and the
+bank's ``levels`` item now pass. ``levels`` failed only on the pending row
+``cluster:levels``, which had nothing left to excuse, and the row is now
+removed. Slack, electrical and clocks read the figures of the first whole
+run. The IR check and mutants miss::
+
+    fail drop/VDD: 6.2926 % (at most 2.5), 44 mV at u_way2 (392.148, 265.545)
+    fail drop/VSS: 6.1206 % (at most 2.5), 42.8 mV at u_way7 (868.212, 70.072)
+    fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    fail pending/*: nothing fails under the pending row cluster:levels: remove the row
+
+The run records a power of 657.0 mW at the typical corner.
+
+With the ways' current along their straps, ``scripts/ir_spread`` reads::
+
+    VDD  ways   1.186% (with the bank's 0.310%: 1.496%)  top cells   1.296% at FILLER_551_88  pass
+    VSS  ways   1.561% (with the bank's 0.310%: 1.871%)  top cells   1.763% at link_repeater1367  pass
+
+``make flat-timing`` on the final netlists and parasitics of both levels
+reads::
+
+    func   slow  setup    -176.8 ps  tns    -292240.1 ps  hold      17.9 ps  fail ( negative setup slack;)
+    func   fast  setup     126.6 ps  tns          0.0 ps  hold      -3.7 ps  fail ( negative hold slack;)
+    shift  fast  setup     396.2 ps  tns          0.0 ps  hold      -3.7 ps  fail ( negative hold slack;)
+
+Its worst setup path runs from ``u_way6/u_send_path.dout_valid_reg`` to
+``u_way7/din_q[335]_reg``. Of its 1,067 ps from clock to data, the sending
+way takes 176 ps, the spine's SLVT logic 741 ps and the hold buffers at way
+7's input 150 ps. Flat setup is 20.3 ps worse than sign-off's, and its hold
+miss is sign-off's.
+
 What failed or was not checked
 ==============================
 
-The top is not signed off. Setup, hold, transitions and the clock figures
-miss, and the bank's whole run must be made again for ``levels``. Power,
-the IR check and ``scripts/ir_spread`` were not run on route-13, nor was
-``make flat-timing``. The cause of the 68 ps gain over route-12 was not
-traced.
+The top is not signed off. Setup, hold, transitions, the clock figures,
+the IR check and mutants miss. The cause of the 68 ps gain over route-12
+and the 20.3 ps gap between flat and sign-off setup were not traced.

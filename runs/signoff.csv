@@ -68,6 +68,7 @@ cluster,hold_slack_ns,-0.003761
 cluster,max_delays_ns,1
 cluster,multicycles,3
 cluster,period_ns,1
+cluster,power_mw,656.967
 cluster,setup_slack_ns,-0.156523
 cluster,synth_cells,60478
 cluster,timed_endpoints,81398

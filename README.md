@@ -56,14 +56,17 @@ routing, crossings and the constraint checks pass (record "Cluster top,
 the register port's reset gate"). The table of runs in `runs/` lists every
 earlier run with its record. The IR check lumps each way at its centre,
 and the project's own analysis with the ways' current along their straps
-stands in for it (pending row `cluster:ir`). It was not run on route-13.
+stands in for it and reads 1.87% at the worst (pending row `cluster:ir`).
+The ECO round cluster-eco-4 swaps 2,000 cells of route-13 and misses
+0.952 ns by 191.8 ps at sign-off (record "Cluster top timing ECO to 1.05
+GHz, round 1 on run route-13").
 
 | Level | Revision | Clock | State | Run and commit |
 |---|---|---|---|---|
-| `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 28 checks | bank-19 and its whole `signoff run` bank-signoff-7, commit `a3bfe65` |
-| `llc_bank` | ECO | 1.05 GHz | not signed off: the ECO round needs no swap, and the `frozen` check stops on a layout equal to the base's (pending row `bank_eco:frozen`, a `tool:` row) | bank-eco-5 and its whole `signoff run` bank-eco-signoff-3, commit `a3bfe65` |
-| `llc_cluster` | base | 1.0 GHz | not signed off: the whole run misses setup, hold, transitions, clock skew and slew and mutants, `levels` needs the bank's whole run again, and power and IR drop did not run because that commit's bench could not build for them | route-13 and its whole `signoff run` on `c3c0a0d`; design, bench, coverage, gate simulation and mutants again on `d0e2afa` |
-| `llc_cluster` | ECO | 1.05 GHz | not signed off: setup misses 0.952 ns by 191.8 ps after 2,000 Vt swaps (1.92% of instances); its whole `signoff run` did not finish, and 12 checks had passed when it stopped, `frozen` among them | cluster-eco-4 on `d0e2afa`, from route-13 |
+| `llc_bank` | base | 1.0 GHz | SIGNOFF PASS, 28 checks | bank-19 and its whole `signoff run` bank-signoff-8 on the RTL of `d0e2afa` |
+| `llc_bank` | ECO | 1.05 GHz | not signed off: the ECO round needs no swap, and the `frozen` check stops on a layout equal to the base's (pending row `bank_eco:frozen`, a `tool:` row) | bank-eco-5 and its whole `signoff run` bank-eco-signoff-4 on the RTL of `d0e2afa` |
+| `llc_cluster` | base | 1.0 GHz | not signed off: the whole run ends SIGNOFF FAIL with 23 checks passed, and setup, hold, transitions, clocks, IR drop and mutants miss; `levels` passes and failed only on the stale pending row `cluster:levels`, which is now removed | route-13 on `c3c0a0d` and its whole `signoff run` on the RTL of `d0e2afa` |
+| `llc_cluster` | ECO | 1.05 GHz | SIGNOFF FAIL: 24 checks pass, and setup misses 0.952 ns by 191.8 ps after 2,000 Vt swaps (1.92% of instances), with hold, transitions, clocks, IR drop and mutants; `levels` is open on the ECO bank's `frozen` | cluster-eco-4 from route-13 and its whole `signoff run` on the RTL of `d0e2afa` |
 
 ## Targets and results
 
@@ -83,33 +86,37 @@ come from a level's final stage, "flat" from `make flat-timing`, and
 | Bank cells and SLVT | 44,000 cells, 25% SLVT | 26,782 cells, no SLVT and one RVT hold swap | no swap | `scripts/eco_touched` on bank-19 and bank-eco-5 |
 | Bank utilization | 52%, synthesized cells and macros over the core | 52.0% of synthesized cells and macros, 52.2% with taps, at the floorplan | unchanged | run bank-19, floorplan log |
 | Bank scan | every flop, chains of about 600 at most | 5,094 flops in 10 chains of 509 and 510; all shift | the same netlist | run bank-19, `tests/scan/run bank` |
-| Top setup slack | 0 ps | -156.5 ps sign-off on 6,410 of 32,048 endpoints and -143.7 ps flow (route-13) | -191.8 ps flow (7,910 endpoints) at 0.952 ns after the ECO round on route-13, no sign-off figure yet | whole `signoff run` on route-13; cluster-eco-4 |
-| Top hold slack | 0 ps | -3.8 ps sign-off at FF on 4 paths from `evict_ready` into `memif` (route-13) | -4.9 ps flow at FF | whole `signoff run` on route-13; cluster-eco-4 |
-| Top transitions and capacitance | 320 ps, Liberty's limits | 225 pins over at SS, 165 at TT and 173 at FF (route-13, worst 579.8 ps) | not run | whole `signoff run` on route-13 |
+| Top setup slack | 0 ps | -156.5 ps sign-off on 6,410 of 32,048 endpoints, -143.7 ps flow and -176.8 ps flat (route-13) | -191.8 ps sign-off on 7,857 endpoints at 0.952 ns and -8.4 ps at TT on 3, -224.9 ps flat (cluster-eco-4) | whole `signoff run` and `make flat-timing` on each |
+| Top hold slack | 0 ps | -3.8 ps sign-off at FF on 4 paths from `evict_ready` into `memif`, -3.7 ps flat (route-13) | -3.6 ps sign-off on the same paths, -3.6 ps flat (cluster-eco-4) | whole `signoff run` and `make flat-timing` on each |
+| Top transitions and capacitance | 320 ps, Liberty's limits | 225 pins over at SS, 165 at TT and 173 at FF (route-13, worst 579.8 ps), none over its capacitance limit | the base's figures, since the round keeps every wire and buffer | whole `signoff run` on each |
 | Top clock taps at SS | balanced | level taps 0, 1, 2 and 3 59, 42, 18 and 68 ps after the registers' mean, since the balance cost the westbound link at 952 ps and was undone (route-13) | unchanged | run route-13, final stage log |
-| Top DRC, kit deck | no rule beyond a stock block's | the DRC check passes (route-13) | not run | whole `signoff run` on route-13 |
+| Top DRC and LVS, kit deck | no rule beyond a stock block's | both checks pass (route-13) | both checks pass (cluster-eco-4) | whole `signoff run` on each |
 | Top routing | 0 overflow, 0 router violations | 0 and 0 after eight passes, and 0 after the repair ECO's route of 655 nets (route-13) | no net routed again | runs route-13 and cluster-eco-4 |
 | Top cells and SLVT | 106,000 cells of its own, 25% SLVT | 104,225 cells with buffers, 2,900 SLVT (2.8%) (route-13) | 4,900 SLVT (4.70%) after 2,000 swaps (1.92% of instances) | `make figures` on route-13, `scripts/eco_touched` on cluster-eco-4 |
-| Top static IR drop | 2.5% | not measured on route-13, whose whole run could not build its activity bench; on route-12, 6.29% on VDD and 6.12% on VSS in the check, which lumps each way at its centre, and 1.87% at the ways with each way's current along its straps | 17.9% on VDD, 13.5% on VSS on route-4 | `signoff --only power,ir` and `scripts/ir_spread` on route-12, cluster-eco-2 |
-| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 77.1 ps at SS and 57.6 ps at TT (46 and 35 of 5,480 over), clock slew 124.0 ps at TT on 38 pins at the spine's way reset and enable flops (route-13) | not run | whole `signoff run` on route-13 |
-| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,238 flops in 26 chains; all 106 chains shift on route-13's final netlists; the scan exception proof passes on them | not run on cluster-eco-4 | `tests/scan/run cluster` and `make scan-exceptions` on route-13 |
-| Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.31% and 98.78% at the top | same RTL | bank sign-off, second pass; top sign-off on route-2 |
-| Mutants caught, all modules and control logic | 85% and 70% | top 80% and 85%, bank 93% and 95% | same RTL | `signoff --only mutants`, top on `6b3a98f`, bank on `41a3166` |
+| Top static IR drop | 2.5% | 6.29% on VDD and 6.12% on VSS in the check, which lumps each way at its centre; 1.50% and 1.87% at the ways with each way's current along its straps (route-13) | 6.44% on VDD and 6.27% on VSS in the check; 1.52% and 1.89% at the ways with each way's current along its straps (cluster-eco-4) | whole `signoff run` and `scripts/ir_spread` on each |
+| Top port registers from the mean clock arrival, clock slew | 50 ps, 60 ps at TT | 77.1 ps at SS and 57.6 ps at TT (46 and 35 of 5,480 over), clock slew 124.0 ps at TT on 38 pins at the spine's way reset and enable flops (route-13) | 77.1 ps at SS against 47.6 ps at 0.952 ns (46 over), and the base's clock slew | whole `signoff run` on each |
+| Top scan | every flop but the reset synchronizers, chains of about 600 at most | 14,238 flops in 26 chains; all 106 chains shift on route-13's final netlists; the scan exception proof passes on them | all 106 chains shift on cluster-eco-4's netlists | `tests/scan/run cluster` and `make scan-exceptions` |
+| Lines and branches covered | 90% each | 98.84% and 97.33% in the bank's modules, 99.32% and 98.80% at the top | same RTL | bank sign-off, second pass; whole `signoff run` of cluster-eco-4 |
+| Mutants caught, all modules and control logic | 85% and 70% | top 80% and 85%, bank 93% and 95% | same RTL | whole `signoff run` of cluster-eco-4 on `d0e2afa`, bank on `41a3166` |
 | ECO touch budget | 3% of each level's instances | none | bank 0 of 26,794 instances (bank-eco-5), top 2,000 of 104,233 (1.92%, cluster-eco-4) | `scripts/eco_touched` |
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
+The ECO revision's rows (`cluster_eco:slack`, `cluster_eco:electrical`,
+`cluster_eco:clocks`, `cluster_eco:ir` and `cluster_eco:mutants`) give its
+figures at 0.952 ns and point to the base's rows for the cause.
+
 | Pending row | Best figure and what limits it |
 |---|---|
-| `top_backend` | Route-7 misses setup by 151.2 ps at sign-off, the best so far, against 223.6 ps in route-6 and 346.0 ps in route-4. Route-10, the first run whose own final stage reads the repaired route, misses by 177.7 ps, with level 0's tap 79 ps late after the guard undid the clock balance. Route-12, the first top on the RTL with the four port defects mended, misses by 224.9 ps, from way 3's read data across the spine to the controller, with level taps 0 and 1 about 70 ps late after the guard undid the balance. Its spine regions, with the cells spread at their edges, routed without a violation. The worst paths carry the synchronous reset from its synchronizer at the west edge to the last reset and enable flops of ways 6 and 7, about 800 um in one cycle, and the next ones, a controller command to a way and a promotion between ways, miss by 145 ps. The pending row lists every attempt. |
-| `cluster:slack` | -224.9 ps setup at SS on 7,253 endpoints and -7.5 ps hold at FF on 7 paths from `fill_hdr[5]` into `memif` (route-12). Route-9's repaired database read -162.4 ps with hold met, on the RTL before the port mends. The hold misses have no setup slack for a hold cell. |
-| `flat_timing` | -217.2 ps setup at SS and -12.3 ps hold at FF on route-12's netlists. The hold miss runs from a way's status register into the spine, 4.8 ps worse than sign-off's worst, which times the way by its Liberty view. Flat setup is 7.7 ps better than sign-off's. |
-| `cluster:electrical` | 260 pins over the transition limit at SS (route-12), 107 of them scan enable pins, 57 the link's second stages' D pins and 24 link repeater inputs. Route-10's extra repeater at each link bit's far end cleared those D pins but cost the link 96 ps, so the flow leaves it out. |
-| `cluster:clocks` | Port registers up to 81.1 ps from the mean at SS (46 over) and a clock slew of 134.0 ps at TT on 42 pins, on route-12, whose final stage undid the level taps' balance because it cost the link at 0.952 ns. Route-9's repaired database, with every tap within 3.3 ps of the mean, read 76.4 ps and 124.7 ps. The misses lie inside the controller's tap and at the spine's way reset and enable flops. Four attempts are recorded. |
-| `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On route-12's grid L the check reads 6.29% on VDD and 6.12% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduced both figures with the ways lumped on route-9, and with each way's current spread along its straps it reads 1.33% and 1.77% at the worst top cells, and 1.50% and 1.87% at the ways with the bank's own drop (route-12). `make ir-spread` stands in for the check. |
-| `eco_wide_paths` | The top's ECO round on route-6 leaves -271.6 ps at 0.952 ns with 2.02% of its instances swapped, on the synchronous reset's path, which is already all SLVT. At route-12's global route, 9,242 endpoints fail at 0.952 ns with 23,236 cells on their paths (19.5% of its instances, against 3%). |
+| `top_backend` | Route-13 misses setup by 156.5 ps at sign-off, from way 6's send path across the spine into way 7's input registers. In flat timing the spine's logic takes 741 ps of that path and the hold buffers at way 7's input 150 ps. Route-7 holds the best figure, -151.2 ps, on the RTL before the port mends. Each of thirteen layouts took on a cause that the one before showed, and the pending row names them. |
+| `cluster:slack` | -156.5 ps setup at SS on 6,410 endpoints and -3.8 ps hold at FF on 4 paths from `evict_ready` into `memif` (route-13). Route-9's repaired database read -162.4 ps with hold met, on the RTL before the port mends. |
+| `flat_timing` | -176.8 ps setup at SS and -3.7 ps hold at FF on route-13's netlists, and -224.9 ps and -3.6 ps at 0.952 ns on cluster-eco-4's. Flat setup is 20.3 ps worse than sign-off's, which times each way by its Liberty view, and the gap was not traced. |
+| `cluster:electrical` | 225 pins over the transition limit at SS (route-13), the worst `wire17128/A` at 579.8 ps, then the scan enable pins of the spine's `inject_armed_near` registers. Route-10's extra repeater at each link bit's far end took the count to 171 but cost the link 96 ps, so the flow leaves it out. |
+| `cluster:clocks` | Port registers up to 77.1 ps from the mean at SS (46 over) and a clock slew of 124.0 ps at TT on 38 pins, on route-13, whose final stage undid the level taps' balance because it cost the link at 0.952 ns. Route-9's repaired database, with every tap within 3.3 ps of the mean, read 76.4 ps and 124.7 ps. The misses lie inside the controller's tap and at the spine's way reset and enable flops. Four attempts are recorded. |
+| `cluster:ir` | A `tool:` row. The check puts each way's whole current on one M1 node at the way's centre, while the way's abstract carries its supply straps on M5 and the top's grid meets it only there. On route-13's grid L the check reads 6.29% on VDD and 6.12% on VSS at way centres. The project's analysis (`scripts/ir_spread` with `flow/studies/ir_spread.tcl`) reproduced such figures with the ways lumped on route-9, and with each way's current spread along its straps it reads 1.30% and 1.76% at the worst top cells, and 1.50% and 1.87% at the ways with the bank's own drop (route-13). `make ir-spread` stands in for the check. |
+| `eco_wide_paths` | The top's ECO round on route-13 leaves -191.8 ps at 0.952 ns with 1.92% of its instances swapped. At route-13's global route, 8,846 endpoints fail at 0.952 ns with 22,701 cells on their paths (19.0% of its instances, against 3%). |
 | `bank_eco:frozen` | A `tool:` row. Run bank-19 meets 0.952 ns without a swap, so the ECO revision's database equals the base's byte for byte, and the `frozen` check stops with "frozen.start is the final layout itself". `scripts/eco_touched` stands in and counts no instance touched. |
-| `cluster:mutants` | 24 of 30 caught against 26 on the present RTL and bench. Five of the six survivors change no port in any traffic that the interface allows, or only after more events than a run can send. The sixth, a done matching in the promotion table, has neither a test nor a proof that no test exists, since the bank's present timing no longer rules it out. |
+| `cluster:mutants` | 24 of 30 caught against 26 on the present RTL and bench, in the whole runs of both revisions. Five of the six survivors change no port in any traffic that the interface allows, or only after more events than a run can send. The sixth, a done matching in the promotion table, has neither a test nor a proof that no test exists, since the bank's present timing no longer rules it out. |
 | `promote_throughput` | 2.81 cycles per line against the plan's 2.0, since each promotion waits about 10 cycles for its grant. |
 
 ## Status
